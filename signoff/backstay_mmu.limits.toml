@@ -75,3 +75,7 @@ max = 4
 [[goal]]
 figure = "bench_l2_hit_latency_cycles"
 max = 8
+
+[[goal]]
+figure = "die_area_um2"
+max = 47797
