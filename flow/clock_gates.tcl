@@ -89,3 +89,57 @@ foreach gate $gates {
 }
 global_connect
 puts "Clock gates: [llength $gates], clones added: $clone_count, at most $gate_sinks registers a gate"
+
+# TEST ENABLE OF THE GATES
+# The clones join their original gate's SE net, so one scan_en leaf would drive gates spread over the die (129 SE
+# pins on one BUFx10 in run R3). The SE pins of all gates are regrouped by place, 16 to a buffer among them, and
+# the group buffers hang on the scan_en port. Design repair after the tree buffers the port net down to them.
+set scan_en_net [[$block findBTerm scan_en] getNet]
+set se_pins {}
+set old_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set iterm [$inst findITerm SE]
+    dict set old_nets [[$iterm getNet] getName] [$iterm getNet]
+    lappend se_pins $iterm
+  }
+}
+set group_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set index 0
+foreach group [split_by_place $se_pins $gate_sinks] {
+  set buffer [odb::dbInst_create $block $group_master scan_en_gates_$index]
+  set net [odb::dbNet_create $block scan_en_gates_net_$index]
+  [$buffer findITerm A] connect $scan_en_net
+  [$buffer findITerm Y] connect $net
+  foreach iterm $group {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  place_at_centre $buffer $group
+  incr index
+}
+
+# Buffers of the old SE nets that now drive nothing are removed, up to the port.
+set removed 0
+set pending [dict values $old_nets]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set inst [$driver getInst]
+  set input_net [[$inst findITerm A] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  incr removed
+  if {$input_net ne "NULL"} {
+    lappend pending $input_net
+  }
+}
+global_connect
+puts "Clock gate test enables: [llength $se_pins] pins in $index groups, $removed idle scan_en buffers removed"

@@ -68,28 +68,28 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/release_blockages.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_placement.tcl
 
 # CLOCK TREE
-# The trunk and the binary tree to the taps are placed by cts_trunk.tcl. The tree builder then builds the leaves
-# below the taps, clock gates included, and balances their latency with delay buffers above the taps.
+# The trunk, the binary tree and the taps are placed by cts_trunk.tcl, and the tree builder skips the binary tree's
+# nets. It builds the trees below the taps, clock gates included, and balances them with delay buffers.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_trunk.tcl
 export CLOCK_GATE_SINKS = 16
 export CTS_ARGS = -sink_clustering_enable -macro_clustering_size 16 -macro_clustering_max_diameter 60
 # Port budgets count from the built tree, so the SDC is read again before repair.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 15
+# The tree stage read hold 1 ps worse than sign-off on the same paths in run R3 (-31.9 against -30.9 ps), so hold
+# is repaired to 0 here, and what the route changes is left to the routed ECO stage.
+export HOLD_SLACK_MARGIN = 0
 export SETUP_SLACK_MARGIN = 0
 
 # ROUTING
-# Repair after global routing repeats the bounded repair of the tree stage at a cost of hours on the clock gate
-# enables, so it is left out until the gated trees are shallower.
+# The stock repair after global routing also repairs setup, which cost hours on the clock gate enables, so it is
+# skipped and grt_repair.tcl repairs only design rules on the global route.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_layers.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/clock_report.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_repair.tcl
 
 # DETAILED ROUTING
-# One pass of the detailed router took 108 minutes on 12 cores and the second ran five times slower, so the
-# router stops after its first pass. The violations that it leaves stand in 5_route_drc.rpt.
-export DETAILED_ROUTE_END_ITERATION = 0
+# The router runs to its end. Its first pass took 89 minutes on 12 cores in run R3.
 
 # FINAL
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

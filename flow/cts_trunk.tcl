@@ -97,12 +97,28 @@ foreach i {0 1 2} {
   set trunk_net [tree_buffer clock_trunk_$i $tree_master $x [expr {$tree_y + 1.08}] $trunk_net]
 }
 
+# SINKS BY LANE
+# The hub, the crossbar and the bank logic put most of the clock sinks in lanes 1 and 2, and one tap with 1,000
+# direct sinks or more gets a tree a level deeper than the rest, which the builder then matches everywhere. So
+# each lane gets a tap for about 400 direct sinks (at least two), at the median of an equal share of its sinks
+# along the die, and its lane buffer drives all of them.
+set dbu [$block getDbUnitsPerMicron]
+set tap_sinks 400
+set lane_pins {0 {} 1 {} 2 {} 3 {}}
+foreach iterm $register_pins {
+  set pin_x [expr {double([lindex [$iterm getAvgXY] 1]) / $dbu}]
+  if {$pin_x < $centre_x} {
+    set lane [expr {$pin_x < [lindex [lane_slice 1] 0] ? 0 : 1}]
+  } else {
+    set lane [expr {$pin_x < [lindex [lane_slice 3] 0] ? 2 : 3}]
+  }
+  dict lappend lane_pins $lane [list $pin_x $iterm]
+}
+
 # BINARY TREE
-# Level 1 sits at the midpoints of the lane pairs, level 2 at the lane centres and the taps at the lane quarters,
-# so every branch from the centre to a tap has the same length.
+# Level 1 sits at the midpoints of the lane pairs and level 2 at the lane centres, so every branch from the
+# centre to a lane buffer has the same length.
 set root_net [tree_buffer clock_root $tree_master $centre_x $tree_y $trunk_net]
-set tap_x {}
-set tap_nets {}
 foreach side {0 1} {
   set pair_x [lindex [lane_slice [expr {$side * 2}]] 1]
   set pair_net [tree_buffer clock_pair_$side $tree_master $pair_x $tree_y $root_net]
@@ -110,30 +126,24 @@ foreach side {0 1} {
     lassign [lane_slice $lane] west east
     set lane_x [expr {($west + $east) / 2.0}]
     set lane_net [tree_buffer clock_lane_$lane $tree_master $lane_x $tree_y $pair_net]
-    foreach quarter {0 1} {
-      set x [expr {$west + (2 * $quarter + 1) * ($east - $west) / 4.0}]
-      lappend tap_nets [tree_buffer clock_tap_${lane}_$quarter $tree_master $x $tree_y $lane_net]
-      lappend tap_x $x
-    }
-  }
-}
 
-# SINKS TO TAPS
-# Each register and clock gate joins the tap nearest to it along the die.
-foreach iterm $register_pins {
-  set pin_x [expr {double([lindex [$iterm getAvgXY] 1]) / [$block getDbUnitsPerMicron]}]
-  set nearest 0
-  for {set i 1} {$i < 8} {incr i} {
-    if {abs($pin_x - [lindex $tap_x $i]) < abs($pin_x - [lindex $tap_x $nearest])} {
-      set nearest $i
+    # TAPS
+    set pins [lsort -real -index 0 [dict get $lane_pins $lane]]
+    set count [expr {max(2, round([llength $pins] / double($tap_sinks)))}]
+    for {set tap 0} {$tap < $count} {incr tap} {
+      set group [lrange $pins [expr {$tap * [llength $pins] / $count}] [expr {($tap + 1) * [llength $pins] / $count - 1}]]
+      set x [lindex $group [expr {[llength $group] / 2}] 0]
+      set tap_net [tree_buffer clock_tap_${lane}_$tap $tree_master $x $tree_y $lane_net]
+      foreach pin $group {
+        [lindex $pin 1] connect $tap_net
+      }
+      puts [format "clock_tap_%d_%d at x = %.1f um: %d sinks" $lane $tap $x [llength $group]]
     }
   }
-  $iterm connect [lindex $tap_nets $nearest]
 }
 
 # WIDE SPACING ON THE TRUNK AND TREE
 set tech [ord::get_db_tech]
-set dbu [$tech getDbUnitsPerMicron]
 set widths {}
 set spacings {}
 foreach name {M6 M7} {
@@ -145,5 +155,25 @@ create_ndr -name clock_trunk -width $widths -spacing $spacings
 foreach net [$block getNets] {
   if {[regexp {^(core_clk|clock_(trunk|root|pair|lane)\S*)$} [$net getName]]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+}
+
+# NETS LEFT TO THE TREE BUILDER
+# The builder skips the nets of the binary tree. Otherwise it buffers each level again and pads the lighter taps
+# with delay buffers, about 230 ps in all (trial T1). It still builds and balances the trees below the taps.
+set tree_nets {}
+foreach net [$block getNets] {
+  if {[regexp {^clock_(root|pair_\d|lane_\d)_out$} [$net getName]]} {
+    lappend tree_nets [$net getName]
+  }
+}
+set_cts_config -skip_nets $tree_nets
+
+# CLOCK GATE SIZE
+# An ICGx1 drives its gated net slowly, and the balancer matches every free register to that arrival.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
   }
 }

@@ -9,16 +9,17 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# The supply enters on the M9 straps. M7 carries only a sparse set of straps to join M6 to the M8 and M9 mesh,
-# because it is the top signal layer.
+# The supply enters on the M9 straps. The M8 and M9 mesh carried 60% of the worst drop with 1.6 um straps at
+# 21.6 um (trial I1), so both layers take the widest strap that M8 allows at a pitch that divides the bump grid.
+# M7, the top signal layer, gets a strap pair every 10.8 um to join M6 to the mesh.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core_grid -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core_grid -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 6.0
+add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core_grid -layer M8 -width 2.0 -spacing 1.2 -pitch 7.2 -offset 4.0
+add_pdn_stripe -grid core_grid -layer M9 -width 2.0 -spacing 1.2 -pitch 7.2 -offset 6.0
 
 add_pdn_connect -grid core_grid -layers {M1 M2}
 add_pdn_connect -grid core_grid -layers {M2 M5}

@@ -14,8 +14,9 @@ estimate_parasitics -placement
 # The clock-gate clones of the tree stage join their original gate's test-enable net, so a leaf of the scan_en
 # tree that fed one gate now feeds up to a hundred spread over the die. The flow runs no design repair after
 # placement (SKIP_INCREMENTAL_REPAIR), and run R2's sign-off found 924 pins over the slew limit at the slow
-# corner, the worst of them clock-gate SE pins at 0.853 ns. The repair buffers those nets again.
-repair_design_helper
+# corner, the worst of them clock-gate SE pins at 0.853 ns. The repair buffers those nets again, with a margin
+# for the routed wire that placement estimates leave out.
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 estimate_parasitics -placement
 
 # SRAM CLOCKS

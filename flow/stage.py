@@ -27,7 +27,7 @@ STAGES = {
             "files": ["flow/cts_trunk.tcl", "flow/clock_gates.tcl", "flow/post_cts.tcl", "flow/clock_taps.tcl", "flow/clock_report.tcl",
                       "flow/slices.tcl"],
             "result": "4_cts.odb"},
-    "global_route": {"after": "cts", "sections": ["ROUTING"], "files": ["flow/grt_layers.tcl", "flow/clock_taps.tcl", "flow/clock_report.tcl"],
+    "global_route": {"after": "cts", "sections": ["ROUTING"], "files": ["flow/grt_layers.tcl", "flow/grt_repair.tcl", "flow/clock_taps.tcl", "flow/clock_report.tcl"],
                      "result": "5_1_grt.odb"},
     "route": {"after": "global_route", "sections": ["DETAILED ROUTING"], "files": [], "result": "5_route.odb"},
     "final": {"after": "route", "sections": ["FINAL"],
