@@ -69,8 +69,8 @@ MQ_DEPTH may be set from 24 to 48 after the first synthesis.
 
 The first synthesis, at MQ_DEPTH = 32, gave 76,029 cells (18,120 flops, 432 clock gates).
 A trial at MQ_DEPTH = 24 gave 68,898, so an entry costs about 890 cells, not the planned 350, because the walker keeps a context per entry and every lane a reference counter per entry.
-We set MQ_DEPTH = 24, the setting nearest to 50,000.
-The clock tree will add about 1,000 buffers (18,500 sinks at about 20 each) and hold repair 2,000 to 5,000 buffers, so we expect 72,000 to 75,000 instances after hold repair, about 45% over the requirement.
+We set MQ_DEPTH = 24, the setting nearest to 50,000, and the frozen netlist has 69,284 cells after synthesis.
+The clock tree adds about 1,500 cells (buffers, gate clones and scan_en group buffers) and hold repair at most 4,000 buffers, so the routed database is planned at 76,000 to 78,000 cells, about 55% over the requirement's 50,000.
 Most of the excess is in the four 128-bit lanes, each holding about 2,800 flops: two skid entries, the decision stage, the drain's held word, the two-entry AXI pin stage and a 16-entry ring of write addresses for the first-error record.
 The outline in section Floorplan was recomputed from the netlist of the frozen RTL, and it is now fixed.
 
@@ -520,16 +520,19 @@ We use M1 rails, M5 and M6 straps with M5 over the macros to reach their M4 pins
 Signals use M2 to M7 and cross the macro strip on M5 and M7.
 Static drop is at most 2.5% per rail with 3 mW for each macro, and the macro power figure is an estimate from the typical-only models.
 
-The M8 and M9 straps are 1.6 um wide at a 21.6 um pitch, VDD and VSS side by side.
+The M8 and M9 straps are 2.0 um wide (the widest that M8 allows) at a 7.2 um pitch, VDD and VSS side by side, and M7 carries a strap pair every 10.8 um.
+With 1.6 um straps at 21.6 um the mesh carried 60% of the worst drop (trial I1), and M7 pairs every 21.6 um left the macro strip's centre too far from the mesh.
+The M7 straps take about 13% of the M7 tracks.
 No bump plan has been given for the block yet, so the drop is judged with bumps of our own choosing: two rows (y = 31.86 and 75.06 um) on a 43.2 um grid, the rails alternating, 11 bumps a rail.
-Each bump feeds its rail's M9 strap at three points 7 um apart under a 16 um pad.
+The 43.2 um bump pitch is six strap pitches, so every pad has a strap of its own rail at its centre.
+A pad layer above M9 joins each bump to every strap of its rail under its 16 um pad (three straps, two at the die's west end), and each of those straps is fed at three points 7 um apart.
 When the top gives its bump plan, the feed points in the sign-off configuration follow it.
 
 Clock tree
 ----------
 
 ``core_clk`` enters at the west edge and runs untapped with a wide-spacing rule to the die centre (x = 227.6 um on the frozen outline), through three BUFx16f repeaters about 75 um apart.
-There it splits into a balanced binary tree with equal branch lengths to eight taps, two a lane slice.
+There it splits into a balanced binary tree with equal branch lengths from the centre to a buffer at the middle of each lane slice.
 Every branch point is a fixed BUFx16f in the row 2.16 um above the macro strip (y = 77.5 um).
 
 =====  =================================  ===========
@@ -538,19 +541,44 @@ level  span                               length (um)
 trunk  west edge to centre                225
 1      centre to the lane-pair midpoints  125.5
 2      pair midpoint to the lane centres  50.3
-3      lane centre to its two taps        25.1
 =====  =================================  ===========
 
-The taps are at x = 26.7, 77.0, 127.2, 177.4, 277.7, 327.9, 378.1 and 428.4 um, each 201 um of branch from the centre, and the binary tree alone must bring them within 5 ps of each other.
-The floorplan is symmetric about the centre, so the branches need no detours.
-At about 50 ps per 100 um at SS the trunk and branches add about 200 ps, and the plan expected about 350 ps of insertion delay.
-A tree fed from one end would put lane 0 and lane 3 about 160 ps apart, far beyond 5% of the period (54 ps) allowed for the spread of the port registers.
+Each lane buffer drives that lane's taps, which are also fixed BUFx16f in the same row.
+The taps follow the sinks rather than the lane geometry.
+The hub, the crossbar and the bank logic put about 3,900 of the 4,400 direct clock sinks (registers on the free clock and clock gates) in lanes 1 and 2, and in run R3 one tap with eight per die carried 3,959 registers.
+A tap that much heavier than the rest gets a tree a level deeper, and the builder then pads every other tap to match it.
+So each lane gets one tap for about 400 direct sinks, at least two, and each tap sits at the median of an equal share of its lane's sinks along the die and takes exactly that share.
+On R3's placement this gives 14 taps (2, 6, 4 and 2 from west to east) of 112 to 423 direct sinks.
+The sinks of the centre slice join lane 1 or lane 2 by their side of the centre line.
 
-The tree builder makes the leaves below the taps and the gated nets, and balances them with delay buffers above the lighter taps.
-Before the tree is built, every clock gate with more than 16 registers is split into clones of at most 16, grouped by place, so that no gated tree is more than one buffer deep.
-Without that the 28 gates of the 128-bit lane registers (144 to 207 registers each) drove trees three levels deep, and their enables, launched from leaves, lost that depth.
+The tree builder skips the trunk and the binary tree's nets, so it neither buffers them again nor pads the taps (it added about 234 ps there in trial T1).
+It builds and balances the trees below the taps, clock gates included.
+Every clock gate is an ICGx4, because an ICGx1 drives its gated net slowly and the balancer matched every free register to that late arrival.
+Before the tree is built, every clock gate with more than 16 registers is split into clones of at most 16, grouped by place and placed among them, so that no gated tree is more than one buffer deep.
+The clones' test enables are regrouped by place as well, 16 to a BUFx4f among them hung on ``scan_en``, because a clone would otherwise stay on its original gate's ``scan_en`` leaf, which in run R3 drove 129 SE pins across the die.
 SRAM clock pins join the register tree about 50 ps earlier than the registers that feed them.
 That covers the macros' 50 ps hold time without buffer chains on their 1,600 inputs, and the SRAM inputs have over 250 ps of setup slack to give (estimate).
+
+Targets
+~~~~~~~
+
+The targets at SS are derived from the hold window that the tree opens at the port registers.
+Port inputs have a minimum input delay of 0 from the mean arrival at the port registers, and sign-off derates the capture clock late by 5%.
+At a mean insertion delay of 450 ps that opens about 0.05 x 450 = 23 ps, plus the hold time and the register's own offset from the mean, which one RVT BUFx2 with its wire covers at FF.
+With about 1,700 port input bits, one buffer each keeps hold repair under 4,000 buffers (about 5% of the cells), and R3's 735 ps needed two to three.
+
+=======================================  ==============================================
+item                                     target
+=======================================  ==============================================
+mean insertion delay at SS               at most 450 ps
+tap arrivals                             within 10 ps of each other
+port registers                           within 5% of the period (53.6 ps) of their mean, at every corner
+clock-pin slew at TT                     at most 60 ps
+hold buffers                             at most 4,000, counted by cause
+=======================================  ==============================================
+
+The trunk and binary tree alone reach about 290 ps at the taps (trial T1: port driver, seven BUFx16f stages of 28 to 42 ps and 326 um of wire), so the trees below the taps have about 160 ps, two buffer levels and a clock gate.
+The plan's first figure of 350 ps counted only the wire of the trunk and is withdrawn.
 
 ``fabric_clk`` feeds a small tree at the west end for the AHB side, about 200 flops.
 

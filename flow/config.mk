@@ -91,6 +91,10 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_repair.tcl
 # DETAILED ROUTING
 # The router runs to its end. Its first pass took 89 minutes on 12 cores in run R3.
 
+# ROUTED ECO
+# Sign-off's hold at FF came within 1 ps of the flow's in run R3, so the ECO keeps 2 ps of margin.
+export ECO_HOLD_MARGIN = 2
+
 # FINAL
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl

@@ -55,9 +55,17 @@ $(eval $(call flow_stage,global_route,cts,NUM_CORES=$(GLOBAL_ROUTE_CORES) SKIP_R
 $(eval $(call flow_stage,route,global_route,NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_))
 $(eval $(call flow_stage,final,route,SKIP_REPORT_METRICS=1 do-finish,6_))
 
+# ROUTED ECO
+# eco.tcl repairs the final database and routes what changed. The result is 6_1_fill.odb of the eco variant, and
+# the flow's final report and GDS steps run on it there, so sign-off reads the eco variant.
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/backstay_mmu/eco
+FLOW_ECO = run RUN_SCRIPT=$(FLOW_MK_DIR)/eco.tcl RUN_LOG_NAME_STEM=7_eco NUM_CORES=$(ROUTE_CORES) \
+  ECO_RESULTS_DIR=$(ECO_RESULTS) && $(ORFS) FLOW_VARIANT=eco SKIP_REPORT_METRICS=1 do-6_report
+$(eval $(call flow_stage,eco,final,$(FLOW_ECO),7_))
+
 .PHONY: gds
-gds: final
-	$(ORFS) do-gds
+gds: eco
+	$(ORFS) FLOW_VARIANT=eco do-gds
 
 # PICTURES
 FLOW_PICTURES_DB ?= $(PLACED_ODB)

@@ -1,14 +1,14 @@
 # OWN CHECKS BESIDE SIGN-OFF
-# Each check runs on the final database unless CHECK_DB names another one.
-CHECK_DB ?= $(FLOW_RESULTS)/6_final.odb
-CHECK_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+# Each check runs on the final database of the routed ECO unless CHECK_DB names another one.
+CHECK_DB ?= $(ECO_RESULTS)/6_final.odb
+CHECK_SPEF ?= $(ECO_RESULTS)/6_final.spef
 CHECK_WORK = $(FLOW_WORK)/checks
 CHECK_LIBS = $(shell $(MAKE) --no-print-directory -s -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefile $(FLOW_VARIABLES) \
   print-SLOW_LIB_FILES 2>/dev/null | sed -n 's/^SLOW_LIB_FILES: //p')
 CHECK_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(filter %_1x_220121a.lef,$(FLOW_LEFS))
 
 .PHONY: scan-shift scan-shift-placed four-state measure measure-cts measure-placed
-scan-shift: final
+scan-shift: eco
 	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/scan_shift.py --odb $(CHECK_DB) --chains $(FLOW_RESULTS)/scan_chains.json \
 	  --work $(CHECK_WORK)/scan_shift
 
@@ -19,7 +19,7 @@ scan-shift-placed: place
 four-state:
 	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/four_state.py --work $(CHECK_WORK)/four_state
 
-measure: final
+measure: eco
 	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/measure.py $(CHECK_DB) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --lib $(CHECK_LIBS)
 
 measure-cts: cts

@@ -33,6 +33,9 @@ STAGES = {
     "final": {"after": "route", "sections": ["FINAL"],
               "files": ["flow/layer_rc.tcl", "flow/final_timing.tcl", "flow/clock_taps.tcl", "flow/clock_report.tcl"],
               "result": "6_final.odb"},
+    "eco": {"after": "final", "sections": ["ROUTED ECO"],
+            "files": ["flow/eco.tcl", "flow/layer_rc.tcl", "flow/final_timing.tcl", "flow/clock_taps.tcl", "flow/clock_report.tcl"],
+            "result": "../eco/6_final.odb"},
 }
 
 

@@ -1,0 +1,131 @@
+# ROUTED ECO
+# Runs on the final database of the base flow and writes 6_1_fill.odb of the eco variant, which the flow's final
+# report and GDS steps then take. The fixes follow the reference note on timing ECO order: design rules with the
+# clock nets first, then setup, then hold, then an incremental detailed route of what changed.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set_propagated_clock [all_clocks]
+set_thread_count $::env(NUM_CORES)
+set eco_dir $::env(ECO_RESULTS_DIR)
+file mkdir $eco_dir
+
+# PARASITICS
+# The final report extracts one SPEF from the platform's rules, and each corner reads it.
+foreach scene [sta::scenes] {
+  read_spef -corner $scene $::env(RESULTS_DIR)/6_final.spef
+}
+
+proc eco_report {title} {
+  puts "ECO $title"
+  report_worst_slack -max
+  report_tns -max
+  report_worst_slack -min
+  report_tns -min
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+eco_report "before"
+
+# NET SIGNATURES
+# A net whose pins change or move is rerouted from scratch. Its signature is the list of its pins and their places.
+proc net_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+set signatures_before [net_signatures]
+
+remove_fillers
+global_route -start_incremental
+
+# DESIGN RULES, CLOCK NETS FIRST
+repair_clock_nets
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+
+# SETUP
+repair_timing -setup -setup_margin 0 -verbose
+
+# HOLD
+# Hold buffers are RVT, as in the tree stage.
+set fast_buffers [get_lib_cells {*/BUF*_ASAP7_75t_L */BUF*_ASAP7_75t_SL}]
+set_dont_use $fast_buffers
+if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose} message]} {
+  puts "Hold repair stopped: $message"
+}
+unset_dont_use $fast_buffers
+
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# TOUCHED NETS
+set block [ord::get_db_block]
+set signatures_after [net_signatures]
+set touched {}
+dict for {name pins} $signatures_after {
+  if {![dict exists $signatures_before $name] || [dict get $signatures_before $name] ne $pins} {
+    lappend touched $name
+  }
+}
+proc destroy_wires {names} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+puts "ECO touched nets: [llength $touched], wires removed: [destroy_wires $touched]"
+eco_report "after repair, global-route parasitics on touched nets"
+
+# INCREMENTAL DETAILED ROUTE
+# The router can stop with DRT-1231 on a pin without an access point on a net that the ECO did not touch. The
+# nets of that instance lose their wires too, and the route runs again.
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -or_seed $::env(OR_SEED) -verbose 1]
+for {set attempt 0} {$attempt < 4} {incr attempt} {
+  if {![catch {detailed_route {*}$route_args} message]} {
+    break
+  }
+  puts "Detailed route stopped: $message"
+  set names {}
+  foreach word [regexp -all -inline {[^\s,]+} $message] {
+    set word [string trim $word "'\"()."]
+    set inst [$block findInst [lindex [split $word /] 0]]
+    if {$inst ne "NULL"} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+          lappend names [[$iterm getNet] getName]
+        }
+      }
+    }
+  }
+  if {![llength $names]} {
+    error "detailed route failed and its message names no instance: $message"
+  }
+  puts "Rerouting the nets of the instances named: [destroy_wires [lsort -unique $names]] wires removed"
+}
+if {$attempt == 4} {
+  error "detailed route failed four times"
+}
+
+# FILL AND SUPPLY
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $eco_dir/6_1_fill.odb
+write_sdc -no_timestamp $eco_dir/6_1_fill.sdc
