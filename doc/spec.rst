@@ -559,6 +559,12 @@ The clones' test enables are regrouped by place as well, 16 to a BUFx4f among th
 SRAM clock pins join the register tree about 50 ps earlier than the registers that feed them.
 That covers the macros' 50 ps hold time without buffer chains on their 1,600 inputs, and the SRAM inputs have over 250 ps of setup slack to give (estimate).
 
+The port registers are those that capture a clocked path from an input port or launch a path to an output port in mode func, because port budgets count from the mean clock arrival and a port register's offset from it comes out of the port path's budget.
+The reset pins' bounded paths to their synchronizers do not count, nor do clock gates, macros and registers that a port reaches only through a clock gate's enable.
+The first and last flop of each scan chain count, because their paths from ``scan_in`` and to ``scan_out`` stay timed in func with ``scan_en`` held low.
+A register's arrival is taken midway between its early and late arrival, and at every corner every port register must lie within 5% of the period (53.6 ps on core, 250 ps on fabric) of the mean arrival of all registers on its clock.
+On run R3 this set has 2,859 core registers, and 3,021 more that an earlier trace from the pins counted all lay behind clock gate enables.
+
 Targets
 ~~~~~~~
 

@@ -43,6 +43,11 @@ proc net_signatures {} {
   return $signatures
 }
 set signatures_before [net_signatures]
+set block [ord::get_db_block]
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
 
 remove_fillers
 global_route -start_incremental
@@ -63,12 +68,27 @@ if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose} m
 }
 unset_dont_use $fast_buffers
 
+# LEGALIZATION
+# Cells that the repairs left as they were are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name] &&
+      [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # TOUCHED NETS
-set block [ord::get_db_block]
+# Global routing has already dropped the wires of the nets that it rerouted. Any other net whose pins changed or
+# moved loses its wires here.
 set signatures_after [net_signatures]
 set touched {}
 dict for {name pins} $signatures_after {

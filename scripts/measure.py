@@ -13,10 +13,10 @@ UTILIZATION_SPREAD = 1.0  # rounding of the outline to sites and rows
 ASPECT_RATIO = 4.5
 ASPECT_SPREAD = 0.01
 SLVT_SHARE = 28.0
-CORE_PERIOD = 1071.8
-PORT_SKEW = 0.05 * CORE_PERIOD
+PORT_SKEW_SHARE = 0.05  # of the clock's period, about the mean arrival of all its registers
 
 SCRIPT = Path(__file__).with_name("measure.tcl")
+FUNC_SDC = Path(__file__).resolve().parents[1] / "constraints" / "func.sdc"
 
 
 def run_openroad(environment, timeout):
@@ -58,7 +58,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("database", type=Path)
     parser.add_argument("--floorplan", type=Path, help="database for the starting utilization")
-    parser.add_argument("--sdc", type=Path)
+    parser.add_argument("--sdc", type=Path, default=FUNC_SDC, help="constraints of mode func")
     parser.add_argument("--spef", type=Path)
     parser.add_argument("--lib", nargs="*", default=[])
     parser.add_argument("--lef", nargs="*", default=[])
@@ -67,15 +67,14 @@ def main():
     args = parser.parse_args()
 
     floorplan = args.floorplan or args.database.with_name("2_floorplan.odb")
-    sdc = args.sdc or args.database.with_suffix(".sdc")
-    for path in [args.database, floorplan] + ([args.spef] if args.spef else []):
+    for path in [args.database, floorplan, args.sdc] + ([args.spef] if args.spef else []):
         if not path.is_file():
             sys.exit(f"FAIL {path} does not exist")
 
     # OPENROAD RUNS
     start = run_openroad({**database_environment(floorplan, args.lef), "MEASURE_AREA_ONLY": "1"}, args.timeout)
     environment = database_environment(args.database, args.lef)
-    environment["MEASURE_SDC"] = str(sdc)
+    environment["MEASURE_SDC"] = str(args.sdc)
     environment["MEASURE_LIBS"] = " ".join(args.lib)
     environment["FLOW_HOME"] = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     if args.spef:
@@ -117,25 +116,57 @@ def main():
     # CLOCK TREE AT THE PORT REGISTERS
     tree = values.get("clock_tree", ["missing"])[0]
     if tree == "built":
-        registers = number(values, "port_registers")
-        arrivals = []
-        for line in values.get("arrival", []):
-            value = line.split(" ", 1)[0]
+        periods = {}
+        for line in values.get("period", []):
+            clock, _, period = line.partition(" ")
             try:
-                arrivals.append(float(value))
+                periods[clock] = float(period)
             except ValueError:
-                sys.exit(f"FAIL no clock arrival at port register {line.split(' ', 1)[-1]}")
-        if not arrivals or len(arrivals) != registers:
-            sys.exit(f"FAIL clock arrival found at {len(arrivals)} of {registers:.0f} port registers")
-        skew = max(arrivals) - min(arrivals)
-        row("port registers", f"{len(arrivals)}")
-        row("port register skew", f"{skew:.1f} ps", f"<= {PORT_SKEW:.1f} ps", skew <= PORT_SKEW)
-        row("insertion delay min / mean / max",
-            f"{min(arrivals):.1f} / {statistics.mean(arrivals):.1f} / {max(arrivals):.1f} ps")
+                sys.exit(f"FAIL cannot read the period of {clock}: {period!r}")
+        arrivals = {}
+        unclocked = []
+        for line in values.get("sink", []):
+            clock, early, late, name = line.split(" ", 3)
+            if clock == "none":
+                unclocked.append(name)
+                continue
+            try:
+                arrivals[name] = (clock, (float(early) + float(late)) / 2)
+            except ValueError:
+                sys.exit(f"FAIL no clock arrival at register {name} ({early}, {late})")
+        if not arrivals:
+            sys.exit("FAIL openroad printed no clock arrival")
+        port_registers = values.get("port_register", [])
+        if not port_registers:
+            sys.exit("FAIL openroad found no port register")
+        if missing := [name for name in port_registers if name not in arrivals]:
+            sys.exit(f"FAIL no clock arrival at {len(missing)} port registers, first {missing[0]}")
+
+        for clock in sorted(periods):
+            times = [time for owner, time in arrivals.values() if owner == clock]
+            at_ports = [(arrivals[name][1], name) for name in port_registers if arrivals[name][0] == clock]
+            if not times:
+                continue
+            if not at_ports:
+                row(f"port registers ({clock})", "0")
+                continue
+            mean = statistics.mean(times)
+            limit = PORT_SKEW_SHARE * periods[clock]
+            spread, name = max((abs(time - mean), name) for time, name in at_ports)
+            over = sum(abs(time - mean) > limit for time, _ in at_ports)
+            row(f"port registers ({clock})", f"{len(at_ports)}, {over} over")
+            row(f"port register skew ({clock})", f"{spread:.1f} ps", f"<= {limit:.1f} ps", spread <= limit)
+            row(f"  worst ({clock})", f"{name} at {arrivals[name][1]:.1f} ps")
+            row(f"insertion delay ({clock}) min / mean / max",
+                f"{min(times):.1f} / {mean:.1f} / {max(times):.1f} ps")
+        if not any(item.startswith("port register skew") for item, *_ in rows):
+            sys.exit("FAIL no clock reaches a port register")
+        if unclocked:
+            row("registers without one clock", f"{len(unclocked)}")
     elif tree == "none":
         # A placed database is measured with the clock items marked, never passed.
         skipped = "not measured" if args.no_clock_tree else False
-        row("port register skew", "no clock tree", f"<= {PORT_SKEW:.1f} ps", skipped)
+        row("port register skew", "no clock tree", f"<= {100 * PORT_SKEW_SHARE:.0f} % of period", skipped)
         row("insertion delay", "no clock tree", "", skipped)
     else:
         sys.exit("FAIL openroad printed no clock tree state")
@@ -153,9 +184,10 @@ def main():
     # TABLE
     width = max(len(item) for item, *_ in rows)
     measured_width = max(len(measured) for _, measured, *_ in rows)
-    print(f"{'item':<{width}}  {'measured':<{measured_width}}  {'target':<14}  result")
+    target_width = max(len(target) for _, _, target, _ in rows)
+    print(f"{'item':<{width}}  {'measured':<{measured_width}}  {'target':<{target_width}}  result")
     for item, measured, target, result in rows:
-        print(f"{item:<{width}}  {measured:<{measured_width}}  {target:<14}  {result}".rstrip())
+        print(f"{item:<{width}}  {measured:<{measured_width}}  {target:<{target_width}}  {result}".rstrip())
     if faults:
         print(f"measure: FAIL ({', '.join(faults)})")
         return 1

@@ -94,65 +94,64 @@ if {!$tree} {
 }
 puts "MEASURE clock_tree built"
 
-# PORT REGISTERS
-# The registers at the far end of the logic from each binning and AXI port, in either direction.
-proc is_register {inst} {
-  set master [$inst getMaster]
-  expr {![$master isBlock] && [$master findMTerm CLK] ne "NULL" && ![string match ICG* [$master getName]]}
-}
-
-set registers {}
-foreach bterm [$block getBTerms] {
-  if {![regexp {^(bin[0-3]|axi_wr[0-3]|axi_pt)_} [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
-  set input [expr {[$bterm getIoType] eq "INPUT"}]
-  set todo [list [$bterm getNet]]
-  set seen {}
-  while {[llength $todo]} {
-    set todo [lassign $todo net]
-    if {[dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      if {[is_register $inst]} {
-        dict set registers [string map {\\ ""} [$inst getName]] 1
-        continue
-      }
-      if {[[$inst getMaster] isBlock]} continue
-      foreach pin [$inst getITerms] {
-        if {($input ? [$pin isOutputSignal] : [$pin isInputSignal]) && [$pin getNet] ne "NULL"} {
-          lappend todo [$pin getNet]
-        }
-      }
-    }
-  }
-}
-puts "MEASURE port_registers [dict size $registers]"
-
-# CLOCK ARRIVAL AT THE PORT REGISTERS
+# TIMING IN MODE FUNC
 if {![llength $::env(MEASURE_LIBS)]} { error "no Liberty files given" }
 foreach lib $::env(MEASURE_LIBS) { read_liberty $lib }
-read_sdc $::env(MEASURE_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 if {[info exists ::env(MEASURE_SPEF)]} {
   read_spef $::env(MEASURE_SPEF)
 } else {
   estimate_parasitics -placement
 }
+# The mode's constraints pick their reference register by its propagated arrival, so they are read after the
+# parasitics and told that the tree is built.
+set clock_tree_built 1
+source $::env(MEASURE_SDC)
 set_propagated_clock [all_clocks]
 
 # read_spef leaves the timing graph unbuilt, and a pin property read before it exists crashes OpenSTA (signal
 # 11 in Graph::pinVertices on the final database), so a timing report builds it first.
 report_worst_slack -max
 
-set arrivals {}
-foreach pin [get_pins -hierarchical */CLK] {
-  regsub {/CLK$} [string map {\\ ""} [get_full_name $pin]] "" name
-  if {[dict exists $registers $name]} {
-    dict set arrivals $name [get_property $pin arrival_max_rise]
+foreach clock [all_clocks] {
+  puts "MEASURE period [get_name $clock] [get_property $clock period]"
+}
+
+# PORT REGISTERS
+# A port register captures a clocked path from an input port or launches a path to an output port. The reset
+# pins reach their synchronizers only through set_max_delay, and those paths do not count.
+set port_pins {}
+foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000000 \
+               -endpoint_path_count 1] {
+  if {[$end is_check] && ![$end is_path_delay]} {
+    dict set port_pins [get_full_name [get_property $end endpoint_clock_pin]] 1
   }
 }
-puts "MEASURE timed_registers [dict size $arrivals]"
-foreach {name arrival} $arrivals {
-  puts "MEASURE arrival $arrival $name"
+
+set timed_outputs {}
+foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000000 -endpoint_path_count 1] {
+  if {[$end is_output_delay]} { lappend timed_outputs [$end pin] }
+}
+if {![llength $timed_outputs]} { error "no output port is timed" }
+foreach pin [get_fanin -to $timed_outputs -startpoints_only -flat] {
+  dict set port_pins [get_full_name $pin] 1
+}
+
+# CLOCK ARRIVAL AT THE REGISTERS
+# Clock gates and macros are no sinks of the tree. A register's arrival is taken midway between its early and
+# late rising edge, which holds only for rising-edge flops, so any other sequential cell stops the measure.
+foreach pin [get_pins -hierarchical */CLK] {
+  set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
+  if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+  set name [string map {\\ ""} [get_full_name $pin]]
+  if {![regexp {^(DFFH|SDFH)} [$master getName]]} { error "$name is on [$master getName], not a rising-edge flop" }
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1} {
+    puts "MEASURE sink none - - $name"
+  } else {
+    puts "MEASURE sink [get_name $clocks] [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] $name"
+  }
+  if {[dict exists $port_pins [get_full_name $pin]]} {
+    puts "MEASURE port_register $name"
+  }
 }
