@@ -10,6 +10,7 @@ all: place
 include flow/flow.mk
 include flow/measure.mk
 include model/model.mk
+include eco/b0.mk
 
 # FRONT END
 lint:

@@ -161,7 +161,7 @@ micro-TLB hit                            4 cycles
 L2 hit, any contention from other ports  8 cycles
 =======================================  ========
 
-The bounds apply to every write that issues directly.
+The bounds apply to every write that issues directly, in both revisions.
 A replayed write has no bound.
 Ready is low while a port drains, and a write is never accepted into a lane that is about to drain.
 
@@ -188,6 +188,7 @@ one address twice from one port                      both issue in acceptance or
 one address from two ports                           both issue, the bytes in memory are either port's (order free)
 L2 fill against lookup of the same page              the lookup hits or merges with the live entry, so the page keeps
                                                      exactly one PPN
+L2 fill against lookups of other pages, one bank     A0: the fill wins. B0: see section Revisions
 append against drain                                 no append during a drain; the write waits with ready low and is
                                                      decided after the drain
 write held by a full miss queue against a drain      the drain runs first; the write is allocated or merged afterwards
@@ -301,6 +302,32 @@ bit  name              set by
 ``fault_irq`` is high while any bit is set in both IRQ_STATUS and IRQ_ENABLE, synchronized to the fabric clock and driven from a flop.
 It follows a change within 4 fabric cycles.
 A fault lasting one core cycle sets the bit and so raises ``fault_irq``.
+
+Revisions
+=========
+
+A0 and B0 have the same ports, the same register map and the same rules everywhere but in one place, the L2 fill against lookups.
+REVISION reads 0xA0 in A0 and 0xB0 in B0.
+
+The rule depends on a port's replay count, the number of its writes that have been appended for replay and have neither issued (AWVALID high) nor been discarded.
+A port that accepts N writes to a page whose walk is held, and nothing else, holds N in its count once the last of them is appended, within 20 cycles of its acceptance.
+
+The outcome when a fill is due in a bank in the same cycle as lookups to that bank:
+
+=================================================  ==================================  ========================================
+lookups in the cycle                               A0                                  B0
+=================================================  ==================================  ========================================
+none from a port with a replay count above 48      fill first, lookups wait a cycle    as A0
+one or more from ports with a count above 48       fill first, lookups wait a cycle    one of those ports' lookups first (round
+                                                                                       robin), the fill and every other lookup
+                                                                                       wait a cycle
+the fill has already lost four cycles              does not arise                      fill first, lookups wait a cycle
+=================================================  ==================================  ========================================
+
+* The count is taken one cycle before the arbitration. A port that has just reached 49 gains priority a cycle later, and a port at exactly 48 never has it.
+* A fill in B0 is written at most four cycles after the cycle in which A0 would write it, so the replays of its page can issue up to four cycles later than in A0.
+* The L2 hit bound of 8 cycles holds in both revisions, for ports with and without a backlog. In B0 a lookup from a port with a count above 48 is never delayed by a fill that has waited fewer than four cycles, so with no other port looking up the same bank it takes 4 cycles.
+* A lookup of the page that a waiting fill will write misses, and the write replays or issues with the page's one PPN, as in A0. No write is lost or issued to another page.
 
 Reset behaviour at the ports
 ============================

@@ -69,22 +69,43 @@ It contains:
 * the lane's flush and drain, with allocation requests held off while a drain is due or runs;
 * a walker that advances one entry a cycle (walk, grant, entry write, fill, completion) or fails a walk.
 
-It leaves out lanes 2 and 3, the other banks, micro-TLB capacity (a lane's micro-TLB holds every page it has seen), the drain's read-ahead (the model drains one word a cycle straight from the head), the walk cache and level-1 reads, the free stack, heap enable and disable, the B0 arbiter, the W and B channels and both resets.
+It leaves out lanes 2 and 3, the other banks, micro-TLB capacity (a lane's micro-TLB holds every page it has seen), the drain's read-ahead (the model drains one word a cycle straight from the head), the walk cache and level-1 reads, the free stack, heap enable and disable, the W and B channels and both resets.
 A micro-TLB hit that matches a faulted entry is not reached at these sizes, because it needs an eviction and a fault in one run.
+
+Stepping B0
+-----------
+
+``B0_ARBITER`` switches the bank to the B0 arbiter of Backstay-MMU Specification, section ECO B0.
+Each lane's backlog flag is registered from its FIFO count at every edge, so the bank acts on the count one edge old, as in the RTL.
+A due fill loses its cycle when a lookup from a flagged lane is waiting and the fill has lost fewer than ``FILL_WAIT_LIMIT`` cycles.
+The round robin then runs among the flagged lanes only, and the wait count clears when the fill is written.
+
+The FIFO holds two words, so ``BACKLOG_ABOVE`` is 0 and stands for the RTL's 48: a lane with any word in its FIFO is flagged.
+That flags lanes in more states than the RTL does, which covers the RTL's cases, because a flag only chooses between two orders that are both legal at the bank.
+With two lanes a fill loses at most two cycles, because a lane granted at one edge cannot present a new lookup for the next two.
+We checked this once with the invariant ``fill_wait <= 2`` added by hand to the first B0 run, which passed with the same 1,889,754 states and reached a wait of 2.
+The second B0 run therefore sets ``FILL_WAIT_LIMIT`` to 1, so that the forced write is reached, and the RTL's limit of 4 is checked only as a bound that the model never meets.
+
+Three covers belong to B0: a due fill that loses a cycle to a flagged lookup, a lookup of the very page whose fill is held off, and a fill that is due with a flagged lookup waiting after it has lost ``FILL_WAIT_LIMIT`` cycles.
+The last is reached only in the second run.
 
 Runs
 ====
 
-The figures below come from ``make model`` with Rumur 2025.02.02 and 4 threads.
-The time is the checker's own, without the C compile (about 35 s a model), and the whole of ``make model`` took 422 s.
+The figures below come from ``make model`` with Rumur 2025.02.02.
+The first three rows ran with 4 threads, and the whole of ``make model`` then took 422 s.
+The B0 rows ran with 2 threads (``make model-pipeline-b0 model-pipeline-b0-forced MODEL_THREADS=2``).
+The time is the checker's own, without the C compile (under a minute a model).
 
-=======================  ============================================  =========  ===========  ========
-run                      configuration                                 states     rules fired  time (s)
-=======================  ============================================  =========  ===========  ========
-replay_messages          2 lanes, 2 entries, 3 pages, 2 writes a lane  2,538,150  12,203,140   33
-replay_pipeline          AW stalls, writes 3 and 2                     1,735,975  6,691,799    94
-replay_pipeline_faults   walk faults, writes 2 and 2, liveness         480,497    981,490      104
-=======================  ============================================  =========  ===========  ========
+=========================  ============================================  =========  ===========  ========
+run                        configuration                                 states     rules fired  time (s)
+=========================  ============================================  =========  ===========  ========
+replay_messages            2 lanes, 2 entries, 3 pages, 2 writes a lane  2,538,150  12,203,140   33
+replay_pipeline            AW stalls, writes 3 and 2                     1,735,975  6,691,799    94
+replay_pipeline_faults     walk faults, writes 2 and 2, liveness         480,497    981,490      104
+replay_pipeline_b0         as replay_pipeline, B0 arbiter, limit 4       1,889,754  7,605,857    186
+replay_pipeline_b0_forced  as replay_pipeline, B0 arbiter, limit 1       1,889,777  7,605,799    200
+=========================  ============================================  =========  ===========  ========
 
 Decisions
 =========
@@ -99,6 +120,7 @@ The models made us settle the following, and each one stands in Backstay-MMU Spe
 * A write held by a full miss queue lets its lane drain, and asks for allocation only once the drain has stopped. A drain starts only when no allocation request has been raised for two cycles, so no grant arrives during a drain.
 * No write is accepted and nothing is appended while a lane drains.
 * The walker fills the L2 before it reports an entry done, and fills to one bank are at least 5 cycles apart (section Pipeline).
+* In B0 the bank reads the backlog flag, registered from the FIFO count, not the count itself, and a held-off fill gives its cycle only to flagged lanes. The wait count clears at the fill's write (section ECO B0).
 
 The leave delay
 ===============
@@ -170,3 +192,6 @@ The first versions of the models found two faults in the plan, and both are now 
 * A lane appended a write in the same cycle in which its drain read the FIFO, which the single SRAM port cannot do. No append during a drain fixes it (``m_append_during_drain``).
 
 With the rules as they now stand in the specification, both models pass, and every seeded fault above ends in its counterexample.
+Both B0 runs passed at their first attempt, with no counterexample, so the B0 arbiter adds no bench test from the models.
+The A0 configuration of the pipeline model, run again after the B0 option was added (2 threads, 188 s), gives the same 1,735,975 states and 6,691,799 rules as before, so the B0 fields stay constant when the option is off.
+The message model, ``replay_pipeline_faults`` and the seeded faults were not run again, and the seeded faults have not been run with ``B0_ARBITER`` set.

@@ -100,6 +100,7 @@ An uncontended L2 hit takes 4 cycles.
 The bank arbiter serves lookups round-robin, so a lookup waits at most for the three other lanes.
 In A0 a fill wins when it is allowed, and fills to one bank are at least 5 cycles apart, counted from the cycle in which a fill is written.
 At most one fill therefore falls in a lookup's wait, so a lookup waits at most 4 cycles (three lookups and one fill), which gives 4 + 4 = 8 cycles against a limit of 8.
+In B0 a due fill can give way to lookups from lanes with a replay backlog, and the bound still holds (section ECO B0).
 A fill that is not taken keeps its place in the bank's fill register, and the walker waits for it before it reports completion.
 
 These bounds hold for every write that issues directly with AWREADY and WREADY high.
@@ -598,12 +599,118 @@ Hold buffers are RVT.
 ECO B0
 ======
 
-B0 changes the bank arbiter.
-A lookup from a lane whose replay FIFO holds more than 48 writes wins over a fill, and a fill waits at most four cycles.
-The occupancy register of each lane already sits near its FIFO, and the bank channel keeps at least 25% free sites for the wait counter and flag registers (under 150 cells expected).
-The ECO keeps macros, pins, the power grid and the clock tree, adds its flops to existing clock leaves and scan chains, and must disturb at most 400 instances.
-The REVISION register tells the testbench which rule to check.
+B0 changes only the lookup arbiter of each L2 bank.
+In A0 a fill that is due always takes the bank's SRAM port.
+In B0 a lookup from a lane whose replay FIFO holds more than 48 writes takes the port ahead of a due fill, and a fill waits at most four cycles.
+The fill register, the fill spacing, the way choice, the sweep and every other unit are as in A0.
 
-A fill delayed by lookups in B0 never meets a second fill, because the bank's single fill register releases a fill only at its SRAM write, and the bank writes the next fill no sooner than five cycles after that.
-An L2 hit in B0 still waits at most for three other lanes and one fill, so the 8-cycle bound holds.
-The bench's ``revision_arbitration`` test checks the B0 rule when REVISION reads 0xB0, and has run only on A0.
+The ECO keeps macros, pins, the power grid and the clock tree, adds its flops to existing clock leaves and scan chains, and must disturb at most 400 instances.
+The bank channel keeps at least 25% free sites for the new cells (under 150 expected).
+The REVISION register reads 0xB0, so the testbench knows which rule to check.
+
+Backlog flag
+------------
+
+The arbiter reads the occupancy register of each lane's replay FIFO, ``count`` in ``mmu_replay_fifo``, which A0 already has and brings to the top level as ``replay_count``.
+A word counts from the edge at which it is appended to the edge at which it reaches the AW register or is discarded.
+A word that the drain has read ahead but not yet issued still counts, and a write in the decision register that is about to be appended does not.
+
+Bank P sits in lane P's slice beside that lane's FIFO, so it registers lane P's flag (``slice_backlog``) and sends it to all four banks.
+The flag is loaded at every edge with ``replay_count > 48``.
+It is therefore one cycle behind the count register, and the arbiter in a cycle acts on the count as it stood after the previous edge.
+
+=================================  ====================================================
+count register after edge t        flag in the cycle after edge t + 1
+=================================  ====================================================
+48 or fewer                        low: the lane has no priority over a fill
+49 or more                         high: the lane's lookup wins over a due fill
+=================================  ====================================================
+
+A FIFO that holds exactly 48 words never wins over a fill.
+Both the count and the flag reset to 0.
+
+Arbitration
+-----------
+
+A fill is due in a cycle in which the fill register is full, the spacing since the bank's last fill write has run out and no sweep runs.
+This is the cycle in which A0 writes it.
+A lookup is eligible when its lane requests this bank and was not granted at the previous edge.
+
+============  ================================  ================  ===================================================
+fill          eligible lookups                  fill wait         outcome
+============  ================================  ================  ===================================================
+not due       any                               any               round robin among all eligible lanes, as in A0
+due           none with its lane's flag high    any               fill written, every lookup waits
+due           one or more with the flag high    0 to 3            round robin among the flagged lanes only, the
+                                                                  others wait, fill waits and its wait count rises
+due           any                               4                 fill written, every lookup waits
+============  ================================  ================  ===================================================
+
+* One round-robin pointer (the last lane granted) serves both kinds of cycle, so a grant to a flagged lane moves it as any grant does.
+* A flag gives no priority among lanes when no fill is due, and flagged lanes have no order among themselves other than the round robin.
+* The wait count (``fill_wait``, 3 bits) counts the due cycles that the fill has lost and clears when the fill is written. The fill is therefore written at the latest in its fifth due cycle, four cycles after it would have been written in A0.
+* The walker sees ``fill_ready`` in the cycle of the write, as in A0, so the entry turns done at the hub two edges after the write, at most four cycles later than in A0.
+* The next fill of the bank is written no sooner than five cycles after the previous write, counted from the write, as in A0.
+
+A fill delayed by lookups never meets a second fill.
+The walker has one fill outstanding at a time, and the bank's single fill register releases it only at its SRAM write.
+
+Lookups while a fill waits
+--------------------------
+
+A lookup granted while the fill waits reads the set as it stood before the fill.
+The fill is written at the edge after its write cycle, and a lookup granted in a later cycle reads the new word.
+
+* A lookup of the fill's own page misses. Its entry is live and not done, because the hub marks it done only two edges after the write. The lane decides from its pending result as in section Pending check and decision, so the write is appended and replayed with the entry's PPN, or issues directly with that PPN if its decision comes after the entry has turned done and the lane holds no reference. It never allocates a second entry for the page while the first is live.
+* If the decision is held so long by AW back-pressure that the entry has already left, the write allocates again, and the walk finds the level-2 entry present and completes with the same PPN. A0 has the same case for a lookup granted just before a fill.
+* A lookup of another page in the same set hits or misses on the old contents. If the fill then overwrites the way that hit, the hit's PPN is still the page's mapping, because a mapping changes only while its heap is disabled, and the L2 is swept before the heap is enabled again.
+
+No lookup returns a translation that the page table no longer holds, and no write is lost.
+
+L2 hit bound in B0
+------------------
+
+An L2 hit still takes at most 8 cycles.
+A lookup accepted at edge 0 is eligible from cycle 0 (the cycle after edge 0), and if it is granted in cycle k, AWVALID is high from edge k + 4.
+A lookup can lose a cycle only to a lookup of another lane or to a fill write, because every due cycle that the fill loses is won by a lookup.
+
+* A lane granted in cycle c can be eligible again in cycle c + 4 at the earliest (response at edge c + 2, decision at c + 3, next handshake at c + 4).
+* In cycles 0 to 3 each of the three other lanes wins at most once, so at most three lookups and one fill write take those cycles.
+* If all four are taken, one of them is a fill write, so no fill is due in cycle 4. Cycle 4 is then a plain round-robin cycle, every other lane has been granted since the lookup started waiting, and the round robin puts the waiting lane first.
+
+The worst case, worked for lane 0 in bank 1, has lanes 1, 2 and 3 also waiting for bank 1, lanes 1 and 2 flagged, the pointer on lane 0, and a fill that becomes due in cycle 0.
+
+=====  =================  ==================================  ======================
+cycle  fill               arbitration                         result
+=====  =================  ==================================  ======================
+0      due, wait 0        flagged lanes 1 and 2 contend       lane 1 granted, wait 1
+1      due, wait 1        lane 2 is the only flagged lane     lane 2 granted, wait 2
+                          (lane 1 was granted at edge 1)
+2      due, wait 2        no flagged lane eligible            fill written, wait 0
+3      spacing            lanes 0 and 3, pointer on lane 2    lane 3 granted
+4      spacing            lane 0 first after lane 3           lane 0 granted
+5                                                             SRAM read latched
+6                                                             tag compare registered
+7                                                             decision register
+8                                                             AWVALID high
+=====  =================  ==================================  ======================
+
+The 8 cycles are those of A0's worst case, in which the fill is written in cycle 0 and lanes 1, 2 and 3 are granted in cycles 1 to 3.
+A flagged lookup loses a cycle to a due fill only when that fill has already waited four cycles.
+
+Cells and names
+---------------
+
+The ECO adds, in each bank, the flag register of its slice's lane, the 3-bit wait counter, the compare against 48 and the selection of the contending lanes, 16 flops in all.
+A synthesis of ``mmu_l2_bank`` alone with Yosys, mapped to the kit's LVT cells at SS, gives 590 cells (116 flops) in A0 and 624 (120 flops) in B0.
+The four banks therefore grow by about 136 cells, and the top level adds only wires.
+Every A0 register keeps its name, so that the netlist ECO finds the changed cones (the bank's ``fill_write`` logic, the round robin and ``lookup_grant``, ``last_lane`` and the SRAM enables).
+The RTL change is the patch in ``eco/`` applied to a copy of the A0 RTL, and ``make b0-rtl`` builds that copy.
+
+B0 lengthens one path that A0 keeps short.
+In A0 ``fill_write`` comes from the bank's own registers, and in B0 it also depends on the lanes' requests and on the four flags, one of which comes from a bank channel up to about 320 um away.
+``fill_write`` selects the SRAM address, enables and write data, so that path gains the flag wire and about three gates.
+The SRAM inputs had over 250 ps of setup slack in the A0 estimate, and the timing run on the B0 database must confirm that the path still meets.
+
+The bench's ``revision_arbitration`` test reads REVISION and, on 0xB0, checks that a lookup from a port holding 52 replays is never delayed by a fill.
+It has run on both revisions, on B0 with the A0 testbench.

@@ -15,6 +15,11 @@ PIPELINE_FAULTS := s/^  WALK_FAULTS: false;/  WALK_FAULTS: true;/;s/^  AW_STALLS
 MODEL_LEAVE_DELAY := 4
 PIPELINE_DELAY := s/^  LEAVE_DELAY: 4;/  LEAVE_DELAY: $(MODEL_LEAVE_DELAY);/
 
+# Stepping B0 runs the first configuration with the B0 bank arbiter. Two lanes hold off a fill for
+# two cycles at most, so a second B0 run sets the wait limit to 1 to reach the forced fill.
+PIPELINE_B0 := s/^  B0_ARBITER: false;/  B0_ARBITER: true;/
+PIPELINE_B0_FORCED := $(PIPELINE_B0);s/^  FILL_WAIT_LIMIT: 4;/  FILL_WAIT_LIMIT: 1;/
+
 # SEEDED FAULTS
 # Each variant must end with the counterexample named here, which shows that the property
 # behind it can fail.
@@ -32,9 +37,10 @@ seeded_pipeline_4 := write issued out of order or twice
 seeded_pipeline_5 := replay buffer read and written in one cycle
 seeded_pipeline_6 := deadlock
 
-.PHONY: model model-tools model-messages model-pipeline model-pipeline-faults model-seeded
+.PHONY: model model-tools model-messages model-pipeline model-pipeline-faults model-pipeline-b0 \
+  model-pipeline-b0-forced model-seeded
 
-model: model-messages model-pipeline model-pipeline-faults
+model: model-messages model-pipeline model-pipeline-faults model-pipeline-b0 model-pipeline-b0-forced
 
 model-tools:
 	@command -v rumur > /dev/null || { apt-get update && apt-get install -y rumur; }
@@ -70,6 +76,12 @@ model-pipeline: model-tools
 
 model-pipeline-faults: model-tools
 	$(call run_model,replay_pipeline_faults,$(MODEL_SOURCE)/replay_pipeline.m,$(PIPELINE_FAULTS);$(PIPELINE_DELAY),WALK_FAULTS: true;,stuttering,)
+
+model-pipeline-b0: model-tools
+	$(call run_model,replay_pipeline_b0,$(MODEL_SOURCE)/replay_pipeline.m,$(PIPELINE_B0);$(PIPELINE_DELAY),B0_ARBITER: true;,stuttering,)
+
+model-pipeline-b0-forced: model-tools
+	$(call run_model,replay_pipeline_b0_forced,$(MODEL_SOURCE)/replay_pipeline.m,$(PIPELINE_B0_FORCED);$(PIPELINE_DELAY),FILL_WAIT_LIMIT: 1;,stuttering,)
 
 model-seeded: $(SEEDED_MESSAGES:%=model-seeded-messages-%) $(SEEDED_PIPELINE:%=model-seeded-pipeline-%)
 

@@ -14,6 +14,14 @@ const
   WALK_FAULTS: false;
   CHECK_PROGRESS: false;   -- liveness proof as well as the stuttering check
 
+-- STEPPING B0
+-- A lookup from a lane whose replay FIFO held more than BACKLOG_ABOVE words at the previous edge
+-- wins over a due fill, and a fill loses at most FILL_WAIT_LIMIT due cycles. BACKLOG_ABOVE stands
+-- for the RTL's 48 in a FIFO of two words.
+  B0_ARBITER: false;
+  BACKLOG_ABOVE: 0;
+  FILL_WAIT_LIMIT: 4;
+
 -- SEEDED FAULTS
 -- 0: none
 -- 1: no merge with the key allocated at the previous edge
@@ -36,6 +44,7 @@ type
   slot_t: 0..FIFO_DEPTH-1;
   age_t: 0..LEAVE_DELAY;
   spacing_t: 0..FILL_SPACING-1;
+  wait_t: 0..FILL_WAIT_LIMIT;
   walker_choice_t: 0..2*ENTRIES;  -- 0 idle, then advance entry, then fail entry
 
   entry_state_t: enum { FREE, WALK, GRANT, WRITE, FILL, COMPLETE, DRAIN, FAULT };
@@ -128,6 +137,8 @@ type
     end;
     fill_way: way_t;
     spacing: spacing_t;
+    fill_wait: wait_t;                   -- due cycles the fill has lost (B0)
+    backlog: array[lane_t] of boolean;   -- flag registered from the FIFO count (B0)
     lookup_last: lane_t;
     read_valid: boolean;                 -- SRAM address latched
     read_lane: lane_t;
@@ -380,6 +391,8 @@ var
   kind: decision_t;
   index: entry_t;
   out: ppn_t;
+  due: boolean;
+  deferred: boolean;
 begin
   n := s;
 
@@ -594,6 +607,12 @@ begin
     n.spacing := s.spacing - 1;
   end;
 
+  if B0_ARBITER then
+    for l: lane_t do
+      n.backlog[l] := s.lane[l].fifo_count > BACKLOG_ABOVE;
+    end;
+  end;
+
   candidates := 0;
   for f: entry_t do
     if candidates = 0 & s.entry[f].state = FILL then
@@ -601,17 +620,32 @@ begin
       e := f;
     end;
   end;
-  if candidates = 1 & s.spacing = 0 then
+  due := candidates = 1 & s.spacing = 0;
+  deferred := false;
+  if B0_ARBITER & due & s.fill_wait < FILL_WAIT_LIMIT then
+    for l: lane_t do
+      if s.lane[l].s0_valid & s.lane[l].s0_request & s.backlog[l] then
+        deferred := true;
+      end;
+    end;
+  end;
+  if due & !deferred then
     n.way[s.fill_way].valid := true;
     n.way[s.fill_way].page := s.entry[e].page;
     n.way[s.fill_way].ppn := s.entry[e].ppn;
     n.fill_way := WAYS - 1 - s.fill_way;
     n.spacing := FILL_SPACING - 1;
     n.entry[e].state := COMPLETE;
+    if B0_ARBITER then
+      n.fill_wait := 0;
+    end;
   else
+    if deferred then
+      n.fill_wait := s.fill_wait + 1;
+    end;
     candidates := 0;
     for l: lane_t do
-      if s.lane[l].s0_valid & s.lane[l].s0_request then
+      if s.lane[l].s0_valid & s.lane[l].s0_request & (!deferred | s.backlog[l]) then
         if candidates = 0 | l != s.lookup_last then
           pick := l;
         end;
@@ -791,6 +825,10 @@ begin
   end;
   s.fill_way := 0;
   s.spacing := 0;
+  s.fill_wait := 0;
+  for l: lane_t do
+    s.backlog[l] := false;
+  end;
   s.lookup_last := 0;
   s.read_valid := false;
   s.compare_valid := false;
@@ -911,6 +949,21 @@ cover "lookup held off by the fill of its own page"
     s.entry[e].state = COMPLETE & s.lane[l].s0_valid & s.lane[l].s0_request
     & s.lane[l].s0.page = s.entry[e].page
   end end;
+
+cover "due fill loses a cycle to a lookup from a lane with a backlog"
+  !B0_ARBITER | s.fill_wait > 0;
+
+cover "lookup of the page whose fill is held off"
+  !B0_ARBITER | (s.fill_wait > 0 & s.read_valid
+    & exists e: entry_t do
+        s.entry[e].state = FILL & s.entry[e].page = s.lane[s.read_lane].s0.page
+      end);
+
+-- Two lanes hold off a fill for two cycles at most, so the forced write needs a limit of 1 or 2.
+cover "fill due with a backlogged lookup after losing FILL_WAIT_LIMIT cycles"
+  !B0_ARBITER | FILL_WAIT_LIMIT > 2 | (s.fill_wait = FILL_WAIT_LIMIT & s.spacing = 0
+    & exists e: entry_t do s.entry[e].state = FILL end
+    & exists l: lane_t do s.lane[l].s0_valid & s.lane[l].s0_request & s.backlog[l] end);
 
 cover "walk of a page that is already mapped after the L2 lost it"
   exists e: entry_t do
