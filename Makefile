@@ -9,6 +9,7 @@ all: place
 
 include flow/flow.mk
 include flow/measure.mk
+include flow/views.mk
 include model/model.mk
 include eco/b0.mk
 

@@ -3,42 +3,211 @@ Backstay-MMU Integration Notes
 =================================
 
 The GPU places two instances of ``backstay_mmu``, one per binning cluster.
-Each instance has its own 16 heaps, its own page pool and its own register window.
+Each instance is one flat hard block with its own 16 heaps, its own page pool and its own register window.
 The driver gives each instance a pool ring of its own and never shares a page between the two pools.
 A heap ID is local to its instance, so the two instances may use the same heap numbers for different renders.
 
+We deliver two revisions of the block.
+A0 is the routed database of the frozen RTL, and B0 is derived from it by a functional ECO in the L2 bank arbiters.
+Both have the same outline, pins, power grid and clock tree, so one floorplan at the top serves both.
+
+The design is not signed off yet.
+Every figure marked R3 below comes from the A0 database of run R3, whose open items are listed at the end.
+
+Hand-off views
+==============
+
+Each revision's views are built from its final database into a folder per revision.
+
+==========================  ================================================================================
+file                        content
+==========================  ================================================================================
+``backstay_mmu.gds``        the final GDS, a copy of the flow's merged stream
+``backstay_mmu.lef``        abstract from ``write_abstract_lef -bloat_occupied_layers``: signal pins on M4
+                            and M5, supply pins on M9, and an obstruction over the whole block on M1 to M9
+``backstay_mmu.v``          final netlist without supply pins, taps, fillers and decaps
+``backstay_mmu_ss.lib``     timing model at SS, from ``write_timing_model``
+``backstay_mmu_tt.lib``     timing model at TT
+``backstay_mmu_ff.lib``     timing model at FF
+``backstay_mmu_ss.spef``    parasitics from OpenRCX with the kit's extraction rules, also ``_tt`` and ``_ff``
+``backstay_mmu_func.sdc``   functional constraints, written by OpenSTA from the block's own
+``backstay_mmu_shift.sdc``  scan shift constraints, written the same way
+``check.txt``               the read-back check of the views
+==========================  ================================================================================
+
+The views are built by make from the repository root.
+
+* ``make views`` builds A0's views in ``build/views/a0`` from the flow's final database, so ``make gds`` must have run first.
+* ``make views-b0`` builds B0's views in ``build/views/b0`` from the ECO's final database, which it expects in ``build/flow/results/asap7/backstay_mmu/b0`` (``B0_RESULTS`` moves it).
+* Any other database takes ``VIEWS_ODB``, ``VIEWS_GDS`` and ``VIEWS_DIR`` on the command line, and ``VIEWS_THREADS`` sets the threads of each session (2 by default).
+* ``make views-check`` reads the views back without rebuilding them, and ``make views-check-bad`` shows that check failing on the slow model given as the fast one.
+
+A missing database stops the build with a message.
+On R3's database the build took 17 minutes with two threads and under 2 GB a session, most of it in extraction, which runs once for each corner.
+
+The views are written as follows.
+
+* One OpenROAD session for each corner reads that corner's Liberty files, extracts the parasitics, reads them back and writes the timing model. With several corners in one session the fast model would take the slow clock-to-output, which hides hold misses at the top.
+* The timing models are written from the functional constraints with ``set_driving_cell`` removed, because ``write_timing_model`` counts an input's driving cell into every arc from it, the clock ports included. The models carry no port driver, no port load and no derate, and their output arcs are tables over the load.
+* The models cover functional mode only (``scan_en`` held at 0). Scan shift is given by its SDC alone.
+* ASAP7 ships one set of extraction rules, so the three SPEF files carry the same RC and differ only in their header.
+* The SDC files are in ps and fF. Their port delays refer to the clock pin of the register nearest the mean clock arrival at SS (``-reference_pin``), which the block's constraints pick from the parasitics, so each file belongs to the database it was written from.
+
+Corners and conditions
+======================
+
+======  ==========================  =======  ===========  =======================
+corner  cell library                voltage  temperature  use at sign-off
+======  ==========================  =======  ===========  =======================
+SS      ASAP7 SS (LVT, SLVT, RVT)   0.63 V   100 C        setup, hold
+TT      ASAP7 TT (LVT, SLVT, RVT)   0.70 V   25 C         hold, power, clock slew
+FF      ASAP7 FF (LVT, SLVT, RVT)   0.77 V   0 C          hold
+======  ==========================  =======  ===========  =======================
+
+* The four SRAM types have a single typical view (0.70 V, 25 C), and every model uses it at every corner. Sign-off derates the macros by 10% and everything else by 5%, early and late, and a top that times the models should do the same.
+* Clock uncertainty is 32 ps for setup and 8 ps for hold on both clocks.
+
+Clocks and latency
+==================
+
+======  ==============  =========================  ======================================
+clock   port            period                     use
+======  ==============  =========================  ======================================
+core    ``core_clk``    1.0718 ns, 10 ns in shift  binning ports, all five AXI4 managers
+fabric  ``fabric_clk``  5.0 ns, 10 ns in shift     AHB-Lite subordinate and ``fault_irq``
+======  ==============  =========================  ======================================
+
+The two clocks are asynchronous to each other, and both must run during reset.
+In scan shift both clock ports take the 100 MHz shift clock, and capture runs at the functional clocks.
+
+``core_clk`` enters at the west edge and runs through a trunk and a balanced binary tree to eight taps.
+Every port budget counts from the mean clock arrival at the block's registers, not from the ``core_clk`` pin.
+The top must therefore clock the tiler and fabric registers that face the block at that mean arrival, so ``core_clk`` must reach the block's pin earlier by the block's insertion delay.
+The timing models carry the insertion delay as clock tree path arcs, and a top whose tree builder reads them balances for it.
+
+===========================================  =============  =============  =============
+figure, R3                                   SS             TT             FF
+===========================================  =============  =============  =============
+core, mean arrival at the registers          687.1 ps       534.4 ps       447.7 ps
+core, clock tree path min / max (rise)       559.6 / 733.4  441.5 / 573.4  374.2 / 483.1
+core, spread of the port registers           77.0 ps        64.8 ps        58.1 ps
+fabric, mean arrival at the registers        80.8 ps        62.6 ps        52.2 ps
+fabric, clock tree path min / max (rise)     59.7 / 70.8    47.1 / 57.1    40.1 / 49.7
+===========================================  =============  =============  =============
+
+The mean arrivals and the spread are sign-off's figures, with extracted parasitics and 5% derates, and the clock tree paths are those of the models, without derates.
+The port registers spread over more than the allowed 5% of the period (53.6 ps) at every corner, and the plan expected about 350 ps of insertion delay at SS.
+Both are open, and the latency will change with the next clock tree, so the top must take it from the views of the database that it integrates.
+
+Ports
+=====
+
 Placement
-=========
+---------
 
 The outline sits between the tiler and the memory fabric slice, and it cannot widen.
-It is frozen with the RTL, and its size is given in Backstay-MMU Specification, section Floorplan.
-The north long edge carries the four binning ports in the tiler's order, port 0 at the west.
-The south long edge carries the four write managers, each below its lane, and the walk manager at the centre.
-The west short edge carries the AHB-Lite subordinate, ``fault_irq``, both clocks, both resets and the scan ports.
-The east edge has no pins.
+Its size is fixed at RTL freeze (Backstay-MMU Specification, section Floorplan), and the LEF gives 456.246 x 104.76 um.
 
-Clocks
-======
+* North edge, M5: the four binning ports, port 0 at the west end, each above its lane.
+* South edge, M5: each write manager below its lane, and the walk manager at the centre. The order of the pins within a manager is free.
+* West edge, M4: the AHB-Lite subordinate, ``fault_irq``, both clocks, both resets and the scan ports.
+* East edge: no pins.
 
-* ``core_clk`` runs at 933 MHz and clocks the binning ports and all five AXI4 managers.
-* ``fabric_clk`` runs at 200 MHz, asynchronous to ``core_clk``, and clocks only the AHB-Lite subordinate and ``fault_irq``.
-* Both clocks must run during reset.
-* In scan shift both clock ports take the 100 MHz shift clock.
+Each binning port keeps its 186 pins together in a fixed order, west to east on a 0.096 um pitch, so that the tiler can abut:
+``binP_addr[0]`` to ``binP_addr[39]``, ``binP_data[0]`` to ``binP_data[127]``, ``binP_ready``, ``binP_strb[0]`` to ``binP_strb[15]`` and ``binP_valid``.
+The pin placer chooses the place of each group within its lane, and the LEF is the reference.
+In R3 the groups span x = 8.08 to 25.84 um (port 0), 108.49 to 126.25 um (port 1), 335.82 to 353.58 um (port 2) and 436.24 to 454.00 um (port 3).
+Pins are frozen from A0 on, so B0 has the same positions.
+
+Timing budgets
+--------------
+
+Budgets count from the mean clock arrival at the block's registers.
+The minimum delay is 0 on every port, so each side holds its outputs until that edge.
+
+=========================  ======  ===========  ============  =======================
+interface                  clock   input delay  output delay  driver and load assumed
+=========================  ======  ===========  ============  =======================
+``binP_``                  core    430 ps       430 ps        BUFx4 LVT, 4 fF
+``axi_wrP_``, ``axi_pt_``  core    480 ps       535 ps        BUFx4 LVT, 10 fF
+``ahb_``                   fabric  2.5 ns       2.5 ns        BUFx4 LVT, 10 fF
+``fault_irq``              fabric               2.5 ns        10 fF
+``scan_*``                 core    430 ps       430 ps        BUFx4 LVT, 10 fF
+=========================  ======  ===========  ============  =======================
+
+The specification gives no budget for the scan ports, so they take the binning ports' figure, and chain 7's ports are timed on the fabric clock.
+The resets are asynchronous at the pins and bounded by one core period to their synchronizers.
+
+The models, read back in OpenSTA with propagated clocks at the ports, no port delay, 10 fF on outputs and 4 fF on ``binP_ready``, give these arcs of R3.
+They count from the block's clock pin, so they include the insertion delay.
+
+=========================================  ===============  ===============  ===============
+arc, R3 (ps)                               SS               TT               FF
+=========================================  ===============  ===============  ===============
+``core_clk`` to ``axi_wr0_awvalid``        889.3            672.5            549.1
+``core_clk`` to ``bin0_ready``             950.3            722.6            594.5
+``core_clk`` to an output, longest         1028.8           779.7            643.1
+``core_clk`` to an output, shortest        798.7            610.7            500.3
+setup / hold, ``bin0_addr[26]``            -107.6 / 561.6   -99.3 / 431.3    -86.5 / 357.1
+setup / hold, ``axi_wr0_awready``          -212.5 / 508.6   -184.1 / 414.4   -168.6 / 361.1
+widest hold of a core input (``bin0_*``)   614.4            472.2            395.2
+``fabric_clk`` to ``ahb_hrdata``           212.1 to 283.3   156.1 to 198.6   123.3 to 150.6
+=========================================  ===============  ===============  ===============
+
+Power
+=====
+
+The block has one supply pair, VDD and VSS, with no other rail and no power switch.
+Both are pins on the block's M9 straps, 21 of each, 1.6 um wide at a 21.6 um pitch and running north to south, VDD and VSS side by side.
+The grid runs from the M9 and M8 mesh through M6 and M5 straps to the M1 rails, with M5 over the macros to reach their M4 pins.
+Signals use M2 to M7, and the LEF obstructs every metal layer, so the top routes around the block.
+
+No bump plan has been given for the block yet.
+The static IR drop is judged with bumps of our own choosing, which the top should reproduce or replace with its real plan.
+They sit in two rows on a 43.2 um grid with the rails alternating, 11 bumps a rail, and each bump feeds its rail's M9 strap under a 16 um pad at three points: at the row's y and 7 um above and below it.
+
+====  ==========  ==============================================
+rail  row y (um)  bump x (um)
+====  ==========  ==============================================
+VDD   31.86       11.36, 97.76, 184.16, 270.56, 356.96, 443.36
+VDD   75.06       54.56, 140.96, 227.36, 313.76, 400.16
+VSS   31.86       51.36, 137.76, 224.16, 310.56, 396.96
+VSS   75.06       8.16, 94.56, 180.96, 267.36, 353.76, 440.16
+====  ==========  ==============================================
+
+The limit is 2.5% of static drop a rail, with 3 mW for each SRAM at full access.
+That limit is the block's share, because the drop in the top's grid adds to it.
+R3 reads 5.21% on VDD and 5.65% on VSS at the walk-cache macros with these bumps, which is open.
+When the top gives its bump plan, the block's sign-off feed points will follow it.
 
 Resets
 ======
 
-* ``core_rst_n`` resets the core domain. The fabric slice's end of every AXI4 link must be reset by the same signal, because outstanding AXI transactions are forgotten on our side.
-* HRESETn of the AHB-Lite bus is ``fabric_rst_n``, so the bus manager drives IDLE while the subordinate is in reset.
-* Each reset pin is asynchronous and must stay low for at least 3 cycles of its own clock.
-* Outputs keep their values for up to 3 cycles of their clock after a reset pin falls. During those cycles ``binP_ready`` and the AXI VALID outputs may still be high, which differs from the AXI4 rule that VALID is low during reset. The fabric end, being in reset, must ignore them, and the tiler must treat a write accepted in that window as lost.
-* The block takes about 16 + 256 core cycles after ``core_rst_n`` rises before ``binP_ready`` first goes high, while it sweeps its caches.
-* The two resets may be applied alone or together, in any order. What each does alone is given in Backstay-MMU Specification, section Resets.
+Both resets are active low and asynchronous at the pins, and each is synchronized in its own domain.
+
+* A reset pin must stay low for at least 3 cycles of its own clock, and both clocks must run meanwhile.
+* Outputs keep their values for up to 3 cycles of their clock after a pin falls. During those cycles ``binP_ready`` and the AXI VALID outputs may still be high, unlike the AXI4 rule that VALID is low in reset. The fabric end, being in reset, must ignore them, and the tiler must treat a write accepted in that window as lost.
+* The fabric slice's end of every AXI4 link must be reset by ``core_rst_n``, because the block forgets its outstanding transactions.
+* HRESETn of the AHB-Lite bus must be ``fabric_rst_n``, so that the bus manager drives IDLE while the subordinate is in reset.
+* The two resets may be applied alone or together, in any order.
+
+================  ========================================================================================
+reset             effect
+================  ========================================================================================
+``core_rst_n``    clears every translation, miss, replay, heap-table field, counter and the fault record,
+                  and stops the pool; ``binP_ready`` and the AXI VALIDs stay low until the caches are swept,
+                  about 16 + 256 core cycles after the pin rises; the AHB side answers ERROR meanwhile
+``fabric_rst_n``  resets the AHB subordinate and ``fault_irq`` only; translation goes on, and an access
+                  abandoned by the reset never completes a later one
+================  ========================================================================================
+
+The behaviour at each port is given in Backstay-MMU Interface, section Reset behaviour at the ports.
 
 AXI4 links
 ==========
 
 * The write managers issue single-beat INCR writes of 16 bytes with one ID, so the fabric must keep their order on each link. The walk manager relies on no order between its reads.
+* A write manager holds at most 16 writes awaiting B, so full throughput needs B within about 16 cycles.
 * The fabric must not make progress on the walk manager depend on progress on the write managers, because a write manager's replays wait for walks.
 * Signals that would only be tied are left out and take their AXI4 defaults: AWID and ARID 0 where absent, LEN 0, SIZE the bus width (8 bytes on the walk manager), BURST INCR, LOCK, CACHE, PROT, QOS and REGION 0. RLAST is not an input.
 * The constant outputs are ``axi_wrP_wlast`` (1), ``axi_pt_wlast`` (1) and ``axi_pt_wstrb`` (8'hFF). They stay as ports because the fabric routers expect them.
@@ -54,9 +223,33 @@ AHB-Lite and interrupt
 Scan
 ====
 
-* ``scan_en`` is low in functional mode and high during shift. Capture runs at the functional clocks.
-* ``scan_in[7:0]`` and ``scan_out[7:0]`` connect the 8 chains. Chain 7 holds the fabric-domain flops and chains 0 to 6 the core domain.
-* The RTL ties ``scan_out`` low. The chains exist only in the netlist after placement, so RTL simulation sees 0 on ``scan_out``.
+* ``scan_en`` is low in functional mode and high during shift.
+* ``scan_in[7:0]`` and ``scan_out[7:0]`` connect 8 chains. Chain 7 holds the fabric-domain flops and chains 0 to 6 the core domain.
+* The RTL ties ``scan_out`` low, and the chains exist only after placement, so RTL simulation sees 0 on ``scan_out``. The delivered netlist holds the stitched chains.
+
+Revisions A0 and B0
+===================
+
+The two revisions differ only in the arbiter in front of each L2 bank, and the driver tells them apart by REVISION.
+
+=====================================  ======================  ======================================
+item                                   A0                      B0
+=====================================  ======================  ======================================
+REVISION (offset 0x000)                0xA0                    0xB0
+walker fill against lookups in a bank  the fill always wins    a lookup from a lane whose replay FIFO
+                                                               holds more than 48 writes wins over
+                                                               the fill
+longest wait of a fill                 none                    four cycles
+L2 hit latency of a direct write       at most 8 cycles        at most 8 cycles
+=====================================  ======================  ======================================
+
+Ports, registers, the register map and the driver sequence are the same in both revisions.
+B0 lets a lane whose 64-word replay FIFO is close to full keep looking up while a fill waits.
+A delayed fill never meets a second fill in its bank, and the walker reports an entry done only once its fill is written, so no lookup sees a stale or lost translation in either revision.
+The rule is given in Backstay-MMU Specification, section ECO B0.
+
+B0 awaits the customer's qualification of its driver, so both revisions are delivered.
+The testbench's ``revision_arbitration`` test checks the rule of the revision it runs on, and it has run only on A0.
 
 Driver sequence
 ===============
@@ -65,3 +258,27 @@ Driver sequence
 2. For each heap, build its level-1 table and every level-2 table it needs, write HEAP_ROOT and HEAP_LIMIT, then write 1 to HEAP_CONTROL and wait until bit 0 reads 1.
 3. On a pool-empty interrupt, add words to the ring and advance POOL_PRODUCER, or disable the heap.
 4. To retire a heap, write 0 to HEAP_CONTROL, then wait until LIVE_HEAPS clears for it and STATUS shows idle before the heap's pages are reused.
+
+Open items
+==========
+
+The block fails sign-off on these items in run R3, and every view built from R3 carries them.
+
+* The route is not clean. The detailed router stops after its first pass and leaves 29,045 violations, so the routing, LVS (1,548 shorted groups, VDD to VSS among them) and DRC checks fail. The GDS is not yet fit for a top's LVS or DRC.
+* Setup at SS is -81.4 ps on the binning inputs, and hold is -27.4 to -30.9 ps at every corner in both modes. The timing models come from this database, so they hold the same paths.
+* 239 pins are over the slew limit at SS, and six register clock pins reach 74.8 ps of slew at TT against 60 ps.
+* Static IR drop is 5.21% on VDD and 5.65% on VSS against 2.5%, with our own bumps, and no bump plan has been given.
+* The port registers spread over 77.0 ps at SS against 53.6 ps, the taps lie 75 ps apart against 5 ps, and the mean clock arrival at the registers is 687.1 ps at SS against the planned 350 ps. A shallower tree is the next step, and it will change the latency in the views.
+* The block holds 95,604 standard cells against the requirement's estimate of about 50,000, and 17,635 of them are hold buffers.
+* The flow's SDC times ``scan_en`` at the core period, and the shift-period bound is applied in the clock tree stage only.
+* A write manager holds at most 16 writes awaiting B, so full throughput needs B within about 16 cycles.
+* Continuous integration takes 67 minutes against an aim of 20.
+* The ECO that derives B0 has not been run, so B0 has no database and its views have not been built or checked.
+
+The views themselves leave these out:
+
+* The timing models cover functional mode only, use the SRAMs' typical view at every corner and hold no derate.
+* The three SPEF files carry the same RC, because the kit has one set of extraction rules.
+* The LEF has no antenna figures on its pins.
+* The netlist has no supply pins, so an LVS at the top needs them from the LEF, or a netlist written with ``write_verilog -include_pwr_gnd``.
+* The read-back check reads the timing models, the LEF, the netlist and the SPEF files, but not the two SDC files and not the GDS.
