@@ -36,7 +36,8 @@ proc net_signatures {} {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] \
+        [$inst getOrient]]
     }
     dict set signatures [$net getName] [lsort $pins]
   }
@@ -60,13 +61,16 @@ repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 0 -verbose
 
 # HOLD
-# Hold buffers are RVT, as in the tree stage.
+# Hold buffers are RVT buffers and delay cells, as in the tree stage.
 set fast_buffers [get_lib_cells {*/BUF*_ASAP7_75t_L */BUF*_ASAP7_75t_SL}]
+set delay_cells [get_lib_cells */HB*_ASAP7_75t_R]
 set_dont_use $fast_buffers
+unset_dont_use $delay_cells
 if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose} message]} {
   puts "Hold repair stopped: $message"
 }
 unset_dont_use $fast_buffers
+set_dont_use $delay_cells
 
 # LEGALIZATION
 # Cells that the repairs left as they were are locked, so that only new and resized cells move.
@@ -112,31 +116,40 @@ puts "ECO touched nets: [llength $touched], wires removed: [destroy_wires $touch
 eco_report "after repair, global-route parasitics on touched nets"
 
 # INCREMENTAL DETAILED ROUTE
-# The router can stop with DRT-1231 on a pin without an access point on a net that the ECO did not touch. The
-# nets of that instance lose their wires too, and the route runs again.
+# The router can stop with DRT-1231 on a pin without an access point on a net that the ECO did not touch. Its
+# error names no pin, so the router's output goes to a file, the nets of the pins named there lose their wires,
+# and the route runs again.
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) -or_seed $::env(OR_SEED) -verbose 1]
+set route_log $::env(REPORTS_DIR)/eco_route.log
 for {set attempt 0} {$attempt < 4} {incr attempt} {
-  if {![catch {detailed_route {*}$route_args} message]} {
+  if {![catch {tee -file $route_log detailed_route {*}$route_args} message]} {
     break
   }
   puts "Detailed route stopped: $message"
+  set stream [open $route_log]
   set names {}
-  foreach word [regexp -all -inline {[^\s,]+} $message] {
-    set word [string trim $word "'\"()."]
-    set inst [$block findInst [lindex [split $word /] 0]]
-    if {$inst ne "NULL"} {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-          lappend names [[$iterm getNet] getName]
-        }
+  foreach line [split [read $stream] "\n"] {
+    if {![string match *DRT-1231* $line]} {
+      continue
+    }
+    foreach word [regexp -all -inline {[^\s,'"()]+/[^\s,'"().]+} $line] {
+      set slash [string last / $word]
+      set inst [$block findInst [string range $word 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set iterm [$inst findITerm [string range $word [expr {$slash + 1}] end]]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        lappend names [[$iterm getNet] getName]
       }
     }
   }
+  close $stream
   if {![llength $names]} {
-    error "detailed route failed and its message names no instance: $message"
+    error "detailed route failed and its output names no pin of a DRT-1231: $message"
   }
-  puts "Rerouting the nets of the instances named: [destroy_wires [lsort -unique $names]] wires removed"
+  puts "Rerouting the nets of the pins named: [destroy_wires [lsort -unique $names]] wires removed"
 }
 if {$attempt == 4} {
   error "detailed route failed four times"

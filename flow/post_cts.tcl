@@ -125,9 +125,13 @@ source [file join [file dirname [info script]] clock_report.tcl]
 repair_timing_helper -setup
 
 # HOLD REPAIR
-# Hold buffers are RVT: they only add delay, and they stay out of the SLVT share.
+# Hold buffers are RVT: they only add delay, and they stay out of the SLVT share. The platform bars the HB delay
+# cells with every *xp* cell, and with BUFx2 alone (13 ps at FF) a port input needed two to four buffers (run R4a:
+# 6,923 hold buffers), so the RVT delay cells are freed for hold repair only.
 set fast_buffers [get_lib_cells {*/BUF*_ASAP7_75t_L */BUF*_ASAP7_75t_SL}]
+set delay_cells [get_lib_cells */HB*_ASAP7_75t_R]
 set_dont_use $fast_buffers
+unset_dont_use $delay_cells
 # The cap ends the repair with RSZ-0060, an error that keeps the buffers already placed, so the stage goes on
 # past it and the report shows what is left.
 if {[catch {repair_timing_helper -hold -max_buffer_percent 8} message]} {
@@ -169,13 +173,14 @@ for {set round 0} {$round < 4} {incr round} {
       continue
     }
     set pin [get_pins [string map {[ \\[ ] \\]} $name]]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name hold_mend_${round}_$index \
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin -buffer_name hold_mend_${round}_$index \
       -net_name hold_mend_net_${round}_$index
     incr index
   }
   estimate_parasitics -placement
 }
 unset_dont_use $fast_buffers
+set_dont_use $delay_cells
 
 detailed_placement
 check_placement -verbose
