@@ -129,7 +129,7 @@ foreach side {0 1} {
 
     # TAPS
     set pins [lsort -real -index 0 [dict get $lane_pins $lane]]
-    set count [expr {max(2, round([llength $pins] / double($tap_sinks)))}]
+    set count [expr {min([llength $pins], max(2, round([llength $pins] / double($tap_sinks))))}]
     for {set tap 0} {$tap < $count} {incr tap} {
       set group [lrange $pins [expr {$tap * [llength $pins] / $count}] [expr {($tap + 1) * [llength $pins] / $count - 1}]]
       set x [lindex $group [expr {[llength $group] / 2}] 0]
