@@ -63,7 +63,39 @@ S5     the first AHB access after fabric reset completes    serious   address-ph
                                                                       release-window transfer held and served          ``r09_fabric_reset_offsets``
 =====  ===================================================  ========  ===============================================  ==============================
 
-The B0 half of S4 (a fill that loses to lookups meeting the next fill) cannot occur, because the bank's single fill register releases a fill only at its SRAM write and writes the next one no sooner than five cycles later. Its test, ``revision_arbitration`` with REVISION 0xB0, waits for the ECO.
+The B0 half of S4 (a fill that loses to lookups meeting the next fill) cannot occur, because the bank's single fill register releases a fill only at its SRAM write and writes the next one no sooner than five cycles later. Its test, ``revision_arbitration``, checks the B0 rule when REVISION reads 0xB0, and passes on the B0 RTL (``make bench-b0``).
 
 We also decided that an enable invalidates every heap's translations, as after reset, and waits until the heap has no live entry (``enable_sweep_traffic``).
 The sign-off runs named in the table (gate-level simulation, shift mode, crossings, clock tree and hold repair) have not been made yet, because the flow has not reached them.
+
+Clock tree and supply grid
+--------------------------
+
+The redesign of the clock tree and the supply grid after run R3 (specification, sections Clock tree and Power) was reviewed by a reviewer who had no part in it, with the flow scripts and run R4a's tree-stage database.
+Rows C1 to C9 are its findings.
+
+=====  ===================================================  ========  ===============================================  ==============================
+row    failing case                                         severity  fix                                              covered by
+=====  ===================================================  ========  ===============================================  ==============================
+C1     taps shared by direct sinks carry 542 to 2,461       serious   open: the builder pads taps on the lane nets,    runs R4a, R4 (tree stage)
+       registers, the builder pads taps on the lane nets,             so tap arrivals are not a target that the tap
+       mean 585 ps, taps 308 to 449 ps                                split can meet; stated in the specification
+C2     one BUFx2 does not cover a port input's hold         serious   RVT delay cells freed for hold repair,           runs R4a (6,923 buffers),
+       window at FF, 6,923 hold buffers                               derivation corrected                             R4
+C3     SRAM clock leads 24 to 96 ps against 50, lane 1's    moderate  open                                             run R4a
+       FIFO gets 100 hold buffers, macro clock nets not
+       repaired (147 ps of slew at SS)
+C4     the size plan counts 1,500 cells for the tree,       moderate  plan restated from run R4a's tree              specification, section Units
+       the tree adds 5,236
+C5     the ECO's DRT-1231 retry never retries, because      serious   router output to a file, nets of the named       not yet met by a run
+       the error names no pin                                         pins lose their wires
+C6     the ECO's net signature sorts words, so two loads    moderate  signature a list of pins                         not yet met by a run
+       that swap places look unchanged
+C7     the budget's clock OCV term assumes 100 ps of        minor     term restated at 290 ps (943.6 ps left)          specification, Timing budgets
+       uncommon clock path, the tree has 220 to 290
+C8     the tap split fails on a lane with 0 or 1 sinks      minor     no more taps than sinks                          reasoning only
+C9     28 gates, clones and scan_en group buffers land      minor     open                                             run R4a
+       on macros before legalization and move up to 21 um
+=====  ===================================================  ========  ===============================================  ==============================
+
+The reviewer also checked and found sound the feed points (each on an M9 strap of its own rail), the M8 and M9 strap widths and spacings, the new via arrays against the LEF's and the deck's spacing and enclosure rules (by measurement, without running the deck), the tree's spans and track share, the ``scan_en`` regrouping (every gate SE pin traced to ``scan_en``, 3.2 ns to the farthest gate against the 10 ns shift period) and the removal of idle ``scan_en`` buffers.

@@ -70,7 +70,8 @@ MQ_DEPTH may be set from 24 to 48 after the first synthesis.
 The first synthesis, at MQ_DEPTH = 32, gave 76,029 cells (18,120 flops, 432 clock gates).
 A trial at MQ_DEPTH = 24 gave 68,898, so an entry costs about 890 cells, not the planned 350, because the walker keeps a context per entry and every lane a reference counter per entry.
 We set MQ_DEPTH = 24, the setting nearest to 50,000, and the frozen netlist has 69,284 cells after synthesis.
-The clock tree adds about 1,500 cells (buffers, gate clones and scan_en group buffers) and hold repair at most 4,000 buffers, so the routed database is planned at 76,000 to 78,000 cells, about 55% over the requirement's 50,000.
+The clock tree adds about 5,200 cells (about 4,200 clock and delay buffers, 876 gate clones and 128 ``scan_en`` group buffers in run R4a) and hold repair at most 4,000, so the routed database is planned at about 79,000 cells, about 58% over the requirement's 50,000.
+An earlier plan counted 1,500 cells for the tree, which left out the builder's buffers below the taps.
 Most of the excess is in the four 128-bit lanes, each holding about 2,800 flops: two skid entries, the decision stage, the drain's held word, the two-entry AXI pin stage and a 16-entry ring of write addresses for the first-error record.
 The outline in section Floorplan was recomputed from the netlist of the frozen RTL, and it is now fixed.
 
@@ -405,9 +406,9 @@ item                                                 ps
 period                                               1071.8
 setup uncertainty                                    -32
 flop setup (LVT, typical slews)                      -20
-clock OCV on the uncommon branch (5% of 100 ps x 2)  -10
-available to logic and wire, before data OCV         1009.8
-available after 5% data OCV (divide by 1.05)         961.7
+clock OCV on the uncommon branch (5% of 290 ps x 2)  -29
+available to logic and wire, before data OCV         990.8
+available after 5% data OCV (divide by 1.05)         943.6
 ===================================================  ======
 
 We plan 900 ps of logic and wire a stage.
@@ -552,7 +553,8 @@ So each lane gets one tap for about 400 direct sinks, at least two, and each tap
 On R3's placement this gives 14 taps (2, 6, 4 and 2 from west to east) of 112 to 423 direct sinks.
 The sinks of the centre slice join lane 1 or lane 2 by their side of the centre line.
 
-The tree builder skips the trunk and the binary tree's nets, so it neither buffers them again nor pads the taps (it added about 234 ps there in trial T1).
+The tree builder skips the trunk and the binary tree's nets, so it does not buffer them again (it added about 234 ps there in trial T1).
+It still balances the taps with delay buffers on the lane nets (run R4a: 123 delay buffers in front of 8 of the 14 taps), so the tap arrivals spread while the registers below them are balanced.
 It builds and balances the trees below the taps, clock gates included.
 Every clock gate is an ICGx4, because an ICGx1 drives its gated net slowly and the balancer matched every free register to that late arrival.
 Before the tree is built, every clock gate with more than 16 registers is split into clones of at most 16, grouped by place and placed among them, so that no gated tree is more than one buffer deep.
@@ -571,8 +573,10 @@ Targets
 
 The targets at SS are derived from the hold window that the tree opens at the port registers.
 Port inputs have a minimum input delay of 0 from the mean arrival at the port registers, and sign-off derates the capture clock late by 5%.
-At a mean insertion delay of 450 ps that opens about 0.05 x 450 = 23 ps, plus the hold time and the register's own offset from the mean, which one RVT BUFx2 with its wire covers at FF.
-With about 1,700 port input bits, one buffer each keeps hold repair under 4,000 buffers (about 5% of the cells), and R3's 735 ps needed two to three.
+At a mean insertion delay of 450 ps that opens about 0.05 x 450 = 23 ps, and the 8 ps hold uncertainty and the flop's hold time add 10 to 19 ps.
+An RVT BUFx2 adds only about 13 ps at FF, so a port input needs two to four of them, and run R4a (585 ps) placed 6,923.
+The RVT delay cells (HB1xp67 to HB4xp67), which the platform bars with every ``xp`` cell, each cover one such window, so hold repair may use them.
+With about 1,700 port input bits, one cell each keeps hold repair under 4,000 cells (about 5% of the cells).
 
 =======================================  ==============================================
 item                                     target
