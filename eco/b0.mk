@@ -4,7 +4,7 @@
 B0_BUILD := build/b0
 B0_CONFIG := signoff/$(TOP)_b0.toml
 
-.PHONY: b0-rtl lint-b0 bench-b0 b0-patch
+.PHONY: b0-rtl lint-b0 bench-b0 b0-patch b0-tb-patch
 
 b0-rtl:
 	rm -rf $(B0_BUILD)/rtl $(B0_BUILD)/tb $(B0_BUILD)/design.json
@@ -36,4 +36,16 @@ b0-patch:
 	cp -r $(B0_BUILD)/rtl $(B0_BUILD)/diff/b/rtl
 	cd $(B0_BUILD)/diff && { diff -ruN a/rtl b/rtl > b0_rtl.patch; test $$? -eq 1; }
 	sed -E 's/^(---|\+\+\+) ([^\t]+)\t.*/\1 \2/' $(B0_BUILD)/diff/b0_rtl.patch > eco/b0_rtl.patch
+	rm -rf $(B0_BUILD)/diff
+
+# The same for the testbench. Run b0-rtl first, so that the copy under build/b0/tb starts from the
+# current tb/ and the diff holds only the B0 changes.
+b0-tb-patch:
+	test -f $(B0_BUILD)/tb/backstay_mmu_tb.sv
+	rm -rf $(B0_BUILD)/diff
+	mkdir -p $(B0_BUILD)/diff/a $(B0_BUILD)/diff/b
+	cp -r tb $(B0_BUILD)/diff/a/tb
+	cp -r $(B0_BUILD)/tb $(B0_BUILD)/diff/b/tb
+	cd $(B0_BUILD)/diff && { diff -ruN a/tb b/tb > b0_tb.patch; test $$? -eq 1; }
+	sed -E 's/^(---|\+\+\+) ([^\t]+)\t.*/\1 \2/' $(B0_BUILD)/diff/b0_tb.patch > eco/b0_tb.patch
 	rm -rf $(B0_BUILD)/diff

@@ -6,6 +6,7 @@ design = json.load(open("design.json"))
 design["files"] = [name.replace("rtl/", "build/b0/rtl/", 1) for name in design["files"]]
 if os.path.exists("eco/b0_tb.patch"):
     design["bench"]["files"] = [name.replace("tb/", "build/b0/tb/", 1) for name in design["bench"]["files"]]
+    design["bench"]["plusargs"].append("+test=arbitration")
 
 for name in design["files"] + design["bench"]["files"]:
     if not os.path.exists(name):

@@ -1117,6 +1117,117 @@ module backstay_mmu_tb;
     $display("status_idle_held_write: STATUS idle read 0 with writes held at the pins of each manager");
   endtask
 
+  // CLOCK PHASE
+  realtime core_rise_last = 0;
+  realtime core_rise_step = 0;
+
+  always @(posedge core_clk) begin
+    core_rise_step = $realtime - core_rise_last;
+    core_rise_last = $realtime;
+  end
+
+  // Waits for a fabric falling edge at whose next rising edge the core edges keep the same count in each of
+  // the next twelve fabric cycles as at the first edge chosen, with none of them within 10 ps of a fabric
+  // rising edge. A register access started there then samples at the same core edge counted from that
+  // fabric edge, because its synchronizers see each fabric edge at the same core edge.
+  string phase_signature = "";
+
+  task automatic fabric_phase_aligned();
+    realtime fabric_rise;
+    realtime lead;
+    realtime span;
+    string   signature;
+    bit      near;
+    int      tries;
+    tries = 0;
+    forever begin
+      @(negedge fabric_clk);
+      fabric_rise = $realtime + 2.5;
+      lead = core_rise_last;
+      while (lead <= fabric_rise) begin
+        lead += core_rise_step;
+      end
+      lead -= fabric_rise;
+      signature = "";
+      near = 0;
+      for (int r = 1; r <= 12; r++) begin
+        span = 5.0 * r - lead;
+        signature = {signature, $sformatf(" %0d", int'($floor(span / core_rise_step)) + 1)};
+        if (span - $floor(span / core_rise_step) * core_rise_step < 0.01
+            || $ceil(span / core_rise_step) * core_rise_step - span < 0.01) begin
+          near = 1;
+        end
+      end
+      tries++;
+      if (!near && lead > 0.01 && (phase_signature == "" || signature == phase_signature)) begin
+        phase_signature = signature;
+        break;
+      end
+      if (tries > 100) begin
+        fail($sformatf("no fabric edge found with the core edge counts%s", phase_signature));
+        break;
+      end
+    end
+  endtask
+
+  // One micro-TLB hit per trial is accepted a chosen number of core edges after a fabric edge, while STATUS
+  // is read from that edge at a fixed clock phase, so the read samples at the same core edge in every trial
+  // and the trials move the write across it one cycle at a time. The write is held by its lane or awaits B
+  // from its handshake until its B, so STATUS idle must read 1, then 0 over one unbroken run of trials, then 1.
+  localparam int IDLE_SWEEP_TRIALS = 28;
+
+  task automatic status_idle_hit_sweep();
+    logic [25:0] keys [4][$];
+    logic [31:0] data;
+    int          result;
+    bit          idle_bits [IDLE_SWEEP_TRIALS];
+    int          runs;
+    string       line;
+    for (int p = 0; p < 4; p++) begin
+      keys[p].push_back(new_page(p, MAPPED));
+      stream(p, keys[p], 1, HINT_NONE);
+    end
+    settle("idle sweep first touch");
+    for (int p = 0; p < 4; p++) begin
+      stream(p, keys[p], 1, HINT_NONE);
+    end
+    settle("idle sweep micro-TLB fill");
+
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < IDLE_SWEEP_TRIALS; k++) begin
+        fabric_phase_aligned();
+        fork
+          registers::access(STATUS, 1'b0, '0, 3'd2, data, result);
+          begin
+            @(posedge fabric_clk);
+            repeat (k) @(posedge core_clk);
+            @(negedge core_clk);
+            void'(put(p, keys[p][0], 0, HINT_NONE));
+          end
+        join
+        check(result == 0, $sformatf("idle sweep: STATUS read ended with %s", (result == 1) ? "ERROR" : "no response"));
+        idle_bits[k] = data[STATUS_IDLE];
+        wait_issued(p, 200, "idle sweep");
+        cycles(24);
+      end
+
+      // ONE RUN OF ZEROS, BRACKETED BY ONES
+      runs = 0;
+      line = "";
+      for (int k = 0; k < IDLE_SWEEP_TRIALS; k++) begin
+        line = {line, idle_bits[k] ? "1" : "0"};
+        if (!idle_bits[k] && (k == 0 || idle_bits[k - 1])) begin
+          runs++;
+        end
+      end
+      $display("status_idle_hit_sweep: port %0d, STATUS idle by trial: %s", p, line);
+      check(idle_bits[0] && idle_bits[IDLE_SWEEP_TRIALS - 1],
+            $sformatf("idle sweep: port %0d, the trials do not reach idle on both sides of the write (%s)", p, line));
+      check(runs == 1, $sformatf("idle sweep: port %0d, STATUS idle read 1 while the write was in the block (%s)", p, line));
+    end
+    settle("idle sweep");
+  endtask
+
   // MISS QUEUE TESTS
   localparam int MQ_DEPTH = mmu_pkg::MQ_DEPTH;
 
@@ -1159,6 +1270,49 @@ module backstay_mmu_tb;
     settle($sformatf("%s offset %0d%s", label, offset, full ? " full" : ""));
     check(sb.grants - grants_before == 1, $sformatf("%s offset %0d: %0d grants for one fresh page", label, offset, sb.grants - grants_before));
     check(sb.entry_written.exists(key), $sformatf("%s offset %0d: no entry write for the page", label, offset));
+  endtask
+
+  // Every miss-queue index in turn holds a fresh page of heap 2 that two ports miss: port 3 first takes the
+  // entries below it with held walks of heap 3, then port 0 misses the page and port 1 misses it while its
+  // walk waits. LIVE_HEAPS must show heaps 2 and 3 alone, and the page must get one grant and one entry write.
+  task automatic miss_queue_entry_keys();
+    logic [25:0] keys [$];
+    logic [25:0] table_ppn;
+    logic [25:0] filler_table;
+    logic [39:0] entry_address;
+    logic [31:0] live;
+    longint      grants_before;
+    int          waited;
+    pool_add(MQ_DEPTH / 2);
+    for (int index = 0; index < MQ_DEPTH; index++) begin
+      if (index > 0) begin
+        hold_entries(3, index, filler_table);
+      end
+      table_ppn = held_table(2, 1, FRESH, -1, keys);
+      entry_address = level2_entry_address(keys[0]);
+      memory.hold_page[table_ppn] = 1;
+      grants_before = sb.grants;
+      void'(put(0, keys[0], 0, HINT_NONE));
+      waited = 0;
+      while (!memory.held_read(entry_address) && waited < 400) begin
+        cycles(1);
+        waited++;
+      end
+      check(memory.held_read(entry_address), $sformatf("entry keys: index %0d, the walk never read its level-2 entry", index));
+      void'(put(1, keys[0], 0, HINT_NONE));
+      cycles(40);
+      reg_read(LIVE_HEAPS, live);
+      check(live[15:0] == ((index > 0) ? 16'h000C : 16'h0004),
+            $sformatf("entry keys: index %0d, LIVE_HEAPS reads %h with entries of heaps 2 and 3 live", index, live[15:0]));
+      memory.release_page(table_ppn);
+      if (index > 0) begin
+        memory.release_page(filler_table);
+      end
+      settle($sformatf("entry keys, index %0d", index));
+      check(sb.grants - grants_before == 1 && sb.entry_written.exists(keys[0]),
+            $sformatf("entry keys: index %0d, %0d grants for one fresh page missed by two ports", index, sb.grants - grants_before));
+    end
+    $display("miss_queue_entry_keys: a fresh page in each of the %0d entries merged two ports' misses", MQ_DEPTH);
   endtask
 
   task automatic r01_two_lanes_one_page();
@@ -2064,6 +2218,52 @@ module backstay_mmu_tb;
              entry_address);
   endtask
 
+  // A walk that reads its level-2 entry present after the disable faults without filling the L2. Two pages of
+  // an enabled heap fill both ways of the bank and set that the faulted page maps to, so a fill would evict
+  // one of them: both must then still hit the L2 from a port that has not seen them, with no new walk read.
+  task automatic disable_present_no_fill();
+    logic [25:0] keys [$];
+    logic [25:0] resident [2];
+    logic [25:0] table_ppn;
+    logic [39:0] entry_address;
+    int          reads_before [2];
+    table_ppn = held_table(10, 1, MAPPED, 3, keys);
+    entry_address = level2_entry_address(keys[0]);
+    resident[0] = page_at(1, {11'h0F0, 11'(keys[0][9:0])}, MAPPED);
+    resident[1] = page_at(1, {11'h0F0, 11'(keys[0][9:0]) + 11'd1024}, MAPPED);
+
+    // BOTH WAYS OF THE SET
+    foreach (resident[i]) begin
+      void'(put(2, resident[i], 0, HINT_NONE));
+      settle("no fill, resident page");
+      reads_before[i] = memory.reads_of[level2_entry_address(resident[i])];
+    end
+
+    // MISS WITH THE LEVEL-2 READ HELD, DISABLE, RELEASE
+    memory.hold_page[table_ppn] = 1;
+    void'(put(1, keys[0], 0, HINT_DISCARD));
+    cycles(100);
+    check(memory.held_read(entry_address), $sformatf("no fill: the level-2 read of %h is not outstanding", entry_address));
+    disable_heap(10);
+    cycles(40);
+    memory.release_page(table_ppn);
+    reg_poll(LIVE_HEAPS, 32'h400, 32'h0, 200, "no fill: entry leaves");
+    settle("no fill, faulted walk");
+
+    // THE RESIDENT PAGES STILL HIT
+    foreach (resident[i]) begin
+      void'(put(3, resident[i], 0, HINT_L2));
+    end
+    settle("no fill, lookups");
+    foreach (resident[i]) begin
+      check(memory.reads_of[level2_entry_address(resident[i])] == reads_before[i],
+            $sformatf("no fill: page %h was walked again after a faulted walk of %h in its set, so the L2 lost it",
+                      resident[i], keys[0]));
+    end
+    enable_heaps(16'h0400);
+    $display("disable_present_no_fill: pages %h and %h kept both ways of the set of faulted page %h", resident[0], resident[1], keys[0]);
+  endtask
+
   task automatic enable_sweep_traffic();
     logic [25:0] keys [4][$];
     logic [25:0] heap9_key;
@@ -2251,6 +2451,67 @@ module backstay_mmu_tb;
     plan::forget_translations_behind(bin_valid, bin_addr);
     settle("enable pending");
     $display("enable_pending: enable waited for heap 11's live entry, a 0 cancelled it, HEAP_ROOT kept while pending");
+  endtask
+
+  // A pending enable of heap 11 is cancelled while the last entry of the heap leaves, with the release of the
+  // entry's walk moved one core cycle a trial against the cancelling write. Trials in which the enable found
+  // the heap free first start a sweep, the others do not. Every sweep must end, the heap must stay disabled,
+  // and the trials must show both outcomes, so that the cancel has met the start of a sweep.
+  localparam int CANCEL_TRIALS = 16;
+  localparam int CANCEL_FIRST_OFFSET = 22;      // core edges; on A0 the last trial to start a sweep is offset 29
+
+  task automatic enable_cancel_race();
+    logic [25:0] keys [$];
+    logic [25:0] table_ppn;
+    logic [31:0] data;
+    int          reads;
+    bit          swept [CANCEL_TRIALS];
+    int          sweeps;
+    string       line;
+    sweeps = 0;
+    line = "";
+    for (int trial = 0; trial < CANCEL_TRIALS; trial++) begin
+      table_ppn = held_table(11, 1, MAPPED, -1, keys);
+      memory.hold_page[table_ppn] = 1;
+      void'(put(2, keys[0], 0, HINT_DISCARD));
+      cycles(60);
+      disable_heap(11);
+      reg_write(heap_control_reg(11), 32'd1);
+      reg_expect(heap_control_reg(11), 32'h3, 32'h2, "enable cancel: enable pending behind the live entry");
+
+      // CANCEL AGAINST THE LAST LEAVE
+      fabric_phase_aligned();
+      fork
+        begin
+          fabric_cycles(4);
+          @(negedge fabric_clk);
+          reg_write(heap_control_reg(11), 32'd0);
+        end
+        begin
+          @(posedge fabric_clk);
+          repeat (CANCEL_FIRST_OFFSET + trial) @(posedge core_clk);
+          @(negedge core_clk);
+          memory.release_page(table_ppn, 0);
+        end
+      join
+      reg_read(STATUS, data);
+      swept[trial] = data[STATUS_SWEEP];
+      sweeps += swept[trial];
+      line = {line, swept[trial] ? "1" : "0"};
+
+      // EVERY SWEEP ENDS, THE HEAP STAYS DISABLED
+      reads = 0;
+      while (data[STATUS_SWEEP] && reads < 40) begin
+        reg_read(STATUS, data);
+        reads++;
+      end
+      check(!data[STATUS_SWEEP], $sformatf("enable cancel: trial %0d, the sweep was still running after %0d reads", trial, reads));
+      reg_expect(heap_control_reg(11), 32'h3, 32'h0, $sformatf("enable cancel: trial %0d, heap 11 after the cancel", trial));
+      settle($sformatf("enable cancel trial %0d", trial));
+      enable_heaps(16'h0800);
+    end
+    $display("enable_cancel_race: sweep started by trial: %s", line);
+    check(sweeps > 0 && sweeps < CANCEL_TRIALS, $sformatf("enable cancel: the trials do not reach both outcomes (%s)", line));
   endtask
 
   // Ports 1 and 2 hit their micro-TLBs in a disabled heap at the same edge, so the lower port's address is recorded.
@@ -3025,14 +3286,14 @@ module backstay_mmu_tb;
         heaps = 16'h000F;
         pool_words = 96;
         tests = '{"r02_hit_behind_miss", "r03_hits_after_drain", "r04_fresh_page_stream", "r04_heap_alias_stream",
-                  "awaiting_b_limit", "status_idle_held_write"};
+                  "awaiting_b_limit", "status_idle_held_write", "status_idle_hit_sweep"};
       end
       "misses": begin
         heaps = 16'h000F;
         pool_words = 64;
         tests = '{"r01_two_lanes_one_page", "s2_held_lanes_one_page", "r10_full_fifo_realloc", "s3_alloc_wait_drain",
                   "m_own_reference_order", "m_append_during_drain", "m_stalled_hit_reference", "m_release_at_issue",
-                  "done_entry_direct", "walk_manager_backpressure"};
+                  "done_entry_direct", "walk_manager_backpressure", "miss_queue_entry_keys"};
       end
       "banks": begin
         heaps = 16'h000F;
@@ -3050,7 +3311,8 @@ module backstay_mmu_tb;
         pool_words = 0;
         tests = '{"register_access_rules", "s1_disable_per_state", "s1_disable_level2_present", "r08_disable_in_flight",
                   "enable_sweep_traffic",
-                  "r15_one_cycle_fault", "r15_fault_clear_same_cycle", "fault_causes", "enable_pending", "same_cycle_faults"};
+                  "r15_one_cycle_fault", "r15_fault_clear_same_cycle", "fault_causes", "enable_pending", "same_cycle_faults",
+                  "disable_present_no_fill", "enable_cancel_race"};
       end
       "core_reset": begin
         heaps = 16'h000F;
@@ -3087,6 +3349,7 @@ module backstay_mmu_tb;
       "r04_fresh_page_stream": r04_fresh_page_stream();
       "r04_heap_alias_stream": r04_heap_alias_stream();
       "r01_two_lanes_one_page": r01_two_lanes_one_page();
+      "miss_queue_entry_keys": miss_queue_entry_keys();
       "s2_held_lanes_one_page": s2_held_lanes_one_page();
       "r10_full_fifo_realloc": r10_full_fifo_realloc();
       "s3_alloc_wait_drain": s3_alloc_wait_drain();
@@ -3113,6 +3376,8 @@ module backstay_mmu_tb;
       "s1_disable_level2_present": s1_disable_level2_present();
       "r08_disable_in_flight": r08_disable_in_flight();
       "enable_sweep_traffic": enable_sweep_traffic();
+      "disable_present_no_fill": disable_present_no_fill();
+      "enable_cancel_race": enable_cancel_race();
       "r15_one_cycle_fault": r15_one_cycle_fault();
       "r15_fault_clear_same_cycle": r15_fault_clear_same_cycle();
       "fault_causes": fault_causes();
@@ -3121,6 +3386,7 @@ module backstay_mmu_tb;
       "register_access_rules": register_access_rules();
       "awaiting_b_limit": awaiting_b_limit();
       "status_idle_held_write": status_idle_held_write();
+      "status_idle_hit_sweep": status_idle_hit_sweep();
       "r07_reset_awready_low": r07_reset_awready_low();
       "r09_core_reset_offsets": r09_core_reset_offsets();
       "reset_core_mid_traffic": reset_core_mid_traffic();
