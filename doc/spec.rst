@@ -717,4 +717,4 @@ In A0 ``fill_write`` comes from the bank's own registers, and in B0 it also depe
 The SRAM inputs had over 250 ps of setup slack in the A0 estimate, and the timing run on the B0 database must confirm that the path still meets.
 
 The bench's ``revision_arbitration`` test reads REVISION and, on 0xB0, checks that a lookup from a port holding 52 replays is never delayed by a fill.
-It has run on both revisions, on B0 with the A0 testbench.
+It runs on both revisions. On B0 the testbench patch of the ECO adds the run ``arbitration``, whose tests (``backlog_threshold``, ``flagged_lanes``, ``forced_fill`` and ``delayed_fill_lookups``) check the rule above cycle by cycle.
