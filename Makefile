@@ -2,8 +2,9 @@ SHELL := /bin/bash
 TOP := backstay_mmu
 CONFIG := signoff/$(TOP).toml
 JOBS ?= 4
+EARLY_JOBS ?= $(JOBS)
 
-.PHONY: all lint bench mutants coverage early check-floorplan ci signoff model clean
+.PHONY: all lint bench mutants coverage early ci ci-function ci-mutants ci-placed ci-cases signoff model clean
 
 all: place
 
@@ -28,26 +29,38 @@ coverage:
 	signoff run $(CONFIG) --only coverage --out build/signoff/coverage -j $(JOBS)
 
 # CHECKS ON THE PLACED DESIGN
-early: place
-	signoff run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early -j $(JOBS)
+early: $(PLACED_STAGE)
+	signoff run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early -j $(EARLY_JOBS)
 
 # CONTINUOUS INTEGRATION
+# The function checks run beside the flow, which stops at global placement, and the checks on the placed design
+# then read that database. Threads are pinned: the flow stages 4 (NUM_CORES), mutants 2, the other function
+# checks 2, early sign-off 4 once the flow is done, and every other step 1. Make runs at most four steps at
+# once, so at most 9 threads are busy. The function checks end well before global placement does.
+CI_SLOTS = 4
+CI_FUNCTION_JOBS = 2
+CI_MUTANT_JOBS = 2
+CI_EARLY_JOBS = 4
+
 ci:
-	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci -j $(JOBS)
-	$(MAKE) place
-	$(MAKE) early
-	$(MAKE) check-floorplan
-	$(MAKE) check-floorplan-bad
-	$(MAKE) four-state four-state-bad
-	$(MAKE) measure-placed measure-bad
-	$(MAKE) scan-shift-placed scan-shift-bad
-	$(MAKE) drc-summary-bad
+	$(MAKE) --no-print-directory --keep-going -j $(CI_SLOTS) --output-sync=target PLACED_STAGE=global_place EARLY_JOBS=$(CI_EARLY_JOBS) \
+	  ci-function ci-mutants ci-placed ci-cases
+
+ci-function:
+	signoff run $(CONFIG) --only lock,design,bench,coverage --out build/signoff/ci -j $(CI_FUNCTION_JOBS)
+
+ci-mutants:
+	signoff run $(CONFIG) --only mutants --out build/signoff/ci_mutants -j $(CI_MUTANT_JOBS)
+
+ci-placed: early check-floorplan measure-placed scan-shift-placed
+
+ci-cases: four-state check-floorplan-bad four-state-bad measure-bad scan-shift-bad drc-summary-bad
 
 # FULL SIGN-OFF
 # Every step runs even when an earlier one fails, and the summary at the end gives each step's result. The own
 # checks start through OWN_CHECK and not $(MAKE), so that make -n lists this recipe instead of running sign-off.
 SIGNOFF_LOG = build/signoff/$(TOP).log
-OWN_CHECKS = scan-shift four-state measure scan-shift-bad four-state-bad measure-bad
+OWN_CHECKS = scan-shift four-state measure check-floorplan scan-shift-bad four-state-bad measure-bad
 OWN_CHECK = $(MAKE) --no-print-directory
 
 signoff: gds

@@ -8,7 +8,22 @@ FLOW_PYTHON ?= python3
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/backstay_mmu/base
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/backstay_mmu/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/backstay_mmu/base
-PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
+
+# PLACED DESIGN
+# The checks on the placed design read detailed placement, or global placement when PLACED_STAGE says so, as
+# in CI. The DEF for the floorplan check comes from the place stage's own hook or from check-global-place.
+PLACED_STAGE ?= place
+ifeq ($(PLACED_STAGE),global_place)
+  PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
+  PLACED_DEF = $(FLOW_RESULTS)/3_3_place_gp.def
+  PLACED_DEF_TARGET = check-global-place
+else ifeq ($(PLACED_STAGE),place)
+  PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
+  PLACED_DEF = $(FLOW_RESULTS)/3_place.def
+  PLACED_DEF_TARGET = place
+else
+  $(error PLACED_STAGE is $(PLACED_STAGE), not place or global_place)
+endif
 
 # The platform sets DONT_USE_CELLS itself, so the full list goes on the command line. DFFHQx4 has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -17,13 +32,14 @@ FLOW_SYNTH_DONT_USE = $(FLOW_DONT_USE) *_ASAP7_75t_R *_ASAP7_75t_SL
 FLOW_VARIABLES = WORK_HOME=$(FLOW_WORK) DESIGN_CONFIG=$(FLOW_CONFIG) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
   $(if $(FLOW_VERILOG),VERILOG_FILES="$(FLOW_VERILOG)")
 ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefile $(FLOW_VARIABLES)
-FLOW_SOURCES = $(shell $(MAKE) --no-print-directory -s -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefile $(FLOW_VARIABLES) print-VERILOG_FILES 2>/dev/null | sed -n 's/^VERILOG_FILES: //p')
+# Expanded once, because every stage names it twice and each query of the ORFS makefile takes about a second.
+FLOW_SOURCES := $(shell $(MAKE) --no-print-directory -s -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefile $(FLOW_VARIABLES) print-VERILOG_FILES 2>/dev/null | sed -n 's/^VERILOG_FILES: //p')
 STAGE = $(FLOW_PYTHON) $(FLOW_MK_DIR)/stage.py --results $(FLOW_RESULTS) --sources "$(FLOW_SOURCES)" \
   --variables '$(FLOW_DONT_USE) $(FLOW_SYNTH_DONT_USE) $(FLOW_VERILOG)'
 
 # A warning of an SDC object that matches nothing stops the flow.
-FLOW_UNMATCHED = ls $(FLOW_LOGS)/$(1)*.log > /dev/null && \
-  { ! grep -HE "(\[WARNING STA-[0-9]+\]|^Warning [0-9]+:).* '[^']*' not found" $(FLOW_LOGS)/$(1)*.log || \
+FLOW_UNMATCHED = ls $(1) > /dev/null && \
+  { ! grep -HE "(\[WARNING STA-[0-9]+\]|^Warning [0-9]+:).* '[^']*' not found" $(1) || \
   { echo "SDC names an object that does not exist"; false; }; }
 
 # STAGES
@@ -33,7 +49,7 @@ define flow_stage
 $(1): $(if $(2),$(2))
 	@mkdir -p $(FLOW_RESULTS)
 	@if $(STAGE) fresh $(1); then true; else \
-	  $(ORFS) $(3) && $(call FLOW_UNMATCHED,$(4)) && $(STAGE) mark $(1); fi
+	  $(ORFS) $(3) && $(call FLOW_UNMATCHED,$(FLOW_LOGS)/$(4)*.log) && $(STAGE) mark $(1); fi
 endef
 
 $(eval $(call flow_stage,synth,,DONT_USE_CELLS="$(FLOW_SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth,1_))
@@ -78,16 +94,28 @@ pictures:
 	convert $(FLOW_WORK)/pictures/placement.png -resize 1200x $(FLOW_WORK)/pictures/placement_small.png
 	convert $(FLOW_WORK)/pictures/routing.png -resize 1200x $(FLOW_WORK)/pictures/routing_small.png
 
+# GLOBAL PLACEMENT CHECK
+# Global placement adds port and repair buffers and stitches the scan chains, so supply and constraints are
+# checked again on its database. This runs in a session of its own, so that the flow's result stays as placed.
+GLOBAL_PLACE_LOG = $(FLOW_WORK)/checks/check_global_place.log
+.PHONY: check-global-place
+check-global-place: global_place
+	@mkdir -p $(FLOW_WORK)/checks
+	@CHECK_DB=$(FLOW_RESULTS)/3_3_place_gp.odb CHECK_SDC=$(FLOW_RESULTS)/2_floorplan.sdc CHECK_LIBS="$(CHECK_LIBS)" \
+	  CHECK_REPORTS=$(FLOW_WORK)/checks CHECK_DEF=$(FLOW_RESULTS)/3_3_place_gp.def \
+	  openroad -no_init -no_splash -threads 1 -exit $(FLOW_MK_DIR)/check_global_place.tcl > $(GLOBAL_PLACE_LOG) 2>&1; \
+	status=$$?; grep -v -e "^read_liberty" -e "STA-1111" -e "STA-1140" -e "STA-1212" $(GLOBAL_PLACE_LOG); \
+	[ $$status -eq 0 ] && grep -q "^Global placement checks passed" $(GLOBAL_PLACE_LOG) && $(call FLOW_UNMATCHED,$(GLOBAL_PLACE_LOG))
+
 # FLOORPLAN AND SCAN CHECK
-FLOW_CHECK_DEF = $(FLOW_RESULTS)/3_place.def
 FLOW_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(foreach macro,fakeram_256x64 fakeram7_128x64 fakeram7_256x32 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 
 .PHONY: check-floorplan
-check-floorplan: place
-	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --def $(FLOW_CHECK_DEF) --lef $(FLOW_LEFS) \
+check-floorplan: $(PLACED_DEF_TARGET)
+	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --def $(PLACED_DEF) --lef $(FLOW_LEFS) \
 	  --config $(FLOW_CONFIG) --chains $(FLOW_RESULTS)/scan_chains.json
 
 # The check must fail on a macro turned R180, and say why.
@@ -104,7 +132,7 @@ check-floorplan-bad:
 # Slow corner, sign-off mode func, ideal clocks and placement parasitics.
 REPORT_MODE ?= func
 .PHONY: report-placed
-report-placed: place
+report-placed: $(PLACED_STAGE)
 	@mkdir -p $(FLOW_WORK)/timing
 	REPORT_DB=$(PLACED_ODB) REPORT_SDC=$(FLOW_ROOT)/constraints/$(REPORT_MODE).sdc REPORT_LIBS="$(CHECK_LIBS)" FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_init -no_splash -exit $(FLOW_MK_DIR)/report_timing.tcl | tee $(FLOW_WORK)/timing/placed_$(REPORT_MODE).txt

@@ -12,7 +12,7 @@ scan-shift: eco
 	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/scan_shift.py --odb $(CHECK_DB) --chains $(FLOW_RESULTS)/scan_chains.json \
 	  --work $(CHECK_WORK)/scan_shift
 
-scan-shift-placed: place
+scan-shift-placed: $(PLACED_STAGE)
 	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/scan_shift.py --odb $(PLACED_ODB) --chains $(FLOW_RESULTS)/scan_chains.json \
 	  --work $(CHECK_WORK)/scan_shift_placed
 
@@ -25,7 +25,7 @@ measure: eco
 measure-cts: cts
 	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/measure.py $(FLOW_RESULTS)/4_cts.odb --lib $(CHECK_LIBS)
 
-measure-placed: place
+measure-placed: $(PLACED_STAGE)
 	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/measure.py $(PLACED_ODB) --no-clock-tree
 
 # BAD INPUTS
