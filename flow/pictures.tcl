@@ -49,3 +49,16 @@ gui::set_heatmap RUDY ShowLegend 1
 save_image -area $area -width $width [file join $::env(PICTURES_DIR) congestion_rudy.png]
 gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible false
 
+
+# CLOCK TREE
+# Clock nets only, with the tree's buffers and clock gates highlighted. Before routing only the cells show.
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Nets/Clock" visible true
+gui::set_display_controls "Shape Types/Routing/*" visible true
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(clkbuf|clock_|delaybuf|scan_en_gates)} [$inst getName]] || [string match ICG* $master]} {
+    gui::highlight_inst [$inst getName] 1
+  }
+}
+save_image -area $area -width $width [file join $::env(PICTURES_DIR) clock_tree.png]
