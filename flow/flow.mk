@@ -68,7 +68,16 @@ GLOBAL_ROUTE_CORES = 8
 ROUTE_CORES = 12
 # Global routing is a stage of its own, so that overflow and timing are judged before detailed routing starts.
 $(eval $(call flow_stage,global_route,cts,NUM_CORES=$(GLOBAL_ROUTE_CORES) SKIP_REPORT_METRICS=1 do-5_1_grt,5_1_))
-$(eval $(call flow_stage,route,global_route,NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_))
+# The detailed router runs in passes, each from the database of the one before, so that a stopped run resumes from
+# its last pass (route_passes.sh).
+FLOW_ROUTE = run RUN_SCRIPT=$(FLOW_MK_DIR)/route_pass.tcl NUM_CORES=$(ROUTE_CORES)
+.PHONY: route
+route: global_route
+	@mkdir -p $(FLOW_RESULTS)
+	@if $(STAGE) fresh route; then true; else \
+	  $(FLOW_MK_DIR)/route_passes.sh $(FLOW_RESULTS) "$(ORFS) $(FLOW_ROUTE)" && \
+	  $(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_3_fillcell do-5_route do-5_route.sdc && \
+	  $(call FLOW_UNMATCHED,$(FLOW_LOGS)/5_*.log) && $(STAGE) mark route; fi
 $(eval $(call flow_stage,final,route,SKIP_REPORT_METRICS=1 do-finish,6_))
 
 # ROUTED ECO
