@@ -71,11 +71,15 @@ $(eval $(call flow_stage,global_route,cts,NUM_CORES=$(GLOBAL_ROUTE_CORES) SKIP_R
 # The detailed router runs in passes, each from the database of the one before, so that a stopped run resumes from
 # its last pass (route_passes.sh).
 FLOW_ROUTE = run RUN_SCRIPT=$(FLOW_MK_DIR)/route_pass.tcl NUM_CORES=$(ROUTE_CORES)
+ROUTE_SETTING = $(shell sed -n 's/^export $(1) = //p' $(FLOW_CONFIG))
+ROUTE_PASS_VARIABLES = ROUTE_PASSES=$(call ROUTE_SETTING,ROUTE_PASSES) \
+  ROUTE_FIRST_END_ITERATION=$(call ROUTE_SETTING,ROUTE_FIRST_END_ITERATION) \
+  ROUTE_PASS_END_ITERATION=$(call ROUTE_SETTING,ROUTE_PASS_END_ITERATION)
 .PHONY: route
 route: global_route
 	@mkdir -p $(FLOW_RESULTS)
 	@if $(STAGE) fresh route; then true; else \
-	  $(FLOW_MK_DIR)/route_passes.sh $(FLOW_RESULTS) "$(ORFS) $(FLOW_ROUTE)" && \
+	  $(ROUTE_PASS_VARIABLES) $(FLOW_MK_DIR)/route_passes.sh $(FLOW_RESULTS) '$(ORFS) $(FLOW_ROUTE)' && \
 	  $(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_3_fillcell do-5_route do-5_route.sdc && \
 	  $(call FLOW_UNMATCHED,$(FLOW_LOGS)/5_*.log) && $(STAGE) mark route; fi
 $(eval $(call flow_stage,final,route,SKIP_REPORT_METRICS=1 do-finish,6_))
