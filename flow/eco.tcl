@@ -123,7 +123,7 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -bottom_r
   -top_routing_layer $::env(MAX_ROUTING_LAYER) -or_seed $::env(OR_SEED) -verbose 1]
 set route_log $::env(REPORTS_DIR)/eco_route.log
 for {set attempt 0} {$attempt < 4} {incr attempt} {
-  if {![catch {tee -file $route_log detailed_route {*}$route_args} message]} {
+  if {![catch {tee -file $route_log [concat detailed_route $route_args]} message]} {
     break
   }
   puts "Detailed route stopped: $message"

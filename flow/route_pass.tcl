@@ -12,7 +12,7 @@ if {[env_var_exists_and_non_empty REPAIR_PDN_VIA_LAYER]} {
   lappend route_args -repair_pdn_vias $::env(REPAIR_PDN_VIA_LAYER)
 }
 set route_log $::env(REPORTS_DIR)/5_route_pass.log
-tee -file $route_log detailed_route {*}$route_args
+tee -file $route_log [concat detailed_route $route_args]
 
 # VIOLATIONS LEFT
 # The router's own count after its last iteration, since its report may hold fewer markers.
