@@ -49,3 +49,42 @@ b0-tb-patch:
 	cd $(B0_BUILD)/diff && { diff -ruN a/tb b/tb > b0_tb.patch; test $$? -eq 1; }
 	sed -E 's/^(---|\+\+\+) ([^\t]+)\t.*/\1 \2/' $(B0_BUILD)/diff/b0_tb.patch > eco/b0_tb.patch
 	rm -rf $(B0_BUILD)/diff
+
+# B0 SYNTHESIS
+# The patched copy goes through the A0 synthesis stage with every A0 setting, in a flow folder of its own.
+B0_FLOW := $(abspath $(B0_BUILD))/flow
+B0_FILES = python3 -c 'import json; print(" ".join("$(CURDIR)/" + name for name in json.load(open("$(B0_BUILD)/design.json"))["files"]))'
+
+.PHONY: b0-synth
+b0-synth: b0-rtl
+	$(MAKE) --no-print-directory synth FLOW_WORK=$(B0_FLOW) FLOW_VERILOG="$$($(B0_FILES))"
+
+# B0 DATABASE
+# b0_patch.py compares the A0 and B0 netlists and writes the patch, and b0_eco.tcl applies it to the routed
+# A0 database, which is the final database of the eco variant unless B0_START names another. The result is
+# 6_1_fill.odb of the b0 variant in the B0 flow folder, and the flow's final report and GDS steps run there.
+B0_START ?= $(FLOW_WORK)/results/asap7/backstay_mmu/eco/6_final.odb
+B0_START_SDC ?= $(basename $(B0_START)).sdc
+B0_A0_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
+B0_RESULTS = $(B0_FLOW)/results/asap7/backstay_mmu/b0
+B0_LIBERTY = $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_LVT_SS_*.lib.gz))
+B0_CORES = 3
+B0_ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefile \
+  WORK_HOME=$(B0_FLOW) DESIGN_CONFIG=$(FLOW_CONFIG) DONT_USE_CELLS="$(FLOW_DONT_USE)" NUM_CORES=$(B0_CORES)
+
+# b0 rebuilds A0 up to its routed ECO stage first, where the stage keys say so. b0-eco alone takes the inputs
+# as they are, which also serves for a start database of another run.
+.PHONY: b0 b0-eco
+b0: eco b0-synth
+	$(MAKE) --no-print-directory b0-eco
+
+b0-eco:
+	test -f $(B0_START) && test -f $(B0_START_SDC) && test -f $(B0_A0_NETLIST)
+	mkdir -p $(B0_RESULTS)
+	python3 eco/b0_patch.py --a0 $(B0_A0_NETLIST) --b0 $(B0_FLOW)/results/asap7/backstay_mmu/base/1_2_yosys.v \
+	  --liberty $(B0_LIBERTY) --out $(B0_RESULTS)/b0_patch.tcl
+	$(B0_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/b0_eco.tcl RUN_LOG_NAME_STEM=8_b0 FLOW_VARIANT=b0 \
+	  B0_START=$(abspath $(B0_START)) B0_START_SDC=$(abspath $(B0_START_SDC)) \
+	  B0_PATCH=$(B0_RESULTS)/b0_patch.tcl B0_RESULTS_DIR=$(B0_RESULTS) B0_ROUTE_END_ITERATION=$(B0_ROUTE_END_ITERATION)
+	$(B0_ORFS) FLOW_VARIANT=b0 SKIP_REPORT_METRICS=1 do-6_report
+	$(B0_ORFS) FLOW_VARIANT=b0 do-gds

@@ -51,6 +51,8 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source [file join [file dirname [info script]] grt_layers.tcl]
 global_route -start_incremental
 
 # DESIGN RULES, CLOCK NETS FIRST
@@ -119,8 +121,7 @@ eco_report "after repair, global-route parasitics on touched nets"
 # The router can stop with DRT-1231 on a pin without an access point on a net that the ECO did not touch. Its
 # error names no pin, so the router's output goes to a file, the nets of the pins named there lose their wires,
 # and the route runs again.
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -or_seed $::env(OR_SEED) -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -or_seed $::env(OR_SEED) -verbose 1]
 set route_log $::env(REPORTS_DIR)/eco_route.log
 for {set attempt 0} {$attempt < 4} {incr attempt} {
   if {![catch {tee -file $route_log [concat detailed_route $route_args]} message]} {

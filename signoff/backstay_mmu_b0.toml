@@ -3,6 +3,32 @@ name = "backstay_mmu_b0"
 design = "build/b0/design.json"
 patience = 4
 
+# B0 is derived by eco/b0_eco.tcl from the routed A0 database, which is the start of the frozen check.
+[vars]
+flow = "build/b0/flow"
+variant = "b0"
+start = "build/flow/results/asap7/backstay_mmu/eco/6_final.odb"
+
+[files]
+synth = "$flow/results/asap7/backstay_mmu/base/1_2_yosys.v"
+odb = "$flow/results/asap7/backstay_mmu/$variant/6_final.odb"
+gds = "$flow/results/asap7/backstay_mmu/$variant/6_final.gds"
+
+# FROZEN
+# The ECO keeps the ports, pin shapes, pin order and outline of A0, and the clock tree's cells and places.
+# The new registers join existing leaves, so they are the clock tree's only new sinks.
+[frozen]
+start = "$start"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["g_bank*.bank_unit.fill_wait*", "g_bank*.bank_unit.slice_backlog*"]
+reason = "stepping B0 is an ECO on the routed A0 database, and the sixteen new bank arbiter registers join existing clock leaves"
+
+# The specification allows at most 400 instances added or moved by the ECO.
+[[goal]]
+figure = "eco_disturbance"
+value = "cells_added + cells_moved"
+max = 400
+
 # MODES
 [[mode]]
 name = "func"

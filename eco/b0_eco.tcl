@@ -1,0 +1,865 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(B0_START)
+read_sdc $::env(B0_START_SDC)
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_thread_count $::env(NUM_CORES)
+source $::env(B0_PATCH)
+
+set block [ord::get_db_block]
+set results $::env(B0_RESULTS_DIR)
+file mkdir $results
+
+# START STATE
+# Every instance's master, place and orientation, to count the disturbance at the end.
+set start_state {}
+foreach inst [$block getInsts] {
+  dict set start_state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Filler is any cell of the flow's fill list.
+proc is_filler {inst} {
+  set master [[$inst getMaster] getName]
+  foreach pattern $::env(FILL_CELLS) {
+    if {[string match $pattern $master]} { return 1 }
+  }
+  return 0
+}
+
+# CONNECTION EDITS
+# Every net that an edit touches loses its wires before the incremental route.
+set touched {}
+proc attach {iterm net} {
+  global touched
+  if {[$iterm getNet] ne "NULL"} {
+    dict set touched [[$iterm getNet] getName] 1
+    $iterm disconnect
+  }
+  $iterm connect $net
+  dict set touched [$net getName] 1
+}
+proc detach {iterm} {
+  global touched
+  if {[$iterm getNet] ne "NULL"} {
+    dict set touched [[$iterm getNet] getName] 1
+    $iterm disconnect
+  }
+}
+# The database keeps the brackets of hierarchical names escaped.
+proc db_name {name} {
+  return [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
+}
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst [db_name $name]]
+  if {$inst eq "NULL"} {
+    error "B0 ECO: instance $name is not in the database"
+  }
+  return $inst
+}
+proc find_iterm {name pin} {
+  set iterm [[find_inst $name] findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "B0 ECO: $name has no pin $pin"
+  }
+  return $iterm
+}
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+proc loads_of {net} {
+  return [lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }]
+}
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -start_incremental
+
+# NEW NETS AND CELLS
+# A B0 cell keeps its synthesized name behind the prefix b0_, and a new register keeps its name.
+proc new_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet [db_name "b0_$name"]]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block [db_name "b0_$name"]]
+  }
+  return $net
+}
+
+set new_cells {}
+set new_cell_names {}
+proc create_cell {name master} {
+  global new_cells new_cell_names
+  set block [ord::get_db_block]
+  set cell_master [[ord::get_db] findMaster $master]
+  if {$cell_master eq "NULL"} {
+    error "B0 ECO: no master $master"
+  }
+  set inst [odb::dbInst_create $block $cell_master [db_name $name]]
+  if {$inst eq "NULL"} {
+    error "B0 ECO: could not create $name"
+  }
+  lappend new_cells $inst
+  lappend new_cell_names [$inst getName]
+  return $inst
+}
+
+# REFERENCES
+# The patch names an existing net by the pin that drives it, a port, a constant or a new net.
+set tie_count 0
+proc reference_net {reference} {
+  global tie_count
+  set block [ord::get_db_block]
+  set kind [lindex $reference 0]
+  switch -- $kind {
+    new {
+      return [new_net [lindex $reference 1]]
+    }
+    port {
+      set bterm [$block findBTerm [lindex $reference 1]]
+      if {$bterm eq "NULL"} { error "B0 ECO: no port [lindex $reference 1]" }
+      set net [$bterm getNet]
+      # A port's own input buffer stays its only load.
+      set loads [loads_of $net]
+      if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+        return [[driver_of_inst [[lindex $loads 0] getInst]] getNet]
+      }
+      return $net
+    }
+    pin {
+      set net [[find_iterm [lindex $reference 1] [lindex $reference 2]] getNet]
+      if {$net eq "NULL"} { error "B0 ECO: [lindex $reference 1]/[lindex $reference 2] drives no net" }
+      return $net
+    }
+    pins {
+      foreach {name pin} [lrange $reference 1 end] {
+        set inst [$block findInst [db_name $name]]
+        if {$inst ne "NULL" && [$inst findITerm $pin] ne "NULL" && [[$inst findITerm $pin] getNet] ne "NULL"} {
+          return [[$inst findITerm $pin] getNet]
+        }
+      }
+      error "B0 ECO: none of [lrange $reference 1 end] is in the database"
+    }
+    const {
+      incr tie_count
+      set value [expr {[lindex $reference 1] ? "HI" : "LO"}]
+      set tie [create_cell "b0_tie_$tie_count" TIE${value}x1_ASAP7_75t_L]
+      set net [new_net "tie_$tie_count"]
+      [$tie findITerm [expr {$value eq "HI" ? "H" : "L"}]] connect $net
+      return $net
+    }
+  }
+  error "B0 ECO: unknown reference $reference"
+}
+proc driver_of_inst {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  error "B0 ECO: [$inst getName] has no output"
+}
+
+# NEW REGISTERS
+# A0 swaps every flop for its scan twin, so a new register is created as SDFH at once.
+foreach flop $patch_flops {
+  lassign $flop name master output_net data same_clock
+  if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(\w+)$} $master -> size flavour]} {
+    error "B0 ECO: register $name maps to $master, which has no scan twin here"
+  }
+  set inst [create_cell $name SDFHx${size}_ASAP7_75t_$flavour]
+  attach [$inst findITerm QN] [new_net $output_net]
+}
+
+set old_drivers {}
+
+# CUT NETS LET GO OF THEIR A0 DRIVERS
+# Each A0 driver moves to a net of its own, from which the new logic may still take the old function, and
+# the cut net waits for its new driver or its new source.
+set cut_nets {}
+foreach substitution $patch_substitutions {
+  lassign $substitution name pin source
+  set iterm [find_iterm $name $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    error "B0 ECO: $name/$pin drives no net"
+  }
+  attach $iterm [new_net "was_$name"]
+  lappend old_drivers [$iterm getInst]
+  lappend cut_nets [list $net $source]
+}
+
+# NEW GATES
+foreach cell $patch_cells {
+  lassign $cell name master terminal output_net connections
+  set inst [create_cell "b0_$name" $master]
+  attach [$inst findITerm $terminal] [new_net $output_net]
+}
+foreach cell $patch_cells {
+  lassign $cell name master terminal output_net connections
+  set inst [find_inst "b0_$name"]
+  foreach connection $connections {
+    attach [$inst findITerm [lindex $connection 0]] [reference_net [lrange $connection 1 end]]
+  }
+}
+foreach flop $patch_flops {
+  lassign $flop name master output_net data same_clock
+  attach [[find_inst $name] findITerm D] [reference_net $data]
+}
+
+# NETS THAT TAKE THE B0 FUNCTION
+# A new driver takes a cut net over, or an existing net with the B0 function takes over its loads.
+proc merge_net {from to} {
+  global touched
+  foreach iterm [$from getITerms] {
+    $iterm disconnect
+    $iterm connect $to
+  }
+  foreach bterm [$from getBTerms] {
+    $bterm disconnect
+    $bterm connect $to
+  }
+  dict set touched [$to getName] 1
+  dict unset touched [$from getName]
+  odb::dbNet_destroy $from
+}
+foreach cut $cut_nets {
+  lassign $cut net source
+  set source_net [reference_net $source]
+  if {[lindex $source 0] eq "new"} {
+    merge_net $source_net $net
+  } else {
+    merge_net $net $source_net
+  }
+}
+foreach rewire $patch_rewires {
+  set source_net [reference_net [lindex $rewire end]]
+  if {[lindex $rewire 0] eq "port"} {
+    set bterm [$block findBTerm [lindex $rewire 1]]
+    dict set touched [[$bterm getNet] getName] 1
+    $bterm disconnect
+    $bterm connect $source_net
+    dict set touched [$source_net getName] 1
+  } else {
+    attach [find_iterm [lindex $rewire 1] [lindex $rewire 2]] $source_net
+  }
+}
+
+# DEAD GATES
+# A gate whose outputs drive nothing goes, and so, in turn, do the gates that fed only it. Registers,
+# macros and clock gates stay.
+set removed {}
+set queue [lmap inst $old_drivers {$inst getName}]
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [driver_of $net] ne ""} {
+    lappend queue [[[driver_of $net] getInst] getName]
+  }
+}
+while {[llength $queue]} {
+  set inst [$block findInst [lindex $queue 0]]
+  set queue [lrange $queue 1 end]
+  if {$inst eq "NULL"} continue
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(SDFH|DFF|ICG|fakeram|TAP|FILLER|DECAP)} $master] || [[$inst getMaster] isBlock]} continue
+  set live 0
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    incr outputs
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ([llength [loads_of $net]] || [llength [$net getBTerms]])} {
+      set live 1
+    }
+  }
+  if {$live || !$outputs} continue
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] 1
+    if {[$iterm isInputSignal] && [driver_of $net] ne ""} {
+      lappend inputs [[[driver_of $net] getInst] getName]
+    }
+  }
+  if {[lsearch -exact $new_cell_names [$inst getName]] < 0} {
+    lappend removed [$inst getName]
+  }
+  odb::dbInst_destroy $inst
+  lappend queue {*}$inputs
+}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+    dict unset touched $name
+    odb::dbNet_destroy $net
+  }
+}
+set created [llength $new_cells]
+set new_cells [lmap name $new_cell_names {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  set inst
+}]
+puts "B0 ECO: $created cells created, [expr {$created - [llength $new_cells]}] of them unused, [llength $removed] A0 cells removed"
+
+# TARGET PLACES
+# A new cell is aimed at the mean place of the existing cells on its nets, and new cells that meet only new
+# cells follow in later rounds. The aim is then pulled into the nearest bank arbiter channel, which is the
+# gap between the two ways of an L2 bank.
+proc center_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set channels {}
+set ways {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    dict lappend ways [regsub {\.g_way\\?\[[0-9]+\\?\].*$} [$inst getName] ""] $inst
+  }
+}
+foreach bank [lsort [dict keys $ways]] {
+  set pair [dict get $ways $bank]
+  if {[llength $pair] != 2} {
+    error "B0 ECO: bank $bank has [llength $pair] ways"
+  }
+  set first [[lindex $pair 0] getBBox]
+  set second [[lindex $pair 1] getBBox]
+  set x_gap [list [expr {min([$first xMax], [$second xMax])}] [expr {max([$first xMin], [$second xMin])}]]
+  set y_gap [list [expr {min([$first yMax], [$second yMax])}] [expr {max([$first yMin], [$second yMin])}]]
+  if {[lindex $x_gap 1] > [lindex $x_gap 0]} {
+    set box [list [lindex $x_gap 0] [expr {max([$first yMin], [$second yMin])}] [lindex $x_gap 1] [expr {min([$first yMax], [$second yMax])}]]
+  } else {
+    set box [list [expr {max([$first xMin], [$second xMin])}] [lindex $y_gap 0] [expr {min([$first xMax], [$second xMax])}] [lindex $y_gap 1]]
+  }
+  dict set channels $bank $box
+  puts "B0 ECO: channel of $bank at [lmap value $box {expr {$value / 1000.0}}] um"
+}
+
+proc nearest_channel {x y} {
+  global channels
+  set best ""
+  dict for {bank channel} $channels {
+    lassign $channel x_low y_low x_high y_high
+    set distance [expr {max($x_low - $x, 0, $x - $x_high) + max($y_low - $y, 0, $y - $y_high)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $bank]
+    }
+  }
+  return [lindex $best 1]
+}
+set targets {}
+set margin 540
+for {set round 0} {$round < 6} {incr round} {
+  foreach inst $new_cells {
+    set x_sum 0
+    set y_sum 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32} continue
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst} continue
+        if {[dict exists $targets [$neighbour getName]]} {
+          lassign [dict get $targets [$neighbour getName]] x y
+        } elseif {[lsearch -exact $new_cells $neighbour] < 0} {
+          lassign [center_of $neighbour] x y
+        } else {
+          continue
+        }
+        set x_sum [expr {$x_sum + $x}]
+        set y_sum [expr {$y_sum + $y}]
+        incr count
+      }
+    }
+    if {$count} {
+      dict set targets [$inst getName] [list [expr {$x_sum / $count}] [expr {$y_sum / $count}]]
+    }
+  }
+}
+# Each new cell belongs to the bank whose registers it meets, directly or through other new cells, and is
+# pulled into that bank's channel. A cell that meets no bank register goes to the nearest channel.
+set cell_banks {}
+for {set round 0} {$round < 6} {incr round} {
+  foreach inst $new_cells {
+    if {[dict exists $cell_banks [$inst getName]]} continue
+    set votes {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32} continue
+      foreach other [$net getITerms] {
+        set name [[$other getInst] getName]
+        if {[regexp {^g_bank\\?\[([0-9]+)\\?\]\.bank_unit} $name -> index]} {
+          dict incr votes "g_bank\\\[$index\\\].bank_unit"
+        } elseif {[dict exists $cell_banks $name]} {
+          dict incr votes [dict get $cell_banks $name]
+        }
+      }
+    }
+    if {[dict size $votes]} {
+      dict set cell_banks [$inst getName] [lindex [lsort -stride 2 -index 1 -integer -decreasing [lsort -stride 2 $votes]] 0]
+    }
+  }
+}
+foreach inst $new_cells {
+  if {![dict exists $targets [$inst getName]]} {
+    error "B0 ECO: [$inst getName] has no placed neighbour"
+  }
+  lassign [dict get $targets [$inst getName]] x y
+  if {![dict exists $cell_banks [$inst getName]] || ![dict exists $channels [dict get $cell_banks [$inst getName]]]} {
+    dict set cell_banks [$inst getName] [nearest_channel $x $y]
+  }
+  lassign [dict get $channels [dict get $cell_banks [$inst getName]]] x_low y_low x_high y_high
+  dict set targets [$inst getName] [list [expr {min(max($x, $x_low + $margin), $x_high - $margin)}] \
+    [expr {min(max($y, $y_low + $margin), $y_high - $margin)}]]
+}
+
+set fillers_removed 0
+
+# LEGALIZATION
+# Each new cell takes the free stretch of a channel row nearest to its aim, on the site grid and in the
+# row's orientation, so no other cell moves. Filler counts as free, and only the filler under a new cell is
+# taken out. A cell without an aim (a repair buffer) aims at where the repair put it. The detailed placer is
+# not used here because it found no site for any cell once the rest of the die was locked.
+proc legalize_new {} {
+  global channels start_state targets cell_banks fillers_removed
+  set block [ord::get_db_block]
+  set movable {}
+  set gaps {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict for {bank channel} $channels {
+      lassign $channel x_low y_low x_high y_high
+      if {[$box yMin] < $y_low || [$box yMax] > $y_high || [$box xMax] <= $x_low || [$box xMin] >= $x_high} continue
+      dict lappend gaps $bank [list [$box yMin] [expr {max([$box xMin], $x_low)}] [expr {min([$box xMax], $x_high)}] \
+        [$row getOrient] [[$row getSite] getWidth] [$box xMin] [expr {[$box yMax] - [$box yMin]}]]
+    }
+  }
+  set taken {}
+  set fill {}
+  foreach inst [$block getInsts] {
+    set filler [is_filler $inst]
+    if {![dict exists $start_state [$inst getName]] && !$filler} {
+      lappend movable $inst
+      continue
+    }
+    set box [$inst getBBox]
+    dict for {bank channel} $channels {
+      lassign $channel x_low y_low x_high y_high
+      if {[$box xMax] <= $x_low || [$box xMin] >= $x_high || [$box yMax] <= $y_low || [$box yMin] >= $y_high} continue
+      if {$filler} {
+        dict lappend fill $bank [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      } else {
+        dict lappend taken $bank [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set stretches {}
+  dict for {bank rows} $gaps {
+    set boxes {}
+    if {[dict exists $taken $bank]} { set boxes [dict get $taken $bank] }
+    dict set stretches $bank [free_stretches $rows $boxes]
+  }
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $movable] {
+    if {[dict exists $targets [$inst getName]]} {
+      lassign [dict get $targets [$inst getName]] x y
+    } else {
+      lassign [center_of $inst] x y
+    }
+    if {[dict exists $cell_banks [$inst getName]]} {
+      set bank [dict get $cell_banks [$inst getName]]
+    } else {
+      set bank [nearest_channel $x $y]
+    }
+    set width [[$inst getMaster] getWidth]
+    set best ""
+    set index 0
+    foreach stretch [dict get $stretches $bank] {
+      lassign $stretch row_y left right orient site origin
+      set place [expr {min(max($x - $width / 2, $left), $right - $width)}]
+      set place [expr {$origin + int(floor(double($place - $origin) / $site)) * $site}]
+      if {$place < $left} {
+        set place [expr {$place + $site}]
+      }
+      if {$place >= $left && $place + $width <= $right} {
+        set cost [expr {abs($place + $width / 2 - $x) + abs($row_y - $y)}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $index $place $row_y $orient]
+        }
+      }
+      incr index
+    }
+    if {$best eq ""} {
+      error "B0 ECO: no free site left in the channel of $bank for [$inst getName]"
+    }
+    lassign $best cost index place row_y orient
+    # The location is the origin of the master, so a flipped row needs the box put back on the row.
+    $inst setOrient $orient
+    $inst setLocation $place $row_y
+    set box [$inst getBBox]
+    $inst setLocation [expr {2 * $place - [$box xMin]}] [expr {2 * $row_y - [$box yMin]}]
+    $inst setPlacementStatus PLACED
+    set box [$inst getBBox]
+    if {[dict exists $fill $bank]} {
+      foreach item [dict get $fill $bank] {
+        lassign $item name left bottom right top
+        if {$left < [$box xMax] && $right > [$box xMin] && $bottom < [$box yMax] && $top > [$box yMin]} {
+          set filler [$block findInst $name]
+          if {$filler ne "NULL"} {
+            odb::dbInst_destroy $filler
+            incr fillers_removed
+          }
+        }
+      }
+    }
+    lassign [lindex [dict get $stretches $bank] $index] stretch_y left right stretch_orient site origin height
+    set pieces {}
+    if {$place > $left} { lappend pieces [list $stretch_y $left $place $stretch_orient $site $origin $height] }
+    if {$place + $width < $right} { lappend pieces [list $stretch_y [expr {$place + $width}] $right $stretch_orient $site $origin $height] }
+    dict set stretches $bank [lreplace [dict get $stretches $bank] $index $index {*}$pieces]
+  }
+  return [llength $movable]
+}
+proc free_stretches {rows boxes} {
+  set stretches {}
+  foreach row $rows {
+    lassign $row y x_min x_max orient site origin height
+    set used {}
+    foreach box $boxes {
+      lassign $box left bottom right top
+      if {$bottom < $y + $height && $top > $y && $right > $x_min && $left < $x_max} {
+        lappend used [list $left $right]
+      }
+    }
+    set start $x_min
+    foreach interval [lsort -integer -index 0 $used] {
+      lassign $interval left right
+      if {$left > $start} { lappend stretches [list $y $start $left $orient $site $origin $height] }
+      set start [expr {max($start, $right)}]
+    }
+    if {$start < $x_max} { lappend stretches [list $y $start $x_max $orient $site $origin $height] }
+  }
+  return $stretches
+}
+puts "B0 ECO: [legalize_new] new cells placed in the bank channels"
+foreach flop $patch_flops {
+  set inst [find_inst [lindex $flop 0]]
+  lassign [$inst getLocation] x y
+  puts [format "B0 ECO: %s at %.2f %.2f um, aimed at %s" [lindex $flop 0] [expr {$x / 1000.0}] [expr {$y / 1000.0}] [dict get $targets [$inst getName]]]
+}
+check_placement -verbose
+
+# CLOCK LEAVES
+# A new register joins the nearest leaf net of the existing tree that clocks A0 registers on its own B0
+# clock net, so it is never behind a clock gate that it did not have in B0. The tree's cells stay as they are.
+set leaf_sets {}
+foreach flop $patch_flops {
+  lassign $flop name master output_net data same_clock
+  set key [lindex $same_clock 0]/[llength $same_clock]
+  if {![dict exists $leaf_sets $key]} {
+    set leaves {}
+    foreach other $same_clock {
+      set other_inst [$block findInst [db_name $other]]
+      if {$other_inst eq "NULL"} continue
+      set net [[$other_inst findITerm CLK] getNet]
+      if {$net ne "NULL"} { dict set leaves [$net getName] 1 }
+    }
+    dict set leaf_sets $key [lsort [dict keys $leaves]]
+  }
+  set inst [find_inst $name]
+  lassign [center_of $inst] x y
+  set best ""
+  foreach leaf [dict get $leaf_sets $key] {
+    set driver [driver_of [$block findNet $leaf]]
+    if {$driver eq ""} continue
+    if {![regexp {^(BUF|CLKBUF|ICG)} [[[$driver getInst] getMaster] getName]]} continue
+    lassign [center_of [$driver getInst]] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $leaf]
+    }
+  }
+  if {$best eq ""} {
+    error "B0 ECO: no clock leaf for $name"
+  }
+  attach [$inst findITerm CLK] [$block findNet [lindex $best 1]]
+  puts [format "B0 ECO: %s on clock leaf %s, driver %.1f um away" $name [lindex $best 1] [expr {[lindex $best 0] / 1000.0}]]
+}
+
+# SCAN CHAINS
+# The chains are traced from scan_in through the SI pins, passing the hold buffers on the way. A new
+# register goes into the chain of the nearest register on its clock that is not a synchronizer first stage,
+# straight after it, and takes that register's scan enable.
+proc next_in_chain {net} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 12 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach current $nets {
+      foreach bterm [$current getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} { return [list port $bterm $current] }
+      }
+      foreach iterm [loads_of $current] {
+        set master [[$iterm getInst] getMaster]
+        if {[[$iterm getMTerm] getName] eq "SI"} { return [list flop $iterm $current] }
+        if {[string match BUF* [$master getName]]} {
+          lappend next [[driver_of_inst [$iterm getInst]] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return ""
+}
+proc trace_chains {} {
+  set block [ord::get_db_block]
+  set chains {}
+  for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
+    set cells {}
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    while {1} {
+      set step [next_in_chain $net]
+      if {$step eq ""} {
+        error "B0 ECO: scan chain $index breaks after [llength $cells] registers"
+      }
+      if {[lindex $step 0] eq "port"} break
+      set inst [[lindex $step 1] getInst]
+      lappend cells [$inst getName]
+      set net [[$inst findITerm QN] getNet]
+    }
+    lappend chains $cells
+  }
+  return $chains
+}
+set chains_before [trace_chains]
+set chain_of {}
+foreach chain $chains_before index [lsearch -all $chains_before *] {
+  foreach cell $chain { dict set chain_of $cell $index }
+}
+puts "B0 ECO: A0 scan chains [lmap chain $chains_before {llength $chain}]"
+
+foreach flop $patch_flops {
+  lassign $flop name master output_net data same_clock
+  set inst [find_inst $name]
+  set leaf [[$inst findITerm CLK] getNet]
+  lassign [center_of $inst] x y
+  set best ""
+  foreach other $same_clock {
+    set other [db_name $other]
+    if {[string match *stage_first* $other] || ![dict exists $chain_of $other]} continue
+    set other_inst [$block findInst $other]
+    set step [next_in_chain [[$other_inst findITerm QN] getNet]]
+    if {[lindex $step 0] ne "flop"} continue
+    lassign [center_of $other_inst] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $other_inst $step]
+    }
+  }
+  if {$best eq ""} {
+    error "B0 ECO: no scan register near $name"
+  }
+  lassign $best distance previous step
+  set next_si [lindex $step 1]
+  attach [$inst findITerm SI] [lindex $step 2]
+  attach $next_si [[$inst findITerm QN] getNet]
+  attach [$inst findITerm SE] [[$previous findITerm SE] getNet]
+  dict set chain_of $name [dict get $chain_of [$previous getName]]
+  puts [format "B0 ECO: %s stitched after %s in chain %d" $name [$previous getName] [dict get $chain_of $name]]
+}
+set chains_after [trace_chains]
+set added_to_chains [expr {[tcl::mathop::+ {*}[lmap chain $chains_after {llength $chain}]] - [tcl::mathop::+ {*}[lmap chain $chains_before {llength $chain}]]}]
+if {$added_to_chains != [llength $patch_flops]} {
+  error "B0 ECO: the chains grew by $added_to_chains registers for [llength $patch_flops] new ones"
+}
+puts "B0 ECO: B0 scan chains [lmap chain $chains_after {llength $chain}]"
+
+set report {}
+foreach chain $chains_after index [lsearch -all $chains_after *] {
+  set domain [expr {$index == [llength $chains_after] - 1 ? "fabric" : "core"}]
+  lappend report [format {    {"index": %d, "domain": "%s", "scan_in": "scan_in[%d]", "scan_out": "scan_out[%d]", "length": %d,
+     "cells": [%s]}} $index $domain $index $index [llength $chain] [join [lmap cell $chain {format {"%s"} [string map {\\ ""} $cell]}] ", "]]
+}
+set first_stages [llength [lsearch -all [concat {*}$chains_after] *stage_first*]]
+set stream [open [file join $results scan_chains.json] w]
+puts $stream "\{\n  \"scan_enable\": \"scan_en\",\n  \"inverts_per_flop\": true,\n  \"first_stages\": $first_stages,"
+puts $stream "  \"chains\": \[\n[join $report ",\n"]\n  \]\n\}"
+close $stream
+
+# TIMING REPAIR OF THE PATCH
+# A new gate whose net spans more than 10 um takes the strongest drive of its kind up to x4 (INV and BUF up to
+# x8). The channel cells reach bank registers that A0 placed well away from the channel, and the gate sizes
+# of the synthesized netlist assume short wires. The resizer is not used here: with the A0 cells dont_touch
+# its buffering stops on the first A0 load (RSZ-3006), and without that it works on every A0 endpoint.
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [center_of [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 2} { return 0 }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+estimate_parasitics -placement
+report_worst_slack -max
+set resized_new 0
+foreach inst $new_cells {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^([A-Z0-9]+)x([0-9]+)(f?)_(ASAP7_75t_\w+)$} $master -> kind size fast flavour] || [string match SDF* $kind]} continue
+  set output [driver_of_inst $inst]
+  if {[$output getNet] eq "NULL" || [net_span [$output getNet]] < 10000} continue
+  set sizes [expr {$kind in {INV BUF} ? {8 6 5 4 3 2} : {4 3 2}}]
+  foreach candidate $sizes {
+    if {$candidate <= $size} break
+    set stronger [[ord::get_db] findMaster ${kind}x${candidate}${fast}_$flavour]
+    if {$stronger ne "NULL"} {
+      $inst swapMaster $stronger
+      incr resized_new
+      break
+    }
+  }
+}
+estimate_parasitics -placement
+report_worst_slack -max
+puts "B0 ECO: $resized_new new gates given a stronger drive"
+puts "B0 ECO: [legalize_new] new cells placed again after the repair"
+check_placement -verbose
+
+# GLOBAL ROUTE OF WHAT CHANGED
+global_connect
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_b0.rpt
+
+# TOUCHED NETS
+# Global routing has dropped the wires of the nets that it rerouted, and every other touched net loses its
+# wires here, so that the detailed router routes them again.
+set wires_removed 0
+foreach name [lsort [dict keys $touched]] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr wires_removed
+  }
+}
+puts "B0 ECO: [dict size $touched] nets touched, $wires_removed wires removed"
+
+# TIMING OF THE PATCH
+# Global-route parasitics. The paths through the new cells are reported by themselves.
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+if {[catch {
+  set pins [lmap iterm [concat {*}[lmap inst $new_cells {$inst getITerms}]] {
+    if {![$iterm isOutputSignal]} continue
+    sta::find_pin [$iterm getName]
+  }]
+  report_checks -through $pins -path_delay max -group_path_count 5 -format end
+  report_checks -through $pins -path_delay min -group_path_count 5 -format end
+} message]} {
+  puts "B0 ECO: the paths through the new cells were not reported: $message"
+}
+
+# INCREMENTAL DETAILED ROUTE
+# The router can stop with DRT-1231 on a pin without an access point on a net that the ECO did not touch.
+# The nets of the instances that it names then lose their wires too, and the route runs again.
+set route_args [list -output_drc $::env(REPORTS_DIR)/b0_route_drc.rpt -or_seed $::env(OR_SEED) -verbose 1]
+if {[info exists ::env(B0_ROUTE_END_ITERATION)] && $::env(B0_ROUTE_END_ITERATION) ne ""} {
+  lappend route_args -droute_end_iter $::env(B0_ROUTE_END_ITERATION)
+}
+# B0_DETAILED_ROUTE = 0 leaves the touched nets with their global routes only, which serves the logic checks
+# while the router runs elsewhere. Such a database is not routed and not for sign-off.
+set attempts 4
+if {[info exists ::env(B0_DETAILED_ROUTE)] && $::env(B0_DETAILED_ROUTE) eq "0"} {
+  puts "B0 ECO: detailed routing skipped, the touched nets are not routed"
+  set attempts 0
+}
+for {set attempt 0} {$attempt < $attempts} {incr attempt} {
+  if {![catch {detailed_route {*}$route_args} message]} {
+    break
+  }
+  puts "Detailed route stopped: $message"
+  set names {}
+  foreach word [regexp -all -inline {[^\s,]+} $message] {
+    set word [string trim $word "'\"()."]
+    set inst [$block findInst [lindex [split $word /] 0]]
+    if {$inst ne "NULL"} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+          lappend names [[$iterm getNet] getName]
+        }
+      }
+    }
+  }
+  if {![llength $names]} {
+    error "B0 ECO: detailed route failed and its message names no instance: $message"
+  }
+  set count 0
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  puts "B0 ECO: rerouting the nets of the instances named, $count wires removed"
+}
+if {$attempts && $attempt == $attempts} {
+  error "B0 ECO: detailed route failed four times"
+}
+
+# FILL
+filler_placement -prefix B0_FILLER_ $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# DISTURBANCE
+# Cells added, moved and removed against the A0 database. Filler is counted apart, since only the sites
+# around the new cells were emptied and filled again.
+set added 0
+set moved 0
+set resized 0
+set fillers_added 0
+set present {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  dict set present $name 1
+  if {![dict exists $start_state $name]} {
+    if {[is_filler $inst]} { incr fillers_added } else { incr added }
+    continue
+  }
+  lassign [dict get $start_state $name] master location orient
+  if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} { incr moved }
+  if {$master ne [[$inst getMaster] getName]} { incr resized }
+}
+set removed_cells 0
+set fill_masters {}
+foreach pattern $::env(FILL_CELLS) {
+  lappend fill_masters $pattern
+}
+dict for {name state} $start_state {
+  if {[dict exists $present $name]} continue
+  set filler 0
+  foreach pattern $fill_masters {
+    if {[string match $pattern [lindex $state 0]]} { set filler 1 }
+  }
+  if {!$filler} { incr removed_cells }
+}
+set disturbance [expr {$added + $moved}]
+puts "B0 ECO: cells added $added, moved $moved, removed $removed_cells, resized $resized"
+puts "B0 ECO: filler taken out $fillers_removed, put in $fillers_added"
+puts "B0 ECO: disturbance (added plus moved) $disturbance, with removed cells [expr {$disturbance + $removed_cells}], limit 400"
+
+orfs_write_db $results/6_1_fill.odb
+write_sdc -no_timestamp $results/6_1_fill.sdc
+if {$disturbance + $removed_cells > 400} {
+  error "B0 ECO: the disturbance is over 400"
+}
