@@ -17,6 +17,8 @@ C2b    af8be92     clock tree      95,528           -36.8       -2,284       -31
 R1     af8be92     detailed route  95,528           -55.9       -7,831       -37.0       0          40,465 (1st)  456.25 x 104.76 = 47,796
 R2     6f87bf8     GDS, sign-off   95,528           -77.1       -5,938       -33.5       0          29,325 (1st)  456.25 x 104.76 = 47,796
 R3     568c8a2     GDS, sign-off   95,604           -81.4       -5,401       -30.9       0          29,045 (1st)  456.25 x 104.76 = 47,796
+R4a    7fd2f58     clock tree      84,459           -3.5        -5.5         -3.3        -          -             456.25 x 104.76 = 47,796
+R4b    4cca0b4     global route    not counted      -61.9       -6,544       -48.6       0          -             456.25 x 104.76 = 47,796
 =====  ==========  ==============  ===============  ==========  ===========  ==========  =========  ============  ============================
 
 P1 is the trial netlist at MQ_DEPTH 32, between commits 3dad46b and a17c29d, before the first bench fixes (record ``p1_trial_place.rst``).
@@ -29,3 +31,5 @@ From C2b on, the clock-tree figures use placement parasitics with propagated clo
 R1 takes C2b through global routing (timing with global-route parasitics) and into detailed routing, which was stopped in its second pass with 40,465 violations after the first (record ``r1_route.rst``).
 R2 derates M2 to M4 more at global route and stops the detailed router after its first pass, then fills, writes GDS and starts a full sign-off run, which the machine's shutdown cut off (record ``r2_route.rst``). Its timing figures are the flow's own after extraction.
 R3 rebuilds A0 from an empty build folder with a design repair after the tree and is judged in full by ``signoff run`` in both modes (record ``r3_signoff.rst``). Its timing figures are sign-off's: WNS and TNS (the sum over the 285 missing endpoints) at SS in func, and hold the worst over every corner.
+R4a moves the taps to the sinks, skips the binary tree's nets in the tree builder, uses ICGx4 gates and regroups the gates' test enables, on a new supply mesh, with hold repaired to 0 ps by BUFx2 (record ``r4_signoff.rst``). Its cell count is that of the tree stage.
+R4b repeats the tree stage with the RVT delay cells allowed for hold and stops after global routing with design repair only. Its timing is on global-route parasitics.
