@@ -90,6 +90,11 @@ setup, SS, func             -81.4 ps, 285 endpoints         -24.5 ps, 30 endpoin
 hold SS / TT / FF           -27.4 / -30.3 / -30.9 ps        -37.4 / -24.8 / -34.5 ps (670 at FF)
 slew, capacitance, fanout   239 pins at SS, worst 0.550 ns  no miss at any corner
 static IR drop VDD / VSS    5.21% / 5.65%                   1.63% / 1.74%
+port-register skew SS / TT  77.0 / 64.8 ps (26 over)        78.0 / 62.1 ps (70 over at SS)
+clock-pin slew at TT        74.8 ps on 6 pins               75.4 ps on 2 pins
+sign-off mean latency       not read                        543 ps
+power at TT                 111.8 mW                        111.0 mW
+routing check items         4 of 41 pass                    4 of 43 pass
 size, placement, grid,      pass                            pass
 macros, parasitics,
 corners, power, equiv,
@@ -98,7 +103,7 @@ structure
 
 The hold misses at SS and TT are on lane 0's input-stage spare registers from ``bin0_addr``, and at FF mostly scan inputs in the hub, which the flow's hold repair judged on placement estimates and which the routed ECO stage is there to repair.
 The worst setup path runs from the hub's walk key to its entry age register.
-IR drop and design rules no longer fail, so their pending rows came off the list.
+IR drop and design rules no longer fail, so their pending rows came off the list. sdc, constrained and exceptions pass; the verdict of the partial run was SIGNOFF FAIL only on those two stale pending rows, with routing, slack and clocks open.
 
 Not run or not finished
 =======================

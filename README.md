@@ -4,32 +4,39 @@ Backstay-MMU is the parameter-buffer memory management unit of a tile-based GPU.
 It takes the binning stage's heap writes on four 128-bit ports, translates them through micro-TLBs and a four-bank L2 translation cache, grants physical pages on demand from a local free stack, and issues the writes on four 128-bit AXI4 managers.
 A 64-bit AXI4 manager carries page walks, entry writes and pool refills, and an AHB-Lite port on its own clock holds the heap table and fault status.
 The block is one flat level, `backstay_mmu`, in ASAP7 with a 933 MHz core clock and 16 SRAM macros.
+It comes in two revisions: A0, the frozen design, and B0, whose L2 bank arbiters let a lane with a replay backlog win over a walker fill (specification, section ECO B0).
 
-![Routed layout, run R3](runs/pictures/r3_routing.png)
+![Routed layout, run R4](runs/pictures/r4_routing.png)
 
-The design is **not signed off**. Run R3 rebuilt A0 from an empty build folder at commit 568c8a2 to a routed, filled database with GDS in 3 h 7 min, and `signoff run --record` judged it in both modes: SIGNOFF FAIL on routing, ir, drc, lvs, slack, clocks and electrical, with 21 checks passing (record `runs/r3_signoff.rst`). With a pending row for each failing item (commit 36cfa67), a second full run on the same database gave SIGNOFF OPEN with the same figures. The detailed router stops after its first pass, which leaves 29,045 violations, so the route is not clean. Every failing item has a row in `signoff/pending`.
+Neither revision is signed off. A0 was last judged in full by `signoff run` on run R3 (SIGNOFF OPEN, every failing item on the pending list). Run R4 (flow at commit 080155c) carries the new clock tree, hold repair with delay cells, the wider supply mesh and design repair on the global route; it reached the detailed router's first pass, and a partial sign-off run on that database gave the figures marked R4 below (record `runs/r4_signoff.rst`). The route is not complete, so routing, DRC and LVS still fail, and the routed ECO stage has not run on a routed database yet. B0 exists as RTL and testbench patches that pass the bench, and as an ECO script tried on R3's database (176 cells added, routing not finished); it has no sign-off run. `signoff run --release` has not been run on either configuration.
 
 ## Targets and results
 
-| target | specification | measured | run | commit |
+| target | specification | A0 measured | run | commit |
 |---|---|---|---|---|
-| core clock, SS, func | 1.0718 ns, WNS >= 0 after routing | sign-off: setup -81.4 ps, 285 of 36,560 endpoints (placed: +14.4 ps, ideal clocks) | R3 (P3) | 568c8a2 (08083d5) |
-| hold, every corner | >= 0 | sign-off: -27.4 ps SS, -30.3 ps TT, -30.9 ps FF (475 endpoints) | R3 | 568c8a2 |
-| throughput on micro-TLB hits | 59.7 GB/s | 59.71 GB/s | R3 sign-off bench | 568c8a2 |
-| micro-TLB hit latency | <= 4 cycles | 3 | R3 sign-off bench | 568c8a2 |
-| L2 hit latency | <= 8 cycles | 7 | R3 sign-off bench | 568c8a2 |
-| size | about 50,000 instances | 69,284 after synthesis (63,546 buffers and ties aside), 95,604 in the final database, 17,635 of them hold buffers | R3 | 568c8a2 |
-| utilization at the start | 54% | 54.0% at the floorplan, 62.2% in the final database, `make measure` | R3 | 568c8a2 |
-| aspect ratio | 4.5:1 | 4.499 (core), `make measure` | R3 | 568c8a2 |
-| SLVT share | <= 28% of cells | 0.4% (425 of 95,604 cells), `make measure` | R3 | 568c8a2 |
-| insertion delay | about 350 ps (plan) | core registers 616.4 to 782.9 ps, mean 734.8 ps; taps 418.8 to 493.6 ps (flow's clock report after extraction) | R3 | 568c8a2 |
-| port-register skew | within 5% of the period (53.6 ps) | sign-off: 77.0 ps at SS, 64.8 ps TT, 58.1 ps FF | R3 | 568c8a2 |
-| power | reported | 111.8 mW at TT on the workload | R3 | 568c8a2 |
-| static IR drop | <= 2.5% a rail | sign-off: VDD 5.21%, VSS 5.65% at the walk-cache macros | R3 | 568c8a2 |
-| DRC, LVS | clean | DRC: 16 rules broken in 102 of 506 windows; LVS: 1,548 shorted groups; router check: 37 of 41 items fail | R3 | 568c8a2 |
-| ECO B0 | <= 400 instances | not started | | |
+| core clock, SS, func | 1.0718 ns, WNS >= 0 after routing | sign-off: setup -24.5 ps, 30 of 36,560 endpoints, hub walk key to entry age, before the routed ECO stage (R3: -81.4 ps, 285 endpoints); flow at global route -16.5 ps | R4 (R3) | 080155c (568c8a2) |
+| hold, every corner | >= 0 | sign-off: -37.4 ps SS, -24.8 ps TT, -34.5 ps FF (670 endpoints at FF), before the routed ECO stage (R3: -30.9 ps at FF); no routed ECO yet | R4 (R3) | 080155c |
+| throughput on micro-TLB hits | 59.7 GB/s | 59.71 GB/s (B0 59.71) | bench | 3077152 |
+| micro-TLB hit latency | <= 4 cycles | 3 (B0 3) | bench | 3077152 |
+| L2 hit latency | <= 8 cycles | 7 (B0 7) | bench | 3077152 |
+| size | about 50,000 instances; planned about 79,000 routed (specification, section Units) | 81,913 standard cells in R4's database (R3: 95,604); 69,284 after synthesis. Each 128-bit lane holds about 2,800 flops and a miss-queue entry about 890 cells, so the requirement's 50,000 is not reachable at MQ_DEPTH 24 | R4 | 080155c |
+| hold buffers | at most 4,000, by cause | 3,729 (3,727 HB4xp67, tree stage), against 17,635 BUFx2 in R3 | R4 | 080155c |
+| utilization at the start | 54% | 54.0% at the floorplan | R3, R4 | 568c8a2 |
+| aspect ratio | 4.5:1 | 4.499 (core) | R3, R4 | 568c8a2 |
+| die area | at most 47,797 um2 | 456.25 x 104.76 = 47,796 um2 | R4 | 080155c |
+| SLVT share | <= 28% of cells | R3: 0.4% | R3 | 568c8a2 |
+| insertion delay | mean at most 450 ps at SS | sign-off mean 543 ps; flow: mean 581.4 ps, registers 478.3 to 645.4 ps (flow's clock report after extraction) (R3: 735 ps) | R4 | 080155c |
+| taps | within 10 ps | 308.1 to 448.5 ps at the tree stage: the builder pads taps on the lane nets (review row C1) | R4 | 080155c |
+| port-register skew | within 5% of the period (53.6 ps) at every corner | sign-off: 78.0 ps at SS (70 of 2,859 over), 62.1 ps at TT, within the bar at FF (R3: 77.0 ps SS) | R4 (R3) | 080155c |
+| clock-pin slew at TT | <= 60 ps | sign-off: 75.4 ps on 2 pins of lane 0's input stage (R3: 74.8 ps on 6 pins) | R4 (R3) | 080155c |
+| slew, capacitance, fanout | no miss at any corner | sign-off: no miss at any corner (R3: 239 pins at SS, worst 0.550 ns) | R4 (R3) | 080155c |
+| power | reported | 111.0 mW at TT on the workload (R3: 111.8 mW at TT) | R4 (R3) | 080155c |
+| static IR drop | <= 2.5% a rail | sign-off: VDD 1.63%, VSS 1.74% (R3: VDD 5.21%, VSS 5.65%) | R4 (R3) | 080155c |
+| route, DRC, LVS | clean | first router pass 28,235 violations (R3: 29,045); DRC and LVS not run on R4 | R4 (R3) | 080155c |
+| ECO B0 disturbance | at most 400 cells | 176 added, 0 moved (24 removed), on R3's database, not routed to the end | B0 try | 55cc2e0 |
+| CI time | about 20 minutes | 25 minutes | CI | cec773a |
 
-Figures marked sign-off come from `signoff run` on run R3's final database (extracted parasitics, 5% OCV); the others from the flow's reports and the own measures (records in runs/).
+Figures marked sign-off come from `signoff run` on the final database (extracted parasitics, 5% OCV); the others from the flow's reports and the own measures (records in runs/).
 
 ## Tools
 
@@ -47,8 +54,20 @@ The project needs these installed tools:
 make ci
 ```
 
-`.ci/run` calls it. It runs `signoff run --only lock,design,bench,mutants,coverage`, the flow through detailed placement (which stops on an unconstrained endpoint, an SDC object that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, the floorplan and scan target check and its failing case, the four-state reset simulation, the placed measures, and the scan shift simulation, each own check with its failing case.
-A run of commit 8d7d26f from an empty build folder and an empty HOME passed in 67 minutes at 4 threads, against an aim of 20, and reproduced run P2's placement exactly.
+`.ci/run` calls it from an empty build folder and installs make, git and Icarus Verilog where they are missing.
+`make ci` runs these parts side by side, each with a pinned thread count, and fails when any of them fails.
+
+| part | runs | threads |
+|---|---|---|
+| function | `signoff run --only lock,design,bench,coverage` | 2 |
+| mutants | `signoff run --only mutants` | 2 |
+| flow | synthesis, floorplan and global placement, which stop on an SDC object that matches nothing, an illegal macro, an open supply or an unconstrained endpoint; `check-global-place` repeats the last three on the placed database | 4 |
+| placed design | on the global placement database: `signoff run --early`, the floorplan and scan target check, the placed measures and the scan shift simulation | 4 for early, 1 each |
+| cases | the four-state reset simulation, and each own check's failing case | 1 each |
+
+At most 9 threads are busy at once.
+Legal detailed placement, with its own checks and the floorplan check of the arbiter channels after the partial blockages are released, runs in `make signoff` only.
+A run of commit cec773a from an empty build folder and an empty HOME passed in 25 minutes on a shared machine (load average 5 to 14). Global placement alone took 12.5 minutes of it, so CI misses its aim of 20 minutes.
 
 ## Make targets
 
@@ -56,53 +75,68 @@ A run of commit 8d7d26f from an empty build folder and an empty HOME passed in 6
 |---|---|
 | `lint` | Verilator lint of the RTL |
 | `bench`, `mutants`, `coverage` | the sign-off command's function checks |
-| `model` | Murphi models of the replay protocol and pipeline (outside CI) |
-| `synth`, `floorplan`, `global_place`, `place`, `cts`, `global_route`, `route`, `final`, `gds` | flow stages; a stage reruns when the content of its inputs changes |
+| `model` | Murphi models of the replay protocol and pipeline, A0 and B0 (outside CI) |
+| `synth`, `floorplan`, `global_place`, `place`, `cts`, `global_route`, `route`, `final`, `eco`, `gds` | flow stages; a stage reruns when the content of its inputs changes. `eco` is the routed timing ECO on the final database, whose result (the eco variant) sign-off reads |
 | `signoff` | the whole flow to GDS, then `signoff run` with `--record` and the own checks on the final database |
-| `early`, `check-floorplan`, `report-placed`, `pictures` | checks and reports on the placed design |
+| `early`, `check-floorplan`, `check-global-place`, `report-placed`, `pictures` | checks and reports on the placed design; `PLACED_STAGE=global_place` points the placed checks at global placement |
 | `four-state`, `scan-shift`, `measure` and their `-bad` cases | the project's own checks |
 | `drc-summary`, `drc-summary-bad` | the detailed router's violations by type, layer and place, and its failing case |
+| `b0-rtl`, `lint-b0`, `bench-b0`, `b0-patch`, `b0-tb-patch` | stepping B0 as patches on copies of `rtl/` and `tb/` (`eco/README.rst`) |
+| `views`, `views-b0`, `views-check-bad` | hand-off views of a revision and the check that reads them back (`doc/integration.rst`) |
 
 ## Repository
 
-- `rtl/` the design, `tb/` the testbench and SRAM models, `model/` the reference model and Murphi models
+- `rtl/` the A0 design, `tb/` the testbench and SRAM models, `model/` the reference model and Murphi models
+- `eco/` stepping B0 (RTL and testbench patches, make targets)
 - `doc/` specification, interface, integration notes, models and the design review table
-- `constraints/` SDC by mode, `flow/` the flow configuration and hooks, `scripts/` own checks
-- `signoff/` the sign-off configuration, the locked limits and the pending list, `runs/` run records
+- `constraints/` SDC by mode, `flow/` the flow configuration, hooks and the routed ECO stage, `scripts/` own checks
+- `signoff/` the sign-off configurations of A0 and B0, the locked limits and the pending list, `runs/` run records
 
 ## Closed
 
-- Specification, interface, integration notes and review table (R01 to R17, S1 to S5), reference model, Murphi models with seeded faults.
-- Full-size RTL with MQ_DEPTH 24, lint clean.
-- Bench: nine runs pass, with directed tests for every review finding and model counterexample. Mutants: 29 of 30 and 20 of 20 caught (one survivor, a walker context's idle term that no port shows alone). Coverage, in CI since RTL freeze: 99.7% of lines, 98.9% of branches.
-- Placement at the target: WNS +14.4 ps at SS in func (run P3), early sign-off and the floorplan check pass.
-- RTL freeze: `rtl/` is frozen as of commit 08083d5, the netlist of run P3. Later RTL changes need a reason from a report, a review or a failing test. The outline that 54% utilization and 4.5:1 give for that netlist is derived in the specification, section Floorplan: core 451.93 x 100.44 um, die 456.25 x 104.76 um (47,796 um2).
-- `make signoff` rebuilds A0 from a clean checkout to GDS, runs `signoff run --record` and the own scripts (scan shift, four-state, measures and their bad cases), and prints a line for each. Run R3 took it from an empty build folder to GDS in 3 h 7 min and through sign-off in 52 minutes.
-- Full sign-off run of A0 in `func` and `shift` (run R3, `runs/signoff.csv`): lock, size, placement, structure, grid, design, bench, crossings, coverage, equiv, parasitics, corners, gatesim, power, macros, rtl, mutants, constrained, exceptions, sdc and goals pass.
-- Clock tree: clock gates split into clones of 16 registers by place, trunk and binary tree to eight taps, SRAM clocks hung about 50 ps before their registers, repair and hold mending (run C2b).
-- On the clock-tree netlist of run C2b: equiv, rtl, structure, crossings and gatesim pass (`signoff run --only` with the flow folder pointed at that database; these checks read the netlist only).
+- Specification, interface, integration notes and review table (R01 to R17, S1 to S5, C1 to C9), reference model, Murphi models with seeded faults, including the B0 arbitration rule.
+- Full-size RTL with MQ_DEPTH 24, lint clean, frozen as of commit 08083d5. The outline that 54% utilization and 4.5:1 give for that netlist is derived in the specification, section Floorplan: core 451.93 x 100.44 um, die 456.25 x 104.76 um (47,796 um2).
+- Bench: nine runs pass on A0 and ten on B0 (the B0 run `arbitration` checks the new rule cycle by cycle). Mutants: 29 of 30 and 20 of 20 caught in the default draw, 28 of 30 and 19 of 20 with `--seed 2`; the four survivors change no port (section Known weaknesses of the tests). Coverage: 99.7% of lines, 98.9% of branches.
+- CI in 25 minutes at pinned thread counts, through global placement (section Test command).
+- Full sign-off run of A0 in `func` and `shift` on run R3 (`runs/signoff.csv`): lock, size, placement, structure, grid, design, bench, crossings, coverage, equiv, parasitics, corners, gatesim, power, macros, rtl, mutants, constrained, exceptions, sdc and goals pass.
+- Clock tree and hold: taps by sink count, the binary tree kept from the tree builder, ICGx4 gates, regional `scan_en` buffers for the gate test enables, and hold repair with RVT delay cells: mean insertion delay 585 ps at the tree stage (R3 741 ps) and 3,729 hold cells (R3 17,635), run R4.
+- Supply mesh of trial I1 in the flow, with feed points generated from the bump plan.
+- Routed ECO stage (`make eco`) in the order of the reference note on timing ECO order; tried on R3's database up to its incremental route (setup -76.8 to +1.0 ps and hold -30.9 to +2.0 ps on its own estimates, 2,209 nets touched).
+- Detailed routing in resumable passes.
+- Own measure of port-register skew counts the registers that the specification names (R3: 77.0 ps over 2,859 registers, the same figure as sign-off's).
+- B0: RTL and testbench patches, `make bench-b0`, B0 synthesis and the ECO script (`make b0`), its sign-off configuration with the frozen table and the disturbance goal; on R3's database the script added 176 cells, and frozen, equiv, rtl and structure pass on its result before detailed routing.
+- Hand-off views (`make views`): built and read back on R3's database (65 judged items pass).
 
 ## Open
 
-- The route is not clean. The detailed router stops after its first pass (1 h 18 min on 12 cores, 34.6 GB), which leaves 29,045 violations in the crowded logic bands above and below the macro strip, and sign-off's routing, LVS (1,548 shorted groups, VDD to VSS among them) and DRC checks fail on them (run R3). A second pass ran at a tenth of the die every 17 minutes in run R1.
-- Timing at sign-off: setup -81.4 ps at SS on the binning inputs, hold -27.4 to -30.9 ps at every corner in both modes, most at FF on lane 1's replay-FIFO inputs. A routed ECO stage is not in the flow yet.
-- Slew: 239 pins over the limit at SS, the worst the clock-gate clones' test-enable pins at 0.550 ns against 0.32 ns. The design repair after the tree judges placement estimates, so it missed them once routed. Six register clock pins of one leaf net have 74.8 ps of slew at TT against 60 ps.
-- Static IR drop at sign-off: VDD 5.21%, VSS 5.65% against 2.5%. Trial I1 (`runs/i1_ir_grid.rst`) finds the M8 and M9 mesh the main cause, and reads 1.8 to 2.0% outside sign-off with 2.0 um straps at 7.2 um and M7 straps every 10.8 um, which is not in the flow yet.
-- Size: 95,604 cells in the final database (run R3) against about 50,000. Each 128-bit lane holds about 2,800 flops, and 17,635 hold buffers sit mostly on the binning inputs. The likely cause is the 5% derate window on a tree of about 735 ps (about 74 ps between the reference arrival and a capturing register), with some skid registers up to 29 ps after the mean; trial T1 (`runs/t1_tree_skip.rst`) finds that the tree builder re-buffers our own binary tree and pads the taps with delay buffers, about 234 ps, and that skipping those nets with ICGx4 gates takes the mean insertion from 739 to 553 ps on placement estimates. That change is not in the flow yet. The locked `cells` setting is 100,000, which the pending list records.
-- Port-register skew at sign-off 77.0 ps at SS against 53.6 ps, taps 75 ps apart against 5 ps, and insertion delay about 735 ps against the planned 350 ps (run R3).
+- The route is not complete. The router now runs in resumable passes; R4's first pass left 28,235 violations (R3 29,045), in the north and south logic bands between x = 68 and 390 um and the two upright channels near x = 110 and 342 um, where the placement estimate is still over 100% (`runs/pictures/r4_congestion.png`). Fewer hold cells did not cool those bands, so their logic density is the next cause to fix before the remaining passes. Routing, LVS and DRC fail until then (DRC and LVS figures are still R3's).
+- Timing: setup -24.5 ps and hold -24.8 to -37.4 ps on R4's first-pass database. The routed ECO stage (`make eco`) has run only as a trial on R3's database without its incremental route, so its result on a routed database is not known.
+- Clock tree: mean insertion delay 581 ps against the 450 ps target, and tap arrivals 306 to 436 ps against 10 ps, because the tree builder still balances the taps with delay buffers on the lane nets (review row C1). The SRAM clock leads are 24 to 96 ps against the planned 50 (review row C3). At sign-off the port registers lie up to 78.0 ps from the mean at SS (70 over) and 62.1 ps at TT against 53.6 ps, and two clock pins of lane 0's input stage have 75.4 ps of slew at TT against 60 ps.
+- Size: 81,913 cells at global route in R4, against the specification's corrected plan of about 79,000 and the requirement's about 50,000 (pending row `size_against_specification`).
+- B0: the ECO script's try on R3's database has 549.95 ps of setup to repair on the new bank logic (global-route parasitics), and its detailed route and sign-off run have not been made. The B0 scan shift simulation has not run. Coverage, mutants and gate-level simulation have not run on B0.
+- Hand-off views have been built only from R3's database; B0's views have not been built.
+- `signoff run --release` has not been run on either configuration, so release 1.0 is not declared.
+- CI takes 25 minutes against an aim of 20; global placement alone takes 12.5 minutes at 4 threads.
 - A write manager holds at most 16 writes awaiting B, so full throughput needs B responses within about 16 cycles.
-- The flow's SDC times `scan_en` at the core period; the tree stage bounds it by the shift period instead, in `flow/post_cts.tcl`, and not in the SDC itself.
 - No bump plan is given for the block, so the feed points for the IR drop check are our own (specification, section Power).
-- CI takes 67 minutes against an aim of 20.
-- ECO B0 and the hand-off views.
 
 ## Known weaknesses of the tests
 
-- The default mutant draw leaves one survivor, `walker.context_idle[7]` stuck at 1, which no port shows on its own.
-- A second draw (`--seed 2`) passes its bars but leaves survivors that have no better test yet: the lane idle term of `s1_valid`, the `accept` term of the input stage's head load, two clock-net mutants at micro-TLB and hub key gates, the walker's `sched_free` heap-enable term, the register block's `enable_ready` term in the lane hold, and the walker's `!sched_disabled` term in `fill_go`. The test `s1_disable_level2_present` now holds a present level-2 read across a disable and requires every write of the page to be discarded, and it passes, but the `fill_go` mutant still survives it, most likely because the lanes discard every waiting write of a disabled heap, so the mutant's extra L2 fill never reaches a port before the next enable sweeps it out (not confirmed on a mutated copy).
+- Four mutants survive the two draws we run (one in the default draw, three with `--seed 2`). We reasoned that none of them can change a port, and each one-line mutated copy of the RTL passed all nine runs.
+  - `walker.context_idle[7]` stuck at 1. The walker's idle flag reaches only STATUS idle, which also needs LIVE_HEAPS to read 0. A walker context is busy only while its miss-queue entry is live. The hub allocates the entry one edge before the context leaves IDLE, and marks it done only after the context has gone back to IDLE. The entry then stays live for at least four more edges. Both flags are registered once, so STATUS idle already reads 0 whenever context 7 is busy.
+  - `accept` stuck at 1 in the head load of lane 2's input stage. The head register then also loads without a handshake, but only when the head is empty or leaving with nothing behind it. So the head is not valid after such a load, and the next handshake loads it again. Every use of the head payload is qualified by the head's valid bit or by a pending-check match, whose match bit the hub clears for an invalid key.
+  - The clock of the even-slot free-stack SRAM inverted. The macro then performs the same operations in the same order half a cycle early. Only the popped word is read, one cycle after the pop. Pops are at least two cycles apart, and a page return or refill in the cycle after an even pop addresses the popped row. The macro therefore returns that row's old word, which is the popped page.
+  - `!sched_heap_on` stuck at 0 in the walker's `sched_free`. A context that needs a read is picked only when no read is scheduled and the read register is free. In that cycle neither a walk read nor a refill read can load the register, so `sched_free` is 1 in every reachable state.
+- A mutated copy changes a module in every instance, so the head-load copy mutates all four lanes, where the draw mutates lane 2 alone.
+- `status_idle_hit_sweep` assumes that a register read samples STATUS at the same core edge whenever the two clocks have the same phase at its start. That holds in simulation, where synchronizers never resolve late.
+- `enable_cancel_race` brings the cancel onto the start of a sweep in one trial only (offset 29 of 22 to 37 on A0). If the timing of the entry's leave moves that point outside the trials, the test fails on its "both outcomes" check rather than passing silently.
+- The new mutant tests have not run under coverage or gate-level simulation, nor on B0.
+- The B0 tests cannot see the cycle in which a lane's 49th replay is appended, so the one-cycle lag of the flag behind the count is not checked. Their expected cycles come from a reference arbiter in the bench and a measured 4-cycle delay from a walk's level-2 response to its fill.
+- Coverage, mutants and gate-level simulation have not run on B0.
 - The bench judges the 4- and 8-cycle latency bounds only on writes that it can tell from the ports issued directly, and the random run judges no micro-TLB hits.
-- The own measure of port-register skew counts every register that a port reaches through logic (5,875 in run R3) and reads 130.9 ps, where sign-off's item counts 2,859 registers and reads 77.0 ps. Both fail, and the two sets have not been compared register by register.
-- The router's violation report of run R3 holds exactly 10,000 recheck markers, so it may be capped, and `make drc-summary` counts only what the report holds.
-- The bench required `scan_out` to be 0 in functional mode, which only the RTL does (the interface gives 0 in RTL and stitched chains in layout), so every run failed on the final netlist of run C2b in gate-level simulation. It now requires `scan_out` only to be known, so the RTL's tie-low is no longer tested.
+- The own port-register skew measure judges SS only, and on placement estimates it reads far less than on extracted parasitics (R3's tree stage 40.4 ps, its final database 77.0 ps).
+- The router's violation report of run R3 held exactly 10,000 recheck markers, so it may be capped, and `make drc-summary` counts only what the report holds.
+- The bench requires `scan_out` only to be known in functional mode, so the RTL's tie-low is no longer tested (the interface gives 0 in RTL and stitched chains in layout).
+- The views' read-back check does not read the SDC files back, and the GDS is only copied.
 
-Figures in this file come from commits 568c8a2 (run R3, its sign-off run, bench, coverage and mutants), 08083d5 (run P3), af8be92 (runs C2b and R1) and 6f87bf8 (run R2), as each row of the table says.
+Figures in this file come from commits 080155c (run R4 and its partial sign-off run), 568c8a2 (run R3 and its full sign-off run), 3077152 (bench, mutants and B0 bench), cec773a (CI time) and 55cc2e0 (the B0 ECO try on R3's database), as each row of the table says.
