@@ -89,12 +89,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_repair.tcl
 
 # DETAILED ROUTING
-# The router runs in passes and stops when no violation is left or a pass removes less than a tenth of them. Its
-# first iteration took 89 minutes on 12 cores in run R3 and about 65 in R4, so the first pass stops after it, and
-# each later pass runs three iterations from the database of the one before.
-export ROUTE_FIRST_END_ITERATION = 0
-export ROUTE_PASS_END_ITERATION = 2
-export ROUTE_PASSES = 12
+# The router's own limit. Its first iteration took 65 to 89 minutes on 12 cores in runs R3 and R4.
+export ROUTE_END_ITERATION = 64
 
 # ROUTED ECO
 # Sign-off's hold at FF came within 1 ps of the flow's in run R3, so the ECO keeps 2 ps of margin.
