@@ -61,8 +61,8 @@ Detailed route
 The first attempt ran the router to its end in one call. Its first iteration reached 80% of the die with 15,445 violations in 52 minutes on 12 cores, and it was stopped at that point, because a call that is cut off by the end of a session keeps nothing.
 The route stage then ran the router in passes, each from the database of the one before, so that a stopped run would resume from its last pass.
 The first pass (one iteration, 12 cores, 33.4 GB) took 84 minutes on a loaded machine and left 28,235 violations (R3: 29,045).
-The second pass did not resume. Started from the first pass's database, the router read no signal wires (its M1 and M2 shape counts, 1,971,451 and 146,259, were those of the run from the global route), and it repeated the first pass's pin access and first iteration to the same figures (0 violations and 16,749.48 MB at 10% after 12 min 28 s).
-It was stopped there, and the route stage went back to one call to the router's own end, which now writes its database after each iteration (``route_iterations/``), so a stopped run still shows how far it came.
+A trial on the platform's small example design showed why three-iteration passes cannot converge. Called again on its routed database (0 violations), the router took up the wires, left 4 violations after its first iteration, kept them through the second and third, and cleared them in the fourth: with wires to take up, its first three iterations only reroute, and repairs start at the fourth.
+The route stage now keeps the first iteration's database (R4's first pass, 28,235 violations) and runs one more call from it to the router's end, which writes its database after each iteration (``route_iterations/``), so a stopped call still shows how far it came.
 
 ``make drc-summary`` on the first pass (27,946 markers in the report, 10,000 of them rechecks, a capped count):
 
