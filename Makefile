@@ -57,22 +57,40 @@ ci-placed: early check-floorplan measure-placed scan-shift-placed
 ci-cases: four-state check-floorplan-bad four-state-bad measure-bad scan-shift-bad drc-summary-bad
 
 # FULL SIGN-OFF
-# Every step runs even when an earlier one fails, and the summary at the end gives each step's result. The own
-# checks start through OWN_CHECK and not $(MAKE), so that make -n lists this recipe instead of running sign-off.
+# A0 is rebuilt to GDS first, and B0 is then derived from it by the ECO. Every later step runs even when an
+# earlier one fails, and the summary at the end gives each step's result, with a missing verdict counted as a
+# failure. Each revision's sign-off writes a folder of its own. The steps start through STEP and not $(MAKE), so
+# that make -n lists this recipe instead of running sign-off.
 SIGNOFF_LOG = build/signoff/$(TOP).log
+B0_SIGNOFF_LOG = build/signoff/$(TOP)_b0.log
+B0_DERIVE_LOG = build/signoff/$(TOP)_b0_derive.log
 OWN_CHECKS = scan-shift four-state measure check-floorplan scan-shift-bad four-state-bad measure-bad
-OWN_CHECK = $(MAKE) --no-print-directory
+B0_OWN_CHECKS = scan-shift-b0 four-state-b0
+STEP = $(MAKE) --no-print-directory
+
+# $(1) configuration, $(2) log, $(3) result name, then the variables of the configuration
+define signoff_step
+signoff run $(1) $(4) -j $(JOBS) --record --out $(basename $(2)) 2>&1 | tee $(2); \
+[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+verdict=$$(sed -n '$$ s/^SIGNOFF \([A-Z]*\) .*/\1/p' $(2)); \
+[ -n "$$verdict" ] || { verdict=FAIL; status=1; }; \
+results="$$results $(3) $$verdict";
+endef
 
 signoff: gds
 	@mkdir -p build/signoff
-	@status=0; \
-	signoff run $(CONFIG) -D flow=$(FLOW_WORK) -j $(JOBS) --record 2>&1 | tee $(SIGNOFF_LOG); \
-	[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
-	verdict=$$(sed -n '$$ s/^SIGNOFF \([A-Z]*\) .*/\1/p' $(SIGNOFF_LOG)); \
-	[ -n "$$verdict" ] || { verdict=FAIL; status=1; }; \
-	results="signoff $$verdict"; \
+	@status=0; results=""; \
+	if $(STEP) b0 > $(B0_DERIVE_LOG) 2>&1; then result=PASS; else result=FAIL; status=1; fi; \
+	tail -5 $(B0_DERIVE_LOG); \
+	results="$$results b0-derive $$result"; \
+	$(call signoff_step,$(CONFIG),$(SIGNOFF_LOG),signoff,-D flow=$(FLOW_WORK)) \
 	for check in $(OWN_CHECKS); do \
-	  if $(OWN_CHECK) $$check; then result=PASS; else result=FAIL; status=1; fi; \
+	  if $(STEP) $$check; then result=PASS; else result=FAIL; status=1; fi; \
+	  results="$$results $$check $$result"; \
+	done; \
+	$(call signoff_step,$(B0_CONFIG),$(B0_SIGNOFF_LOG),signoff-b0,-D flow=$(B0_FLOW) -D start=$(B0_START)) \
+	for check in $(B0_OWN_CHECKS); do \
+	  if $(STEP) $$check; then result=PASS; else result=FAIL; status=1; fi; \
 	  results="$$results $$check $$result"; \
 	done; \
 	printf '%-16s %s\n' $$results; \

@@ -610,6 +610,8 @@ The fill register, the fill spacing, the way choice, the sweep and every other u
 
 The ECO keeps macros, pins, the power grid and the clock tree, adds its flops to existing clock leaves and scan chains, and must disturb at most 400 instances.
 The bank channel keeps at least 25% free sites for the new cells (under 150 expected).
+The placed A0 does not keep each bank's arbiter in its channel, however: on run R3 bank 0's arbiter registers and the root of its write-data buffer tree sit at about x = 175 to 210 um, and its channel is at 69 to 86 um.
+The ECO therefore places each new cell on the free sites nearest the mean place of the cells it connects to, and the channel's free sites stay unused.
 The REVISION register reads 0xB0, so the testbench knows which rule to check.
 
 Backlog flag
@@ -715,6 +717,7 @@ B0 lengthens one path that A0 keeps short.
 In A0 ``fill_write`` comes from the bank's own registers, and in B0 it also depends on the lanes' requests and on the four flags, one of which comes from a bank channel up to about 320 um away.
 ``fill_write`` selects the SRAM address, enables and write data, so that path gains the flag wire and about three gates.
 The SRAM inputs had over 250 ps of setup slack in the A0 estimate, and the timing run on the B0 database must confirm that the path still meets.
+On R3's database, before the detailed route, the path has 29.5 ps of setup slack at SS on global-route parasitics. The routed figure is still open.
 
 The bench's ``revision_arbitration`` test reads REVISION and, on 0xB0, checks that a lookup from a port holding 52 replays is never delayed by a fill.
 It runs on both revisions. On B0 the testbench patch of the ECO adds the run ``arbitration``, whose tests (``backlog_threshold``, ``flagged_lanes``, ``forced_fill`` and ``delayed_fill_lookups``) check the rule above cycle by cycle.

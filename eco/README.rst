@@ -26,7 +26,13 @@ target              does
 ``b0``              ``b0-synth``, then ``b0-eco``
 ``b0-eco``          writes the logic patch, applies it to the routed A0 database, and runs the flow's final
                     report and GDS steps on the result (``build/b0/flow``, variant ``b0``)
+``scan-shift-b0``   the scan shift simulation on B0's final database with the chain list that the ECO wrote
+``four-state-b0``   the four-state simulation on the netlist of B0's final database
 ==================  ===================================================================================
+
+Both checks read ``B0_CHECK_DB`` (default: B0's ``6_final.odb``) and fail when it or the chain list is missing.
+``four-state-b0`` writes the netlist from the database and puts the kit's cell models in front of it, in one file that ``four_state.py --replace`` takes in place of the RTL top level and the clock-gate model.
+Its outputs are declared ``output logic``, because the script finds the control outputs that the bench must sample from such declarations.
 
 The patches are generated, not written by hand.
 To change the RTL patch, run ``make b0-rtl``, edit the copy in ``build/b0/rtl``, and run ``make b0-patch``.
@@ -98,13 +104,15 @@ Physical patch
 
 * New registers are created as SDFH, as A0 swaps its flops after the floorplan. New gates keep their synthesized names behind ``b0_``.
 * A cut net's A0 driver moves to a net of its own (``b0_was_`` and its name), from which the new logic can still take the old function. Gates that end up driving nothing are removed, with any repair buffers behind them.
-* Each new cell belongs to the bank whose registers it meets and is placed in that bank's arbiter channel, the gap between the bank's two L2 ways. A script legalizer puts it on the free sites nearest to the mean place of its neighbours, on the site grid and in the row's orientation. Only filler under a new cell is taken out, and every other cell stays where it is.
+* Each new cell is aimed at the mean place of the existing cells on its nets, and a script legalizer puts it on the free sites of any row nearest to that aim, on the site grid and in the row's orientation. Only filler under a new cell is taken out, and every other cell stays where it is.
+* The cells are not held in the bank channels (the gaps between the two L2 ways of a bank). A0 placed each bank's arbiter registers and the root of its write-data buffer tree well away from the channel, about x = 175 to 210 um for bank 0 against a channel at 69 to 86 um, so the new logic sits beside them instead.
 * A new register joins the nearest leaf net of the existing clock tree that clocks A0 registers on its own B0 clock net. The tree's cells are not touched.
 * The scan chains are traced from ``scan_in`` through the SI pins. A new register goes into the chain of the nearest register on its clock that is not a synchronizer first stage, straight after it, and takes its scan enable. The chain list of B0 is written as ``scan_chains.json`` beside the database.
 * New gates on nets that span more than 10 um take a stronger drive of their kind. The resizer is not used, because with the A0 cells dont_touch it stops on the first A0 load that it would buffer (RSZ-3006), and without that it works on every A0 endpoint.
-* Every touched net loses its wires, is routed again incrementally and then by the detailed router, and the channels are filled again.
+* Every touched net loses its wires, is routed again incrementally and then by the detailed router, and the rows are filled again.
+* The script reports the worst setup and hold slack and their totals at each corner on global-route parasitics, and the worst path through the new cells in full.
 * The script prints cells added, moved, removed and resized against the A0 database, with filler apart, and stops after writing the database if added plus moved plus removed is over 400.
-* ``B0_DETAILED_ROUTE=0`` skips the detailed router and leaves the touched nets with global routes only. Such a database serves the logic checks (``frozen``, ``equiv``, ``rtl``, ``structure``) while the router runs, and is not for sign-off.
+* ``B0_STOP_BEFORE_ROUTE=1`` stops before the detailed router and leaves the touched nets with global routes only. The rows are filled, the disturbance is counted and the database is written as usual. Such a database serves the logic and scan checks while the router is busy elsewhere, and is not for sign-off.
 
 The result is ``6_1_fill.odb`` and ``6_1_fill.sdc`` of the variant ``b0`` in ``build/b0/flow``, on which the flow's own final report and GDS steps write ``6_final.odb`` and ``6_final.gds``.
 
@@ -114,31 +122,50 @@ Reproducibility
 The result depends only on the inputs.
 
 * Random patterns come from a fixed seed and the register, port or macro pin name, not from the order of the netlist.
-* The Python lists are sorted by name, and a tie goes to the first name. The Tcl script walks the database in its own order, which is fixed for a given start database, and its choices (channel site, clock leaf, chain position) keep the first of equal candidates.
+* The Python lists are sorted by name, and a tie goes to the first name. The Tcl script walks the database in its own order, which is fixed for a given start database, and its choices (site, clock leaf, chain position) keep the first of equal candidates.
 * The router and the global router run with the flow's ``OR_SEED`` and a fixed thread count (``B0_CORES``, 3).
 
 Run on R3
 =========
 
 We tried the script on the final database of run R3 (base variant, since R3 has no eco variant) with ``B0_ROUTE_END_ITERATION=2``.
-A second run with ``B0_DETAILED_ROUTE=0`` wrote a copy before detailed routing, on which the flow's final report and GDS steps ran and the ``frozen``, ``equiv``, ``rtl`` and ``structure`` checks of the B0 configuration were run (variant ``b0_groute``).
-Both runs logged the same register places, clock leaves, chain positions, counts and slacks up to the detailed router.
+A second run that skipped the detailed router wrote a copy before detailed routing, on which the flow's final report and GDS steps ran and the ``frozen``, ``equiv``, ``rtl`` and ``structure`` checks of the B0 configuration were run (variant ``b0_groute``).
 The detailed router's pin access covers the whole die, and on two threads beside the A0 route it had reached 10,000 of about 47,000 groups after 18 minutes, so this record has no routed B0 database, no routed GDS and no timing of routed B0 nets.
 
-=====================================  =========================================================
-item                                   R3
-=====================================  =========================================================
-cells added, moved, removed, resized   176, 0, 24, 0 (sign-off ``frozen`` gives the same)
-filler taken out, put in               185, 172
-nets rerouted (sign-off ``frozen``)    199
-scan chain lengths                     2411, 2411, 2412, 2420, 2417, 2411, 2410, 106 (A0: 2411 x 6, 2410, 106)
-worst setup slack, global route        -549.95 ps at SS, L2 way write data of bank 0
-worst setup slack, final report        -79.31 ps at SS, A0's own miss, since the unrouted touched nets have no extracted wires
-sign-off checks                        ``frozen``, ``equiv``, ``rtl``, ``structure`` pass
-=====================================  =========================================================
+That first version held every new cell in a bank channel and gave -549.95 ps of setup at SS on global-route parasitics, on the write data of bank 0's way 0.
+The path ran from lane 3's ``l2_key[0]`` register (x = 321 um) through A0's eligibility gate (x = 235 um) into the new fill-deferral logic, then through A0's buffer tree for the write data (root at x = 177 um) to the SRAM pins (x = 84 um).
+The new logic of that path sat at x = 372 um, in bank 3's channel.
+Each cell had been given the bank whose registers it met, counted over its nets, and every bank reads the four backlog flags.
+Bank 3's cells were counted first and then drew the other banks' cells through those shared nets, so the fill-write logic of banks 0, 1 and 2 went to bank 3's channel.
+The wire from x = 235 um to 372 um and back to 177 um cost about 600 ps (the AND4 output at 400 ps slew, 65 fF on one new NAND2).
+
+Bank channels play no part now, and each new cell goes to the free sites nearest to the mean place of its neighbours.
+The run below used ``B0_STOP_BEFORE_ROUTE=1`` on R3's database and the R3 A0 netlist, with two threads.
+
+=====================================  ===================================  ===================================
+item                                   cells in bank channels               cells beside their neighbours
+=====================================  ===================================  ===================================
+cells added, moved, removed, resized   176, 0, 24, 0                        176, 0, 24, 0
+filler taken out, put in               185, 172                             235, 281
+scan chain lengths                     2411, 2411, 2412, 2420, 2417,        2411, 2416, 2413, 2419, 2412,
+                                       2411, 2410, 106                      2411, 2410, 106
+setup, placement estimate, SS          -1218.14 ps, -833.05 ps after sizing -136.23 ps, -100.35 ps after sizing
+setup, global route, SS (total)        -549.95 ps (-192,696 ps)             29.49 ps (0)
+hold, global route, SS (total)         -98.77 ps (-7,714 ps)                -98.77 ps (-7,722 ps)
+setup, global route, FF                70.75 ps                             296.97 ps
+hold, global route, FF (total)         -69.70 ps (-12,311 ps)               -69.70 ps (-12,438 ps)
+hold through the new cells             17.30 ps                             16.33 ps
+=====================================  ===================================  ===================================
+
+A0's chains are 2411 registers six times, 2410 and 106.
+The worst hold slack is the same in both columns and lies on paths that do not pass the new cells, so it is the start database's own figure on global-route parasitics, not a result of the patch.
+
+On the same database ``scan-shift-b0`` passes with B0's chain list: every chain shifts 64 bits through with no mismatch.
 
 Open items:
 
-* Setup is not met on the patch. The bank registers that feed the new arbiter logic sit away from the channel in the A0 placement, and the new fill-wait logic adds depth before the fill write, which drives the 86 write-data pins of the two ways. Sizing took the worst slack from -1218 to -833 ps on placement estimates. Buffering and moving the logic out of the channel are not done.
-* The new registers join chains by distance, so chains 3 and 4 grow by 9 and 6 registers and the chains are no longer balanced to one register.
+* The 29.49 ps of setup on bank 0's write data rest on global-route parasitics. Placement estimates give -100.35 ps on the same logic, and the routed B0 database, its extracted parasitics and its timing do not exist yet. If the routed timing misses, the next step is a resizer repair limited to the nets of the new cells, whose added and moved cells count in the disturbance.
+* The path still runs through A0's write-data buffer tree (four levels, about 230 ps from its root to the SRAM pin) and starts at lane 3's register, whose clock arrives 180 ps after the SRAM's at SS.
+* The new registers join chains by distance, so chains 1 to 4 grow by 5, 2, 8 and 1 registers and the chains are no longer balanced to one register.
+* ``four-state-b0`` fails on the B0 database of this run: 4,152 unknown values, which are all the 1,038 core samples of ``scan_out[0]`` to ``scan_out[3]``. Each of those pins follows the last register of its chain, which has no reset, while the RTL ties the scan outputs low. Every other control output is known from the third edge. The same target on R3's A0 database gives the same 4,152 values on the same four pins, so the cause is A0's chain order and not the patch.
 * The random simulation in ``b0_patch.py`` is not a proof. The ``equiv`` and ``rtl`` checks are.

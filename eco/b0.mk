@@ -85,6 +85,34 @@ b0-eco:
 	  --liberty $(B0_LIBERTY) --out $(B0_RESULTS)/b0_patch.tcl
 	$(B0_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/b0_eco.tcl RUN_LOG_NAME_STEM=8_b0 FLOW_VARIANT=b0 \
 	  B0_START=$(abspath $(B0_START)) B0_START_SDC=$(abspath $(B0_START_SDC)) \
-	  B0_PATCH=$(B0_RESULTS)/b0_patch.tcl B0_RESULTS_DIR=$(B0_RESULTS) B0_ROUTE_END_ITERATION=$(B0_ROUTE_END_ITERATION)
+	  B0_PATCH=$(B0_RESULTS)/b0_patch.tcl B0_RESULTS_DIR=$(B0_RESULTS) B0_ROUTE_END_ITERATION=$(B0_ROUTE_END_ITERATION) \
+	  B0_STOP_BEFORE_ROUTE=$(B0_STOP_BEFORE_ROUTE)
 	$(B0_ORFS) FLOW_VARIANT=b0 SKIP_REPORT_METRICS=1 do-6_report
 	$(B0_ORFS) FLOW_VARIANT=b0 do-gds
+
+# SCAN SHIFT AND FOUR-STATE SIMULATION OF B0
+# Both read B0's final database unless B0_CHECK_DB names another. The scan shift takes the chain list that the
+# ECO wrote, because the new registers join existing chains.
+B0_CHECK_DB ?= $(B0_RESULTS)/6_final.odb
+B0_CHECK_WORK = $(B0_FLOW)/checks
+B0_FOUR_STATE = $(B0_CHECK_WORK)/four_state
+
+.PHONY: scan-shift-b0 four-state-b0
+scan-shift-b0:
+	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/scan_shift.py --odb $(B0_CHECK_DB) --chains $(B0_RESULTS)/scan_chains.json \
+	  --work $(B0_CHECK_WORK)/scan_shift
+
+# four_state.py lets a file given with --replace stand in for the modules that it defines. That file holds the
+# kit's cell models and the netlist of B0's database, so it replaces the RTL top level and the clock-gate model.
+# The script finds the control outputs in "output logic" declarations, so the netlist's outputs are declared so.
+four-state-b0:
+	@mkdir -p $(B0_FOUR_STATE)
+	test -f $(B0_CHECK_DB)
+	printf 'read_db %s\nwrite_verilog %s\n' $(B0_CHECK_DB) $(B0_FOUR_STATE)/netlist.v > $(B0_FOUR_STATE)/write_netlist.tcl
+	openroad -no_init -no_splash -threads 1 -exit $(B0_FOUR_STATE)/write_netlist.tcl > $(B0_FOUR_STATE)/netlist.log 2>&1 || \
+	  { tail -20 $(B0_FOUR_STATE)/netlist.log; exit 1; }
+	cd $(FLOW_ROOT)/scripts && FLOW_HOME=$(FLOW_HOME) PYTHONDONTWRITEBYTECODE=1 $(FLOW_PYTHON) -c 'import os, pathlib, scan_shift; \
+	  scan_shift.write_cell_models(pathlib.Path(os.environ["FLOW_HOME"]), pathlib.Path("$(B0_FOUR_STATE)/cells.v"))'
+	sed -E 's/^( *)output /\1output logic /' $(B0_FOUR_STATE)/netlist.v | cat $(B0_FOUR_STATE)/cells.v - > $(B0_FOUR_STATE)/backstay_mmu_b0.v
+	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/four_state.py --replace $(B0_FOUR_STATE)/backstay_mmu_b0.v \
+	  --work $(B0_FOUR_STATE) --timeout 1800

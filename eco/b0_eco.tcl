@@ -11,6 +11,15 @@ set_propagated_clock [all_clocks]
 set_thread_count $::env(NUM_CORES)
 source $::env(B0_PATCH)
 
+# Worst slack and total negative slack at each corner, in ps
+proc timing_report {title} {
+  foreach scene [sta::scenes] {
+    puts [format "B0 ECO timing, %s, %s: setup %.2f (total %.2f), hold %.2f (total %.2f)" $title $scene \
+      [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
+      [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
+  }
+}
+
 set block [ord::get_db_block]
 set results $::env(B0_RESULTS_DIR)
 file mkdir $results
@@ -312,52 +321,16 @@ puts "B0 ECO: $created cells created, [expr {$created - [llength $new_cells]}] o
 
 # TARGET PLACES
 # A new cell is aimed at the mean place of the existing cells on its nets, and new cells that meet only new
-# cells follow in later rounds. The aim is then pulled into the nearest bank arbiter channel, which is the
-# gap between the two ways of an L2 bank.
+# cells follow in later rounds. The aim is not pulled into a bank channel. A0 placed each bank's arbiter and
+# the root of its write-data fan-out well away from the channel (bank 0 at about x = 175 to 210 um, its channel
+# at 69 to 86 um), so logic held in the channel adds that distance twice to the path from the lanes to the
+# SRAM write data.
 proc center_of {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-set channels {}
-set ways {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
-    dict lappend ways [regsub {\.g_way\\?\[[0-9]+\\?\].*$} [$inst getName] ""] $inst
-  }
-}
-foreach bank [lsort [dict keys $ways]] {
-  set pair [dict get $ways $bank]
-  if {[llength $pair] != 2} {
-    error "B0 ECO: bank $bank has [llength $pair] ways"
-  }
-  set first [[lindex $pair 0] getBBox]
-  set second [[lindex $pair 1] getBBox]
-  set x_gap [list [expr {min([$first xMax], [$second xMax])}] [expr {max([$first xMin], [$second xMin])}]]
-  set y_gap [list [expr {min([$first yMax], [$second yMax])}] [expr {max([$first yMin], [$second yMin])}]]
-  if {[lindex $x_gap 1] > [lindex $x_gap 0]} {
-    set box [list [lindex $x_gap 0] [expr {max([$first yMin], [$second yMin])}] [lindex $x_gap 1] [expr {min([$first yMax], [$second yMax])}]]
-  } else {
-    set box [list [expr {max([$first xMin], [$second xMin])}] [lindex $y_gap 0] [expr {min([$first xMax], [$second xMax])}] [lindex $y_gap 1]]
-  }
-  dict set channels $bank $box
-  puts "B0 ECO: channel of $bank at [lmap value $box {expr {$value / 1000.0}}] um"
-}
-
-proc nearest_channel {x y} {
-  global channels
-  set best ""
-  dict for {bank channel} $channels {
-    lassign $channel x_low y_low x_high y_high
-    set distance [expr {max($x_low - $x, 0, $x - $x_high) + max($y_low - $y, 0, $y - $y_high)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $bank]
-    }
-  }
-  return [lindex $best 1]
-}
 set targets {}
-set margin 540
 for {set round 0} {$round < 6} {incr round} {
   foreach inst $new_cells {
     set x_sum 0
@@ -386,65 +359,33 @@ for {set round 0} {$round < 6} {incr round} {
     }
   }
 }
-# Each new cell belongs to the bank whose registers it meets, directly or through other new cells, and is
-# pulled into that bank's channel. A cell that meets no bank register goes to the nearest channel.
-set cell_banks {}
-for {set round 0} {$round < 6} {incr round} {
-  foreach inst $new_cells {
-    if {[dict exists $cell_banks [$inst getName]]} continue
-    set votes {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32} continue
-      foreach other [$net getITerms] {
-        set name [[$other getInst] getName]
-        if {[regexp {^g_bank\\?\[([0-9]+)\\?\]\.bank_unit} $name -> index]} {
-          dict incr votes "g_bank\\\[$index\\\].bank_unit"
-        } elseif {[dict exists $cell_banks $name]} {
-          dict incr votes [dict get $cell_banks $name]
-        }
-      }
-    }
-    if {[dict size $votes]} {
-      dict set cell_banks [$inst getName] [lindex [lsort -stride 2 -index 1 -integer -decreasing [lsort -stride 2 $votes]] 0]
-    }
-  }
-}
 foreach inst $new_cells {
   if {![dict exists $targets [$inst getName]]} {
     error "B0 ECO: [$inst getName] has no placed neighbour"
   }
-  lassign [dict get $targets [$inst getName]] x y
-  if {![dict exists $cell_banks [$inst getName]] || ![dict exists $channels [dict get $cell_banks [$inst getName]]]} {
-    dict set cell_banks [$inst getName] [nearest_channel $x $y]
-  }
-  lassign [dict get $channels [dict get $cell_banks [$inst getName]]] x_low y_low x_high y_high
-  dict set targets [$inst getName] [list [expr {min(max($x, $x_low + $margin), $x_high - $margin)}] \
-    [expr {min(max($y, $y_low + $margin), $y_high - $margin)}]]
 }
 
 set fillers_removed 0
 
 # LEGALIZATION
-# Each new cell takes the free stretch of a channel row nearest to its aim, on the site grid and in the
-# row's orientation, so no other cell moves. Filler counts as free, and only the filler under a new cell is
-# taken out. A cell without an aim (a repair buffer) aims at where the repair put it. The detailed placer is
-# not used here because it found no site for any cell once the rest of the die was locked.
+# Each new cell takes the free stretch of a row nearest to its aim, on the site grid and in the row's
+# orientation, so no other cell moves. Filler counts as free, and only the filler under a new cell is taken
+# out. A cell without an aim (a repair buffer) aims at where the repair put it. The detailed placer is not
+# used here because it found no site for any cell once the rest of the die was locked.
 proc legalize_new {} {
-  global channels start_state targets cell_banks fillers_removed
+  global start_state targets fillers_removed
   set block [ord::get_db_block]
-  set movable {}
-  set gaps {}
+
+  # Rows by their lower edge, and the cells and filler in each
+  set rows {}
   foreach row [$block getRows] {
     set box [$row getBBox]
-    dict for {bank channel} $channels {
-      lassign $channel x_low y_low x_high y_high
-      if {[$box yMin] < $y_low || [$box yMax] > $y_high || [$box xMax] <= $x_low || [$box xMin] >= $x_high} continue
-      dict lappend gaps $bank [list [$box yMin] [expr {max([$box xMin], $x_low)}] [expr {min([$box xMax], $x_high)}] \
-        [$row getOrient] [[$row getSite] getWidth] [$box xMin] [expr {[$box yMax] - [$box yMin]}]]
-    }
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth] \
+      [expr {[$box yMax] - [$box yMin]}]]
   }
-  set taken {}
+  set row_height [lindex [lindex [dict get $rows [lindex [dict keys $rows] 0]] 0] 4]
+  set movable {}
+  set used {}
   set fill {}
   foreach inst [$block getInsts] {
     set filler [is_filler $inst]
@@ -452,56 +393,71 @@ proc legalize_new {} {
       lappend movable $inst
       continue
     }
+    if {[[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    dict for {bank channel} $channels {
-      lassign $channel x_low y_low x_high y_high
-      if {[$box xMax] <= $x_low || [$box xMin] >= $x_high || [$box yMax] <= $y_low || [$box yMin] >= $y_high} continue
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
       if {$filler} {
-        dict lappend fill $bank [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        dict lappend fill $y [list [$inst getName] [$box xMin] [$box xMax]]
       } else {
-        dict lappend taken $bank [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        dict lappend used $y [list [$box xMin] [$box xMax]]
       }
     }
   }
+
+  # Free stretches of each row
   set stretches {}
-  dict for {bank rows} $gaps {
-    set boxes {}
-    if {[dict exists $taken $bank]} { set boxes [dict get $taken $bank] }
-    dict set stretches $bank [free_stretches $rows $boxes]
+  dict for {y pieces} $rows {
+    set intervals {}
+    if {[dict exists $used $y]} { set intervals [lsort -integer -index 0 [dict get $used $y]] }
+    set free {}
+    foreach piece $pieces {
+      lassign $piece x_min x_max orient site height
+      set start $x_min
+      foreach interval $intervals {
+        lassign $interval left right
+        if {$right <= $x_min || $left >= $x_max} continue
+        if {$left > $start} { lappend free [list $start $left $orient $site $x_min] }
+        set start [expr {max($start, $right)}]
+      }
+      if {$start < $x_max} { lappend free [list $start $x_max $orient $site $x_min] }
+    }
+    dict set stretches $y $free
   }
+  set row_ys [dict keys $stretches]
+
   foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $movable] {
     if {[dict exists $targets [$inst getName]]} {
       lassign [dict get $targets [$inst getName]] x y
     } else {
       lassign [center_of $inst] x y
     }
-    if {[dict exists $cell_banks [$inst getName]]} {
-      set bank [dict get $cell_banks [$inst getName]]
-    } else {
-      set bank [nearest_channel $x $y]
-    }
     set width [[$inst getMaster] getWidth]
     set best ""
-    set index 0
-    foreach stretch [dict get $stretches $bank] {
-      lassign $stretch row_y left right orient site origin
-      set place [expr {min(max($x - $width / 2, $left), $right - $width)}]
-      set place [expr {$origin + int(floor(double($place - $origin) / $site)) * $site}]
-      if {$place < $left} {
-        set place [expr {$place + $site}]
-      }
-      if {$place >= $left && $place + $width <= $right} {
-        set cost [expr {abs($place + $width / 2 - $x) + abs($row_y - $y)}]
-        if {$best eq "" || $cost < [lindex $best 0]} {
-          set best [list $cost $index $place $row_y $orient]
+    foreach row_y [lsort -command [list apply {{y a b} {expr {abs($a - $y) - abs($b - $y)}}} [expr {$y - $row_height / 2}]] $row_ys] {
+      set row_cost [expr {abs($row_y + $row_height / 2 - $y)}]
+      if {$best ne "" && $row_cost >= [lindex $best 0]} break
+      set index 0
+      foreach stretch [dict get $stretches $row_y] {
+        lassign $stretch left right orient site origin
+        set place [expr {min(max($x - $width / 2, $left), $right - $width)}]
+        set place [expr {$origin + int(floor(double($place - $origin) / $site)) * $site}]
+        if {$place < $left} {
+          set place [expr {$place + $site}]
         }
+        if {$place >= $left && $place + $width <= $right} {
+          set cost [expr {abs($place + $width / 2 - $x) + $row_cost}]
+          if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $row_y $index $place $orient]
+          }
+        }
+        incr index
       }
-      incr index
     }
     if {$best eq ""} {
-      error "B0 ECO: no free site left in the channel of $bank for [$inst getName]"
+      error "B0 ECO: no free site left for [$inst getName]"
     }
-    lassign $best cost index place row_y orient
+    lassign $best cost row_y index place orient
+
     # The location is the origin of the master, so a flipped row needs the box put back on the row.
     $inst setOrient $orient
     $inst setLocation $place $row_y
@@ -509,10 +465,10 @@ proc legalize_new {} {
     $inst setLocation [expr {2 * $place - [$box xMin]}] [expr {2 * $row_y - [$box yMin]}]
     $inst setPlacementStatus PLACED
     set box [$inst getBBox]
-    if {[dict exists $fill $bank]} {
-      foreach item [dict get $fill $bank] {
-        lassign $item name left bottom right top
-        if {$left < [$box xMax] && $right > [$box xMin] && $bottom < [$box yMax] && $top > [$box yMin]} {
+    if {[dict exists $fill $row_y]} {
+      foreach item [dict get $fill $row_y] {
+        lassign $item name left right
+        if {$left < [$box xMax] && $right > [$box xMin]} {
           set filler [$block findInst $name]
           if {$filler ne "NULL"} {
             odb::dbInst_destroy $filler
@@ -521,40 +477,22 @@ proc legalize_new {} {
         }
       }
     }
-    lassign [lindex [dict get $stretches $bank] $index] stretch_y left right stretch_orient site origin height
+    set free [dict get $stretches $row_y]
+    lassign [lindex $free $index] left right orient site origin
     set pieces {}
-    if {$place > $left} { lappend pieces [list $stretch_y $left $place $stretch_orient $site $origin $height] }
-    if {$place + $width < $right} { lappend pieces [list $stretch_y [expr {$place + $width}] $right $stretch_orient $site $origin $height] }
-    dict set stretches $bank [lreplace [dict get $stretches $bank] $index $index {*}$pieces]
+    if {$place > $left} { lappend pieces [list $left $place $orient $site $origin] }
+    if {$place + $width < $right} { lappend pieces [list [expr {$place + $width}] $right $orient $site $origin] }
+    dict set stretches $row_y [lreplace $free $index $index {*}$pieces]
   }
   return [llength $movable]
 }
-proc free_stretches {rows boxes} {
-  set stretches {}
-  foreach row $rows {
-    lassign $row y x_min x_max orient site origin height
-    set used {}
-    foreach box $boxes {
-      lassign $box left bottom right top
-      if {$bottom < $y + $height && $top > $y && $right > $x_min && $left < $x_max} {
-        lappend used [list $left $right]
-      }
-    }
-    set start $x_min
-    foreach interval [lsort -integer -index 0 $used] {
-      lassign $interval left right
-      if {$left > $start} { lappend stretches [list $y $start $left $orient $site $origin $height] }
-      set start [expr {max($start, $right)}]
-    }
-    if {$start < $x_max} { lappend stretches [list $y $start $x_max $orient $site $origin $height] }
-  }
-  return $stretches
-}
-puts "B0 ECO: [legalize_new] new cells placed in the bank channels"
+puts "B0 ECO: [legalize_new] new cells placed"
 foreach flop $patch_flops {
   set inst [find_inst [lindex $flop 0]]
   lassign [$inst getLocation] x y
-  puts [format "B0 ECO: %s at %.2f %.2f um, aimed at %s" [lindex $flop 0] [expr {$x / 1000.0}] [expr {$y / 1000.0}] [dict get $targets [$inst getName]]]
+  lassign [dict get $targets [$inst getName]] aim_x aim_y
+  puts [format "B0 ECO: %s at %.2f %.2f um, aimed at %.2f %.2f um" [lindex $flop 0] [expr {$x / 1000.0}] [expr {$y / 1000.0}] \
+    [expr {$aim_x / 1000.0}] [expr {$aim_y / 1000.0}]]
 }
 check_placement -verbose
 
@@ -696,8 +634,8 @@ close $stream
 
 # TIMING REPAIR OF THE PATCH
 # A new gate whose net spans more than 10 um takes the strongest drive of its kind up to x4 (INV and BUF up to
-# x8). The channel cells reach bank registers that A0 placed well away from the channel, and the gate sizes
-# of the synthesized netlist assume short wires. The resizer is not used here: with the A0 cells dont_touch
+# x8). The new logic reaches lane and bank registers across the die, and the gate sizes of the synthesized
+# netlist assume short wires. The resizer is not used here: with the A0 cells dont_touch
 # its buffering stops on the first A0 load (RSZ-3006), and without that it works on every A0 endpoint.
 proc net_span {net} {
   set xs {}
@@ -753,20 +691,16 @@ foreach name [lsort [dict keys $touched]] {
 puts "B0 ECO: [dict size $touched] nets touched, $wires_removed wires removed"
 
 # TIMING OF THE PATCH
-# Global-route parasitics. The paths through the new cells are reported by themselves.
+# Global-route parasitics. The paths through the new cells are reported by themselves, the worst in full.
 estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-if {[catch {
-  set pins [lmap iterm [concat {*}[lmap inst $new_cells {$inst getITerms}]] {
-    if {![$iterm isOutputSignal]} continue
-    sta::find_pin [$iterm getName]
-  }]
-  report_checks -through $pins -path_delay max -group_path_count 5 -format end
-  report_checks -through $pins -path_delay min -group_path_count 5 -format end
-} message]} {
-  puts "B0 ECO: the paths through the new cells were not reported: $message"
-}
+timing_report "global route"
+set pins [lmap iterm [concat {*}[lmap inst $new_cells {$inst getITerms}]] {
+  if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+  sta::find_pin [$iterm getName]
+}]
+report_checks -through $pins -path_delay max -group_path_count 5 -format end
+report_checks -through $pins -path_delay min -group_path_count 5 -format end
+report_checks -through $pins -path_delay max -fields {slew capacitance fanout} -digits 1
 
 # INCREMENTAL DETAILED ROUTE
 # The router can stop with DRT-1231 on a pin without an access point on a net that the ECO did not touch.
@@ -775,11 +709,11 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/b0_route_drc.rpt -or_seed $
 if {[info exists ::env(B0_ROUTE_END_ITERATION)] && $::env(B0_ROUTE_END_ITERATION) ne ""} {
   lappend route_args -droute_end_iter $::env(B0_ROUTE_END_ITERATION)
 }
-# B0_DETAILED_ROUTE = 0 leaves the touched nets with their global routes only, which serves the logic checks
-# while the router runs elsewhere. Such a database is not routed and not for sign-off.
+# B0_STOP_BEFORE_ROUTE = 1 leaves the touched nets with their global routes only, which serves the logic and
+# scan checks while the router is busy elsewhere. Such a database is not routed and not for sign-off.
 set attempts 4
-if {[info exists ::env(B0_DETAILED_ROUTE)] && $::env(B0_DETAILED_ROUTE) eq "0"} {
-  puts "B0 ECO: detailed routing skipped, the touched nets are not routed"
+if {[info exists ::env(B0_STOP_BEFORE_ROUTE)] && $::env(B0_STOP_BEFORE_ROUTE) eq "1"} {
+  puts "B0 ECO: stopped before detailed routing, the touched nets are not routed"
   set attempts 0
 }
 for {set attempt 0} {$attempt < $attempts} {incr attempt} {

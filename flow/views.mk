@@ -1,10 +1,10 @@
 # HAND-OFF VIEWS
 # make views builds A0's views from the final database of the routed ECO stage, and make views-b0 builds B0's from the ECO's.
 # Other revisions take VIEWS_ODB, VIEWS_GDS and VIEWS_DIR on the command line.
+# B0_RESULTS is the folder that make b0 writes, set in eco/b0.mk.
 VIEWS_ROOT = $(FLOW_ROOT)/build/views
 A0_ODB ?= $(ECO_RESULTS)/6_final.odb
 A0_GDS ?= $(ECO_RESULTS)/6_final.gds
-B0_RESULTS ?= $(FLOW_WORK)/results/asap7/backstay_mmu/b0
 B0_ODB ?= $(B0_RESULTS)/6_final.odb
 B0_GDS ?= $(B0_RESULTS)/6_final.gds
 
@@ -35,6 +35,7 @@ views: views-files
 	$(VIEWS_CHECK_RUN)
 
 views-b0:
+	$(if $(B0_RESULTS),,$(error B0_RESULTS is not set: eco/b0.mk must be included))
 	$(MAKE) --no-print-directory views VIEWS_ODB=$(B0_ODB) VIEWS_GDS=$(B0_GDS) VIEWS_DIR=$(VIEWS_ROOT)/b0
 
 views-files: $(VIEWS_FILES)
