@@ -7,7 +7,7 @@ CHECK_LIBS = $(shell $(MAKE) --no-print-directory -s -C $(FLOW_ROOT) -f $(FLOW_H
   print-SLOW_LIB_FILES 2>/dev/null | sed -n 's/^SLOW_LIB_FILES: //p')
 CHECK_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(filter %_1x_220121a.lef,$(FLOW_LEFS))
 
-.PHONY: scan-shift scan-shift-placed four-state measure measure-cts measure-placed
+.PHONY: scan-shift scan-shift-placed four-state four-state-netlist measure measure-cts measure-placed
 scan-shift: eco
 	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/scan_shift.py --odb $(CHECK_DB) --chains $(FLOW_RESULTS)/scan_chains.json \
 	  --work $(CHECK_WORK)/scan_shift
@@ -18,6 +18,12 @@ scan-shift-placed: $(PLACED_STAGE)
 
 four-state:
 	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/four_state.py --work $(CHECK_WORK)/four_state
+
+# The same simulation on the netlist of the database, with the kit's cell models. On the netlist, scan_out follows
+# the last flop of its chain rather than a tie.
+four-state-netlist: eco
+	FLOW_HOME=$(FLOW_HOME) $(FLOW_PYTHON) $(FLOW_ROOT)/scripts/four_state.py --odb $(CHECK_DB) \
+	  --work $(CHECK_WORK)/four_state_netlist --timeout 1800
 
 measure: eco
 	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/measure.py $(CHECK_DB) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --lib $(CHECK_LIBS)
@@ -48,17 +54,25 @@ FOUR_STATE_BAD = $(FLOW_PYTHON) $(FLOW_ROOT)/scripts/four_state.py \
   --replace $(FLOW_ROOT)/tests/cases/reset_synchronizer_three_stages.sv --work $(CHECK_WORK)/four_state_bad
 FOUR_STATE_BAD_FAULT = UNKNOWN bin0_ready = x at core edge 3
 
+# Chain 0 of the case ends on a flop without reset that holds its value.
+FOUR_STATE_NETLIST_BAD = FLOW_HOME=$(FLOW_HOME) $(FLOW_PYTHON) $(FLOW_ROOT)/scripts/four_state.py \
+  --netlist $(FLOW_ROOT)/tests/cases/scan_out_without_reset.v --work $(CHECK_WORK)/four_state_netlist_bad
+FOUR_STATE_NETLIST_BAD_FAULT = UNKNOWN scan_out[0] = x at core edge 3
+
 # A square outline with a third of its cells in SLVT.
 MEASURE_BAD = $(FLOW_PYTHON) $(FLOW_ROOT)/scripts/measure.py $(FLOW_ROOT)/tests/cases/measure_square.def \
   --floorplan $(FLOW_ROOT)/tests/cases/measure_square.def --lef $(CHECK_LEFS) --no-clock-tree
 MEASURE_BAD_FAULT = FAIL (utilization at floorplan, aspect ratio (core), SLVT share)
 
-.PHONY: scan-shift-bad four-state-bad measure-bad
+.PHONY: scan-shift-bad four-state-bad four-state-netlist-bad measure-bad
 scan-shift-bad:
 	$(call check_fails,scan_shift_bad,$(SCAN_SHIFT_BAD),$(SCAN_SHIFT_BAD_FAULT))
 
 four-state-bad:
 	$(call check_fails,four_state_bad,$(FOUR_STATE_BAD),$(FOUR_STATE_BAD_FAULT))
+
+four-state-netlist-bad:
+	$(call check_fails,four_state_netlist_bad,$(FOUR_STATE_NETLIST_BAD),$(FOUR_STATE_NETLIST_BAD_FAULT))
 
 measure-bad:
 	$(call check_fails,measure_bad,$(MEASURE_BAD),$(MEASURE_BAD_FAULT))

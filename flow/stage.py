@@ -81,7 +81,7 @@ def stage_key(stage, results, extra_files, variables):
     for path in files:
         if not os.path.exists(path):
             sys.exit(f"stage.py: missing input {path}")
-        digest.update(path.encode())
+        digest.update(os.path.relpath(path, ROOT).encode())
         digest.update(open(path, "rb").read())
     digest.update(variables.encode())
     return digest.hexdigest()

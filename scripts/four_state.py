@@ -1,10 +1,13 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import os
 import re
 import subprocess
 import sys
 from pathlib import Path
+
+import scan_shift
 
 ROOT = Path(__file__).resolve().parent.parent
 BENCH = ROOT / "tests" / "four_state_tb.sv"
@@ -34,14 +37,48 @@ def modules_in(path):
     return set(re.findall(r"^\s*module\s+(\w+)", path.read_text(), re.M))
 
 
+# A netlist replaces the RTL top level together with the kit's cell models, which include the clock gate. Its
+# outputs are declared "output logic" because the control outputs are found by that declaration.
+def netlist_replacement(netlist, work):
+    cells = work / "cells.v"
+    scan_shift.write_cell_models(Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")), cells)
+    text = re.sub(r"^(\s*)output\s", r"\1output logic ", netlist.read_text(), flags=re.M)
+    replacement = work / "netlist_with_cells.v"
+    replacement.write_text(cells.read_text() + text)
+    return replacement
+
+
+def netlist_of(database, work, timeout):
+    netlist = work / "netlist.v"
+    script = work / "write_netlist.tcl"
+    script.write_text(f"read_db {database}\nwrite_verilog {netlist}\n")
+    run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", str(script)], timeout, work / "netlist.log")
+    if not netlist.is_file():
+        fail(f"openroad wrote no netlist from {database}")
+    return netlist
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--replace", type=Path, nargs="*", default=[],
                         help="files whose modules stand in for the RTL modules of the same name")
+    netlist = parser.add_mutually_exclusive_group()
+    netlist.add_argument("--odb", type=Path, help="database whose netlist stands in for the RTL")
+    netlist.add_argument("--netlist", type=Path, help="gate-level netlist that stands in for the RTL")
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "own" / "four_state")
     parser.add_argument("--timeout", type=int, default=600)
     args = parser.parse_args()
     args.work.mkdir(parents=True, exist_ok=True)
+
+    # NETLIST
+    if args.odb:
+        if not args.odb.is_file():
+            fail(f"{args.odb} does not exist")
+        args.netlist = netlist_of(args.odb.resolve(), args.work, args.timeout)
+    if args.netlist:
+        if not args.netlist.is_file():
+            fail(f"{args.netlist} does not exist")
+        args.replace.append(netlist_replacement(args.netlist, args.work))
 
     # SOURCES
     design = json.load(open(ROOT / "design.json"))
@@ -57,7 +94,8 @@ def main():
         if not replaced:
             fail(f"{replacement} replaces no module of the design")
         sources = [path for path in sources if path not in replaced] + [replacement]
-        print(f"{', '.join(sorted(names))} taken from {replacement}")
+        shown = ", ".join(sorted(names)) if len(names) <= 8 else f"{len(names)} modules"
+        print(f"{shown} taken from {replacement}")
 
     # Every control output of the top level must be one that the bench samples.
     top = next((path for path in sources if design["top"] in modules_in(path)), None)
