@@ -54,7 +54,8 @@ ci-mutants:
 
 ci-placed: early check-floorplan measure-placed scan-shift-placed
 
-ci-cases: four-state check-floorplan-bad four-state-bad four-state-netlist-bad measure-bad scan-shift-bad drc-summary-bad
+ci-cases: four-state check-floorplan-bad four-state-bad four-state-netlist-bad measure-bad scan-shift-bad drc-summary-bad \
+  hold-causes-bad
 
 # FULL SIGN-OFF
 # A0 is rebuilt to GDS first, and B0 is then derived from it by the ECO. Every later step runs even when an
@@ -64,8 +65,8 @@ ci-cases: four-state check-floorplan-bad four-state-bad four-state-netlist-bad m
 SIGNOFF_LOG = build/signoff/$(TOP).log
 B0_SIGNOFF_LOG = build/signoff/$(TOP)_b0.log
 B0_DERIVE_LOG = build/signoff/$(TOP)_b0_derive.log
-OWN_CHECKS = scan-shift four-state four-state-netlist measure check-floorplan scan-shift-bad four-state-bad \
-  four-state-netlist-bad measure-bad
+OWN_CHECKS = scan-shift four-state four-state-netlist measure hold-causes check-floorplan scan-shift-bad four-state-bad \
+  four-state-netlist-bad measure-bad hold-causes-bad
 B0_OWN_CHECKS = scan-shift-b0 four-state-b0
 STEP = $(MAKE) --no-print-directory
 

@@ -77,6 +77,22 @@ four-state-netlist-bad:
 measure-bad:
 	$(call check_fails,measure_bad,$(MEASURE_BAD),$(MEASURE_BAD_FAULT))
 
+# HOLD CELLS BY CAUSE
+# Counted on the tree stage's database, where the flow places its hold cells.
+HOLD_DB ?= $(FLOW_RESULTS)/4_cts.odb
+CHECK_FAST_LIBS = $(shell $(MAKE) --no-print-directory -s -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefile $(FLOW_VARIABLES) \
+  print-FAST_LIB_FILES 2>/dev/null | sed -n 's/^FAST_LIB_FILES: //p')
+HOLD_CAUSES = $(FLOW_PYTHON) $(FLOW_ROOT)/scripts/hold_causes.py
+# The case is a placed register pair with no hold cell between them.
+HOLD_CAUSES_BAD_FAULT = FAIL no hold cells
+
+.PHONY: hold-causes hold-causes-bad
+hold-causes: cts
+	$(HOLD_CAUSES) $(HOLD_DB) --slow-lib $(CHECK_LIBS) --fast-lib $(CHECK_FAST_LIBS)
+
+hold-causes-bad:
+	$(call check_fails,hold_causes_bad,$(HOLD_CAUSES) $(FLOW_ROOT)/tests/cases/hold_cells_none.def --lef $(CHECK_LEFS),$(HOLD_CAUSES_BAD_FAULT))
+
 # ROUTER VIOLATIONS
 # A summary of the detailed router's report by type, layer and place. The case's last marker is cut short.
 DRC_REPORT ?= $(FLOW_REPORTS)/5_route_drc.rpt
