@@ -93,8 +93,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_repair.tcl
 
 # DETAILED ROUTING
-# The router's own limit for the call after the first iteration, which took 65 to 89 minutes on 12 cores in runs
-# R3 and R4.
+# The router's own limit. Its first iteration took 65 to 89 minutes on 12 cores in runs R3 and R4.
 export ROUTE_END_ITERATION = 64
 
 # ROUTED ECO

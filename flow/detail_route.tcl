@@ -1,11 +1,10 @@
 # DETAILED ROUTING
-# One call of the detailed router. The first call routes the global route for one iteration, and its database is
-# kept, since that iteration takes over an hour. The second call takes up those wires and runs to the router's end.
-# The router repairs violations of wires that it takes up only from its fourth iteration on, so a call from a routed
-# database must not stop before that. After each iteration it writes its database to route_iterations/, so that a
-# stopped call still shows how far it came.
+# One call of the detailed router from the global route to the router's own end. A second call from a routed
+# database stops on pins that have lost their access points (DRT-1231), as R4's did from its first iteration's
+# database, so the route is not split into calls. After each iteration the router writes its database to
+# route_iterations/, so that a call stopped by the end of a session still shows how far it came.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(ROUTE_FROM) 5_1_grt.sdc
+load_design 5_1_grt.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set_thread_count $::env(NUM_CORES)
 
@@ -16,11 +15,11 @@ detailed_route_debug -snapshot_dir $snapshots
 set_debug_level DRT snapshot 1
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-  -or_seed $::env(OR_SEED) -droute_end_iter $::env(ROUTE_ITERATIONS) -drc_report_iter_step 5 -verbose 1]
+  -or_seed $::env(OR_SEED) -droute_end_iter $::env(ROUTE_END_ITERATION) -drc_report_iter_step 5 -verbose 1]
 if {[env_var_exists_and_non_empty REPAIR_PDN_VIA_LAYER]} {
   lappend route_args -repair_pdn_vias $::env(REPAIR_PDN_VIA_LAYER)
 }
-set route_log $::env(REPORTS_DIR)/$::env(ROUTE_TO).log
+set route_log $::env(REPORTS_DIR)/5_2_route_router.log
 tee -file $route_log [concat detailed_route $route_args]
 
 # VIOLATIONS LEFT
@@ -32,4 +31,4 @@ if {![llength $counts]} {
 }
 puts "Route: [lindex $counts end] violations left"
 file delete -force $snapshots
-write_db $::env(RESULTS_DIR)/$::env(ROUTE_TO).odb
+write_db $::env(RESULTS_DIR)/5_2_route.odb

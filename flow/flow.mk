@@ -68,17 +68,10 @@ GLOBAL_ROUTE_CORES = 8
 ROUTE_CORES = 12
 # Global routing is a stage of its own, so that overflow and timing are judged before detailed routing starts.
 $(eval $(call flow_stage,global_route,cts,NUM_CORES=$(GLOBAL_ROUTE_CORES) SKIP_REPORT_METRICS=1 do-5_1_grt,5_1_))
-# The detailed router's first iteration is kept as a database of its own, and a second call runs from it to the
-# router's end (detail_route.sh).
-FLOW_ROUTE = run RUN_SCRIPT=$(FLOW_MK_DIR)/detail_route.tcl NUM_CORES=$(ROUTE_CORES)
-ROUTE_END_ITERATION = $(shell sed -n 's/^export ROUTE_END_ITERATION = //p' $(FLOW_CONFIG))
-.PHONY: route
-route: global_route
-	@mkdir -p $(FLOW_RESULTS)
-	@if $(STAGE) fresh route; then true; else \
-	  ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) $(FLOW_MK_DIR)/detail_route.sh $(FLOW_RESULTS) '$(ORFS) $(FLOW_ROUTE)' && \
-	  $(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_3_fillcell do-5_route do-5_route.sdc && \
-	  $(call FLOW_UNMATCHED,$(FLOW_LOGS)/5_*.log) && $(STAGE) mark route; fi
+# The detailed router runs as one call to its own end (detail_route.tcl).
+FLOW_ROUTE = run RUN_SCRIPT=$(FLOW_MK_DIR)/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route NUM_CORES=$(ROUTE_CORES) \
+  ROUTE_END_ITERATION=$(shell sed -n 's/^export ROUTE_END_ITERATION = //p' $(FLOW_CONFIG))
+$(eval $(call flow_stage,route,global_route,$(FLOW_ROUTE) && $(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_3_fillcell do-5_route do-5_route.sdc,5_))
 $(eval $(call flow_stage,final,route,SKIP_REPORT_METRICS=1 do-finish,6_))
 
 # ROUTED ECO

@@ -62,7 +62,8 @@ The first attempt ran the router to its end in one call. Its first iteration rea
 The route stage then ran the router in passes, each from the database of the one before, so that a stopped run would resume from its last pass.
 The first pass (one iteration, 12 cores, 33.4 GB) took 84 minutes on a loaded machine and left 28,235 violations (R3: 29,045).
 A trial on the platform's small example design showed why three-iteration passes cannot converge. Called again on its routed database (0 violations), the router took up the wires, left 4 violations after its first iteration, kept them through the second and third, and cleared them in the fourth: with wires to take up, its first three iterations only reroute, and repairs start at the fourth.
-The route stage now keeps the first iteration's database (R4's first pass, 28,235 violations) and runs one more call from it to the router's end, which writes its database after each iteration (``route_iterations/``), so a stopped call still shows how far it came.
+The route stage then kept the first iteration's database (28,235 violations) and called the router again from it to the end. That call stopped at 20% of its first iteration, after 23 minutes, on three flop pins without an access point (DRT-1231: lane 3's ``micro_tlb.fill_pointer[0]`` SI, lane 3's ``write_manager`` slot 11 address bit 23 and lane 2's ``decision.s1_data[99]``), the trap that the kit notes give for a router called on a routed block.
+So the route stage is now one call from the global route to the router's own end, which writes its database after each iteration (``route_iterations/``), and R4 was not routed further. Its placement went on to run R5 instead.
 
 ``make drc-summary`` on the first pass (27,946 markers in the report, 10,000 of them rechecks, a capped count):
 
