@@ -703,12 +703,14 @@ report_checks -through $pins -path_delay min -group_path_count 5 -format end
 report_checks -through $pins -path_delay max -fields {slew capacitance fanout} -digits 1
 
 # INCREMENTAL DETAILED ROUTE
-# The router can stop with DRT-1231 on a pin without an access point on a net that the ECO did not touch.
-# The nets of the instances that it names then lose their wires too, and the route runs again.
+# The router can stop with DRT-1231 on a pin without an access point on a net that the ECO did not touch. Its
+# error names no pin, so the router's output goes to a file, the nets of the pins named there lose their wires,
+# and the route runs again.
 set route_args [list -output_drc $::env(REPORTS_DIR)/b0_route_drc.rpt -or_seed $::env(OR_SEED) -verbose 1]
 if {[info exists ::env(B0_ROUTE_END_ITERATION)] && $::env(B0_ROUTE_END_ITERATION) ne ""} {
   lappend route_args -droute_end_iter $::env(B0_ROUTE_END_ITERATION)
 }
+set route_log $::env(REPORTS_DIR)/b0_route.log
 # B0_STOP_BEFORE_ROUTE = 1 leaves the touched nets with their global routes only, which serves the logic and
 # scan checks while the router is busy elsewhere. Such a database is not routed and not for sign-off.
 set attempts 4
@@ -717,24 +719,31 @@ if {[info exists ::env(B0_STOP_BEFORE_ROUTE)] && $::env(B0_STOP_BEFORE_ROUTE) eq
   set attempts 0
 }
 for {set attempt 0} {$attempt < $attempts} {incr attempt} {
-  if {![catch {detailed_route {*}$route_args} message]} {
+  if {![catch {tee -file $route_log [concat detailed_route $route_args]} message]} {
     break
   }
   puts "Detailed route stopped: $message"
+  set stream [open $route_log]
   set names {}
-  foreach word [regexp -all -inline {[^\s,]+} $message] {
-    set word [string trim $word "'\"()."]
-    set inst [$block findInst [lindex [split $word /] 0]]
-    if {$inst ne "NULL"} {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-          lappend names [[$iterm getNet] getName]
-        }
+  foreach line [split [read $stream] "\n"] {
+    if {![string match *DRT-1231* $line]} {
+      continue
+    }
+    foreach word [regexp -all -inline {[^\s,'"()]+/[^\s,'"().]+} $line] {
+      set slash [string last / $word]
+      set inst [$block findInst [string range $word 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set iterm [$inst findITerm [string range $word [expr {$slash + 1}] end]]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        lappend names [[$iterm getNet] getName]
       }
     }
   }
+  close $stream
   if {![llength $names]} {
-    error "B0 ECO: detailed route failed and its message names no instance: $message"
+    error "B0 ECO: detailed route failed and its output names no pin of a DRT-1231: $message"
   }
   set count 0
   foreach name [lsort -unique $names] {
@@ -744,7 +753,7 @@ for {set attempt 0} {$attempt < $attempts} {incr attempt} {
       incr count
     }
   }
-  puts "B0 ECO: rerouting the nets of the instances named, $count wires removed"
+  puts "B0 ECO: rerouting the nets of the pins named, $count wires removed"
 }
 if {$attempts && $attempt == $attempts} {
   error "B0 ECO: detailed route failed four times"
