@@ -8,7 +8,7 @@ It comes in two revisions: A0, the frozen design, and B0, whose L2 bank arbiters
 
 ![Routed layout, run R4](runs/pictures/r4_routing.png)
 
-Neither revision is signed off. A0 was last judged in full by `signoff run` on run R3 (SIGNOFF OPEN, every failing item on the pending list). Run R4 (flow at commit 080155c) carries the new clock tree, hold repair with delay cells, the wider supply mesh and design repair on the global route; it reached the detailed router's first pass, and a partial sign-off run on that database gave the figures marked R4 below (record `runs/r4_signoff.rst`). The route is not complete, so routing, DRC and LVS still fail, and the routed ECO stage has not run on a routed database yet. B0 exists as RTL and testbench patches that pass the bench, and as an ECO script tried on R3's database (176 cells added, routing not finished); it has no sign-off run. `signoff run --release` has not been run on either configuration.
+Neither revision is signed off. A0 was last judged in full by `signoff run` on run R3 (SIGNOFF OPEN, every failing item on the pending list). Run R4 (flow at commit 080155c) carries the new clock tree, hold repair with delay cells, the wider supply mesh and design repair on the global route; it reached the detailed router's first iteration, and a partial sign-off run on that database gave the figures marked R4 below (record `runs/r4_signoff.rst`). A second router call from that database stopped on pins without access points, so R4 was not routed further. Trial R5 lowered the placement density to thin the crowded centre of the logic bands (setup at global route -16.5 to -0.8 ps), and run R6 rebuilds A0 with it; R6 had not reached the detailed router when this was written. The route is not complete, so routing, DRC and LVS still fail, and the routed ECO stage has not run on a routed database yet. B0 exists as RTL and testbench patches that pass the bench, and as an ECO script tried on R3's database (176 cells added, routing not finished); it has no sign-off run. `signoff run --release` has not been run on either configuration.
 
 ## Targets and results
 
@@ -20,7 +20,7 @@ Neither revision is signed off. A0 was last judged in full by `signoff run` on r
 | micro-TLB hit latency | <= 4 cycles | 3 (B0 3) | bench | 3077152 |
 | L2 hit latency | <= 8 cycles | 7 (B0 7) | bench | 3077152 |
 | size | about 50,000 instances; planned about 79,000 routed (specification, section Units) | 81,913 standard cells in R4's database (R3: 95,604); 69,284 after synthesis. Each 128-bit lane holds about 2,800 flops and a miss-queue entry about 890 cells, so the requirement's 50,000 is not reachable at MQ_DEPTH 24 | R4 | 080155c |
-| hold buffers | at most 4,000, by cause | 3,729 (3,727 HB4xp67, tree stage), against 17,635 BUFx2 in R3 | R4 | 080155c |
+| hold buffers | at most 4,000, by cause | 3,729 (3,727 HB4xp67, tree stage): 786 port inputs, 147 SRAM inputs, 422 register to register, 2,374 scan (`make hold-causes`); R3 17,635 BUFx2 | R4 | 080155c |
 | utilization at the start | 54% | 54.0% at the floorplan | R3, R4 | 568c8a2 |
 | aspect ratio | 4.5:1 | 4.499 (core) | R3, R4 | 568c8a2 |
 | die area | at most 47,797 um2 | 456.25 x 104.76 = 47,796 um2 | R4 | 080155c |
@@ -32,8 +32,8 @@ Neither revision is signed off. A0 was last judged in full by `signoff run` on r
 | slew, capacitance, fanout | no miss at any corner | sign-off: no miss at any corner (R3: 239 pins at SS, worst 0.550 ns) | R4 (R3) | 080155c |
 | power | reported | 111.0 mW at TT on the workload (R3: 111.8 mW at TT) | R4 (R3) | 080155c |
 | static IR drop | <= 2.5% a rail | sign-off: VDD 1.63%, VSS 1.74% (R3: VDD 5.21%, VSS 5.65%) | R4 (R3) | 080155c |
-| route, DRC, LVS | clean | first router pass 28,235 violations (R3: 29,045); DRC and LVS not run on R4 | R4 (R3) | 080155c |
-| ECO B0 disturbance | at most 400 cells | 176 added, 0 moved (24 removed), on R3's database, not routed to the end | B0 try | 55cc2e0 |
+| route, DRC, LVS | clean | first router iteration 28,235 violations (R3: 29,045); the route was not completed; DRC and LVS not run on R4 | R4 (R3) | 080155c |
+| ECO B0 disturbance | at most 400 cells | 176 added, 0 moved (24 removed), on R3's database before its detailed route; setup through the new cells +29.5 ps at SS on global-route parasitics | B0 try 2 | 1d4ad61 |
 | CI time | about 20 minutes | 25 minutes | CI | cec773a |
 
 Figures marked sign-off come from `signoff run` on the final database (extracted parasitics, 5% OCV); the others from the flow's reports and the own measures (records in runs/).
@@ -79,7 +79,8 @@ A run of commit cec773a from an empty build folder and an empty HOME passed in 2
 | `synth`, `floorplan`, `global_place`, `place`, `cts`, `global_route`, `route`, `final`, `eco`, `gds` | flow stages; a stage reruns when the content of its inputs changes. `eco` is the routed timing ECO on the final database, whose result (the eco variant) sign-off reads |
 | `signoff` | the whole flow to GDS, then `signoff run` with `--record` and the own checks on the final database |
 | `early`, `check-floorplan`, `check-global-place`, `report-placed`, `pictures` | checks and reports on the placed design; `PLACED_STAGE=global_place` points the placed checks at global placement |
-| `four-state`, `scan-shift`, `measure` and their `-bad` cases | the project's own checks |
+| `four-state`, `four-state-netlist`, `scan-shift`, `measure`, `hold-causes` and their `-bad` cases | the project's own checks |
+| `scan-shift-b0`, `four-state-b0` | the scan shift and netlist four-state simulations on B0 |
 | `drc-summary`, `drc-summary-bad` | the detailed router's violations by type, layer and place, and its failing case |
 | `b0-rtl`, `lint-b0`, `bench-b0`, `b0-patch`, `b0-tb-patch` | stepping B0 as patches on copies of `rtl/` and `tb/` (`eco/README.rst`) |
 | `views`, `views-b0`, `views-check-bad` | hand-off views of a revision and the check that reads them back (`doc/integration.rst`) |
@@ -102,18 +103,19 @@ A run of commit cec773a from an empty build folder and an empty HOME passed in 2
 - Clock tree and hold: taps by sink count, the binary tree kept from the tree builder, ICGx4 gates, regional `scan_en` buffers for the gate test enables, and hold repair with RVT delay cells: mean insertion delay 585 ps at the tree stage (R3 741 ps) and 3,729 hold cells (R3 17,635), run R4.
 - Supply mesh of trial I1 in the flow, with feed points generated from the bump plan.
 - Routed ECO stage (`make eco`) in the order of the reference note on timing ECO order; tried on R3's database up to its incremental route (setup -76.8 to +1.0 ps and hold -30.9 to +2.0 ps on its own estimates, 2,209 nets touched).
-- Detailed routing in resumable passes.
+- Scan chains end on a register that reset makes known, so `scan_out` is known after reset on the netlist too (on R4's placement, 4,152 unknown samples before and 0 after, `make four-state-netlist`); in the flow from commit 2b10940, not yet in a routed database.
+- Hold cells counted by cause (`make hold-causes`).
 - Own measure of port-register skew counts the registers that the specification names (R3: 77.0 ps over 2,859 registers, the same figure as sign-off's).
-- B0: RTL and testbench patches, `make bench-b0`, B0 synthesis and the ECO script (`make b0`), its sign-off configuration with the frozen table and the disturbance goal; on R3's database the script added 176 cells, and frozen, equiv, rtl and structure pass on its result before detailed routing.
+- B0: RTL and testbench patches, `make bench-b0`, B0 synthesis and the ECO script (`make b0`), its sign-off configuration with the frozen table and the disturbance goal; on R3's database the script added 176 cells, and frozen, equiv, rtl and structure pass on its result before detailed routing. Its new cells go to the free sites nearest their neighbours, which took the new logic's setup on R3 from -549.95 to +29.49 ps at global route (record `runs/b0_try.rst`). `make signoff` derives B0 and signs off both revisions.
 - Hand-off views (`make views`): built and read back on R3's database (65 judged items pass).
 
 ## Open
 
-- The route is not complete. The router now runs in resumable passes; R4's first pass left 28,235 violations (R3 29,045), in the north and south logic bands between x = 68 and 390 um and the two upright channels near x = 110 and 342 um, where the placement estimate is still over 100% (`runs/pictures/r4_congestion.png`). Fewer hold cells did not cool those bands, so their logic density is the next cause to fix before the remaining passes. Routing, LVS and DRC fail until then (DRC and LVS figures are still R3's).
+- The route is not complete. R4's first router iteration left 28,235 violations (R3 29,045), in the north and south logic bands between x = 68 and 390 um and the two upright channels near x = 110 and 342 um. The placer had filled the centre of both bands to its target density of 0.62 while the ends of lanes 0 and 3 stayed nearly empty, and the tree, hold and repair cells then took the centre to about 80%. At 0.50 (trial R5, `runs/pictures/r5_congestion.png` against `r4_grt_congestion.png`) the cells spread over the ends, and setup at global route went from -16.5 to -0.8 ps and hold from -48.6 to -25.5 ps, for 5% more wire. A router call taken up again from a routed database stopped on pins without access points (DRT-1231), so the route stage is one call from the global route to the router's end, which needs an uninterrupted run of some hours. Routing, LVS and DRC fail until then (DRC and LVS figures are still R3's).
 - Timing: setup -24.5 ps and hold -24.8 to -37.4 ps on R4's first-pass database. The routed ECO stage (`make eco`) has run only as a trial on R3's database without its incremental route, so its result on a routed database is not known.
 - Clock tree: mean insertion delay 581 ps against the 450 ps target, and tap arrivals 306 to 436 ps against 10 ps, because the tree builder still balances the taps with delay buffers on the lane nets (review row C1). The SRAM clock leads are 24 to 96 ps against the planned 50 (review row C3). At sign-off the port registers lie up to 78.0 ps from the mean at SS (70 over) and 62.1 ps at TT against 53.6 ps, and two clock pins of lane 0's input stage have 75.4 ps of slew at TT against 60 ps.
 - Size: 81,913 cells at global route in R4, against the specification's corrected plan of about 79,000 and the requirement's about 50,000 (pending row `size_against_specification`).
-- B0: the ECO script's try on R3's database has 549.95 ps of setup to repair on the new bank logic (global-route parasitics), and its detailed route and sign-off run have not been made. The B0 scan shift simulation has not run. Coverage, mutants and gate-level simulation have not run on B0.
+- B0: the ECO script's detailed route and B0's sign-off run have not been made; it waits for a routed A0. On R3's database the B0 scan shift simulation passes (8 chains), and the netlist four-state simulation fails on `scan_out[3:0]` for A0 and B0 alike (4,152 unknown samples), since R3's chains end on registers without reset; the flow's new chain ends fix that from the next rebuilt A0 on. Coverage, mutants and gate-level simulation have not run on B0.
 - Hand-off views have been built only from R3's database; B0's views have not been built.
 - `signoff run --release` has not been run on either configuration, so release 1.0 is not declared.
 - CI takes 25 minutes against an aim of 20; global placement alone takes 12.5 minutes at 4 threads.
