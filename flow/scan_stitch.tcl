@@ -2,6 +2,8 @@
 # Eight chains by location: chain 7 holds the fabric-domain flops, chains 0 to 6 the core domain, balanced by
 # length. SDFH has only QN, so the shifted value inverts at every flop and once more at scan_out. Every chain
 # ends on a flop that reset makes known, because scan_out follows that flop in functional mode.
+# The flow sources this hook inside a procedure, so the names that the procedures below share are declared global.
+global block functions order registers reset_nets input_nets scan_enable_net level memo state
 set block [ord::get_db_block]
 set core_chains 7
 
