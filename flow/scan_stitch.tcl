@@ -443,40 +443,71 @@ lappend chains [out_and_back [dict get $units fabric]]
 
 # CHAIN ENDS
 # The unit nearest the end that closes on a known flop moves to the end. A unit never closes on a first stage.
-proc end_on_known {chain known} {
-  lassign [lindex $chain end] end_x end_y
-  set best -1
+# Few flops are known, so a core band may hold none. That chain then takes the nearest known unit of another
+# core chain that keeps one of its own, and the two chains differ in length by one more unit.
+proc known_units {chain known} {
+  set found {}
   for {set index 0} {$index < [llength $chain]} {incr index} {
-    lassign [lindex $chain $index] x y members
-    if {![dict exists $known [[lindex $members end] getName]]} continue
-    set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+    if {[dict exists $known [[lindex [lindex $chain $index 2] end] getName]]} { lappend found $index }
+  }
+  return $found
+}
+
+proc nearest {chain indices x y} {
+  set best -1
+  set best_distance ""
+  foreach index $indices {
+    lassign [lindex $chain $index] unit_x unit_y
+    set distance [expr {abs($unit_x - $x) + abs($unit_y - $y)}]
     if {$best < 0 || $distance < $best_distance} {
       set best $index
       set best_distance $distance
     }
   }
-  if {$best < 0} {
-    return ""
-  }
-  return [concat [lreplace $chain $best $best] [list [lindex $chain $best]]]
+  return [list $best $best_distance]
 }
 
 set micron [$block getDbUnitsPerMicron]
+set old_ends [lmap chain $chains {lindex $chain end}]
+set lacking {}
 for {set index 0} {$index < [llength $chains]} {incr index} {
   set chain [lindex $chains $index]
-  set known $known_after_reset
-  if {$index == $core_chains} {
-    set known $known_always
+  set known [expr {$index == $core_chains ? $known_always : $known_after_reset}]
+  lassign [lindex $chain end] end_x end_y
+  set best [lindex [nearest $chain [known_units $chain $known] $end_x $end_y] 0]
+  if {$best < 0} {
+    if {$index == $core_chains} {
+      error "scan chain $index holds no flop that reset makes known"
+    }
+    lappend lacking $index
+    continue
   }
-  set ended [end_on_known $chain $known]
-  if {$ended eq ""} {
-    error "scan chain $index holds no flop that reset makes known"
+  lset chains $index [concat [lreplace $chain $best $best] [list [lindex $chain $best]]]
+}
+foreach index $lacking {
+  lassign [lindex $chains $index end] end_x end_y
+  set best {}
+  for {set other 0} {$other < $core_chains} {incr other} {
+    if {$other in $lacking} continue
+    set candidates [lrange [known_units [lindex $chains $other] $known_after_reset] 0 end-1]
+    lassign [nearest [lindex $chains $other] $candidates $end_x $end_y] position distance
+    if {$position >= 0 && ($best eq "" || $distance < [lindex $best 2])} {
+      set best [list $other $position $distance]
+    }
   }
-  lassign [lindex $chain end] old_x old_y
-  lassign [lindex $ended end] new_x new_y members
+  if {$best eq ""} {
+    error "scan chain $index holds no flop that reset makes known, and no other core chain has one to spare"
+  }
+  lassign $best other position
+  set unit [lindex $chains $other $position]
+  lset chains $other [lreplace [lindex $chains $other] $position $position]
+  lset chains $index [concat [lindex $chains $index] [list $unit]]
+}
+for {set index 0} {$index < [llength $chains]} {incr index} {
+  lassign [lindex $old_ends $index] old_x old_y
+  lassign [lindex $chains $index end] new_x new_y members
   puts [format "Scan chain %d ends on %s, %.1f um from the unit placed last by location" $index \
     [[lindex $members end] getName] [expr {(abs($new_x - $old_x) + abs($new_y - $old_y)) / double($micron)}]]
-  lset chains $index $ended
 }
 
 # STITCHING
