@@ -77,18 +77,23 @@ Rows C1 to C9 are its findings.
 =====  ===================================================  ========  ===============================================  ==============================
 row    failing case                                         severity  fix                                              covered by
 =====  ===================================================  ========  ===============================================  ==============================
-C1     taps shared by direct sinks carry 542 to 2,461       serious   open: the builder pads taps on the lane nets,    runs R4a, R4 (tree stage)
-       registers, the builder pads taps on the lane nets,             so tap arrivals are not a target that the tap
-       mean 585 ps, taps 308 to 449 ps                                split can meet; stated in the specification
+C1     taps shared by direct sinks carry 542 to 2,461       serious   open: the builder pads taps on the lane nets,    runs R4a, R4 (tree stage),
+       registers, the builder pads taps on the lane nets,             so tap arrivals are not a target that the tap    record T2
+       mean 585 ps, taps 308 to 449 ps                                split can meet; stated in the specification.
+                                                                      T2 found 11 pads above the taps (42 ps) and
+                                                                      four levels and a gate below them; skipping
+                                                                      the gated nets gave 540 ps but slow gate-driven
+                                                                      clock pins, so it is not in the flow
 C2     one BUFx2 does not cover a port input's hold         serious   RVT delay cells freed for hold repair,           runs R4a (6,923 buffers),
        window at FF, 6,923 hold buffers                               derivation corrected                             R4
 C3     SRAM clock leads 24 to 96 ps against 50, lane 1's    moderate  open                                             run R4a
        FIFO gets 100 hold buffers, macro clock nets not
        repaired (147 ps of slew at SS)
-C4     the size plan counts 1,500 cells for the tree,       moderate  plan restated from run R4a's tree              specification, section Units
+C4     the size plan counts 1,500 cells for the tree,       moderate  plan restated from run R4a's tree                specification, section Units
        the tree adds 5,236
-C5     the ECO's DRT-1231 retry never retries, because      serious   router output to a file, nets of the named       not yet met by a run
-       the error names no pin                                         pins lose their wires
+C5     the ECO's DRT-1231 retry never retries, because      serious   router output to a file, nets of the named       R4's second router call
+       the error names no pin                                         pins lose their wires (the B0 ECO too)           (parsing tried on its output:
+                                                                                                                       3 pins); no retry run yet
 C6     the ECO's net signature sorts words, so two loads    moderate  signature a list of pins                         not yet met by a run
        that swap places look unchanged
 C7     the budget's clock OCV term assumes 100 ps of        minor     term restated at 290 ps (943.6 ps left)          specification, Timing budgets

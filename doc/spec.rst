@@ -388,6 +388,7 @@ Full scan uses 8 chains (``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``).
 Chain 7 holds the fabric-domain flops and chains 0 to 6 the core domain, balanced by length.
 Flops are swapped to SDFH after floorplan and stitched by location after global placement.
 No chain ends on a synchronizer first stage.
+Every chain ends on a register that reset makes known, since ``scan_out`` follows that register in functional mode. The stitch finds such registers by a three-valued simulation of the netlist from reset (49 of the 16,876 core flops and 3 of the 106 fabric flops on R4's placement), and a chain whose band holds none takes the nearest one of another core chain.
 The RTL declares the scan ports and ties the outputs low.
 
 The ``clock_gate`` wrapper sits around the kit's ICG with its test enable on ``scan_en``.

@@ -1,6 +1,6 @@
-==============================
+===============================
 T2: where the tree's depth goes
-==============================
+===============================
 
 Run R4's tree stage gave a mean insertion delay of 584.9 ps at SS against the specification's 450 ps.
 We broke it down on R4's tree-stage database (late arrivals at SS, placement parasitics with clock wires on M5, the flow's clock report), and tried three tree settings on copies of R4's placed database, each a full tree stage at one thread.
