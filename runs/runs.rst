@@ -19,6 +19,8 @@ R2     6f87bf8     GDS, sign-off   95,528           -77.1       -5,938       -33
 R3     568c8a2     GDS, sign-off   95,604           -81.4       -5,401       -30.9       0          29,045 (1st)  456.25 x 104.76 = 47,796
 R4a    7fd2f58     clock tree      84,459           -3.5        -5.5         -3.3        -          -             456.25 x 104.76 = 47,796
 R4b    4cca0b4     global route    not counted      -61.9       -6,544       -48.6       0          -             456.25 x 104.76 = 47,796
+R4     080155c     1st route iter  81,913           -24.5       not kept     -37.4       0          28,235 (1st)  456.25 x 104.76 = 47,796
+R5     23b9a5c+    global route    not counted      -0.8        -1.0         -25.5       0          -             456.25 x 104.76 = 47,796
 =====  ==========  ==============  ===============  ==========  ===========  ==========  =========  ============  ============================
 
 P1 is the trial netlist at MQ_DEPTH 32, between commits 3dad46b and a17c29d, before the first bench fixes (record ``p1_trial_place.rst``).
@@ -33,3 +35,6 @@ R2 derates M2 to M4 more at global route and stops the detailed router after its
 R3 rebuilds A0 from an empty build folder with a design repair after the tree and is judged in full by ``signoff run`` in both modes (record ``r3_signoff.rst``). Its timing figures are sign-off's: WNS and TNS (the sum over the 285 missing endpoints) at SS in func, and hold the worst over every corner.
 R4a moves the taps to the sinks, skips the binary tree's nets in the tree builder, uses ICGx4 gates and regroups the gates' test enables, on a new supply mesh, with hold repaired to 0 ps by BUFx2 (record ``r4_signoff.rst``). Its cell count is that of the tree stage.
 R4b repeats the tree stage with the RVT delay cells allowed for hold and stops after global routing with design repair only. Its timing is on global-route parasitics.
+R4 repeats R4b with setup repair on global-route parasitics and runs the router's first iteration. Its timing figures are sign-off's on that database (``--only``, no routed ECO, record ``r4_signoff.rst``). A second router call from the first iteration's database stopped on pins without access points (DRT-1231), so R4 was not routed further.
+R5 is R4's flow with a placement density of 0.50 in place of 0.62, taken to global route in a work tree of its own. Its timing is on global-route parasitics, with 3,793 hold cells at the tree stage and 1,003,922 um of global wire (R4: 953,211). Its congestion map is ``pictures/r5_congestion.png`` (R4's at the same stage: ``pictures/r4_grt_congestion.png``).
+R6 rebuilds A0 with that density and with scan chains that end on registers reset makes known (commit 51aec37). It was still running when this was written.
