@@ -41,10 +41,14 @@ CI_SLOTS = 4
 CI_FUNCTION_JOBS = 2
 CI_MUTANT_JOBS = 2
 CI_EARLY_JOBS = 4
+# The checks on the placed design judge constraints, supply, macros, scan chains and the outline, which a plain
+# global placement serves as well. The timing- and routability-driven modes took 10 of the stage's 13 minutes
+# in run R5.
+CI_GLOBAL_PLACE_MODE = GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 
 ci:
 	$(MAKE) --no-print-directory --keep-going -j $(CI_SLOTS) --output-sync=target PLACED_STAGE=global_place EARLY_JOBS=$(CI_EARLY_JOBS) \
-	  ci-function ci-mutants ci-placed ci-cases
+	  GLOBAL_PLACE_MODE="$(CI_GLOBAL_PLACE_MODE)" ci-function ci-mutants ci-placed ci-cases
 
 ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage --out build/signoff/ci -j $(CI_FUNCTION_JOBS)

@@ -35,7 +35,7 @@ ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -C $(FLOW_ROOT) -
 # Expanded once, because every stage names it twice and each query of the ORFS makefile takes about a second.
 FLOW_SOURCES := $(shell $(MAKE) --no-print-directory -s -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefile $(FLOW_VARIABLES) print-VERILOG_FILES 2>/dev/null | sed -n 's/^VERILOG_FILES: //p')
 STAGE = $(FLOW_PYTHON) $(FLOW_MK_DIR)/stage.py --results $(FLOW_RESULTS) --sources "$(FLOW_SOURCES)" \
-  --variables '$(FLOW_DONT_USE) $(FLOW_SYNTH_DONT_USE) $(FLOW_VERILOG)'
+  --variables '$(FLOW_DONT_USE) $(FLOW_SYNTH_DONT_USE) $(FLOW_VERILOG)$(STAGE_VARIABLES)'
 
 # A warning of an SDC object that matches nothing stops the flow.
 FLOW_UNMATCHED = ls $(1) > /dev/null && \
@@ -44,12 +44,13 @@ FLOW_UNMATCHED = ls $(1) > /dev/null && \
 
 # STAGES
 # $(1) stage, $(2) stage before it, $(3) ORFS targets, $(4) log prefix
+# STAGE is expanded when the recipe runs, so that a stage's own STAGE_VARIABLES reach its key.
 define flow_stage
 .PHONY: $(1)
 $(1): $(if $(2),$(2))
 	@mkdir -p $(FLOW_RESULTS)
-	@if $(STAGE) fresh $(1); then true; else \
-	  $(ORFS) $(3) && $(call FLOW_UNMATCHED,$(FLOW_LOGS)/$(4)*.log) && $(STAGE) mark $(1); fi
+	@if $$(STAGE) fresh $(1); then true; else \
+	  $(ORFS) $(3) && $(call FLOW_UNMATCHED,$(FLOW_LOGS)/$(4)*.log) && $$(STAGE) mark $(1); fi
 endef
 
 $(eval $(call flow_stage,synth,,DONT_USE_CELLS="$(FLOW_SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth,1_))
@@ -57,7 +58,11 @@ $(eval $(call flow_stage,synth,,DONT_USE_CELLS="$(FLOW_SYNTH_DONT_USE)" do-yosys
 FLOW_FLOORPLAN = do-2_1_floorplan && cp $(FLOW_RESULTS)/1_synth.sdc $(FLOW_RESULTS)/2_1_floorplan.sdc && \
   $(ORFS) do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 $(eval $(call flow_stage,floorplan,synth,$(FLOW_FLOORPLAN),2_))
-$(eval $(call flow_stage,global_place,floorplan,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,3_))
+# CI passes GLOBAL_PLACE_MODE to place without the timing- and routability-driven modes. The mode joins this
+# stage's key alone, so that the flow never takes such a placement for its own and the other keys stay as they were.
+GLOBAL_PLACE_MODE ?=
+global_place: private STAGE_VARIABLES = $(if $(GLOBAL_PLACE_MODE), $(GLOBAL_PLACE_MODE))
+$(eval $(call flow_stage,global_place,floorplan,$(GLOBAL_PLACE_MODE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,3_))
 $(eval $(call flow_stage,place,global_place,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,3_))
 # The stock metrics report after the tree had not ended after five minutes, so the clock report stands in for it.
 $(eval $(call flow_stage,cts,place,SKIP_REPORT_METRICS=1 do-cts,4_))
