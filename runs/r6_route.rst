@@ -1,0 +1,44 @@
+=====================================================
+Runs R5 and R6: a thinner placement, known chain ends
+=====================================================
+
+R4's router left most of its 28,235 first-iteration violations in the north and south logic bands between x = 68 and 390 um.
+The cause was in the placement, not in the hold cells. The placer reported that it had used about 68% of the free area at its target density of 0.62, so it filled the centre of both bands to the target and left the west end of lane 0 and the east end of lane 3 nearly empty. The tree, hold and repair cells then took the centre bins to about 80%.
+The placer's own report suggests 0.545 for 80% use of the free area and 0.484 for 90%, so the density went to 0.50.
+
+R5 tried that on R4's flow (commit 23b9a5c with the one setting changed) as far as global route. R6 rebuilds A0 from commit 51aec37, which adds the new scan chain ends, and goes on to the detailed router.
+
+Standard-cell area per 20 um bin at the tree stage (um2, bins from x = 0, south band y < 30 um and north band y > 75 um):
+
+======  =================================================================================================
+run     bins 0 to 22
+======  =================================================================================================
+R4 S    143  63   6  148 315 445 378 417 456 314 318 320 309 321 319 329 383 446 456  52   5  19 136
+R6 S    152 105 165 266 372 368 266 342 389 315 233 264 263 263 243 251 214 365 375 311 165  47 184
+R4 N    199 141   8   10 212 396 354 328 384 400 394 352 314 377 348 375 414 388   3   2   3  15 193
+R6 N    237  76  87  315 309 288 299 329 337 315 304 291 245 298 310 326 350 354 353 230   6  27 206
+======  =================================================================================================
+
+A 20 um bin of a band holds about 560 um2 of rows, so R4's peaks of 456 and 414 are 81% and 74%, and R6's 389 and 354 are 69% and 63%.
+
+================================  =================  =================  =================
+figure                            R4                 R5                 R6
+================================  =================  =================  =================
+placement density                 0.62               0.50               0.50
+global placement (min)            14.3               12.9               10.5
+mean insertion at SS, tree stage  584.9 ps           595.1 ps           609.3 ps
+hold cells at the tree stage      3,729              3,793              3,545
+global route overflow             none               none               none
+global wire                       953,211 um         1,003,922 um       1,001,772 um
+M2 use                            41.8%              48.7%              47.9%
+setup at global route (TNS)       -16.5 (-178) ps    -0.82 (-1.0) ps    -0.89 (-2.1) ps
+hold at global route (TNS)        -48.6 (-3,680) ps  -25.5 (-1,747) ps  -34.3 (-2,818) ps
+================================  =================  =================  =================
+
+Timing at global route is the flow's own, on global-route parasitics after its design and setup repair.
+The congestion maps at global route are ``pictures/r4_grt_congestion.png``, ``pictures/r5_congestion.png`` and ``pictures/r6_congestion.png``: most of the red patches in R4's south band are gone, and the ends of the die carry cells.
+The wire grows by 5%, because lanes 0 and 3 now sit in their own slices, further from the hub, and the mean insertion delay by 24 ps, since the tree spans the wider placement.
+
+The scan stitch of commit 2b10940 failed inside the flow twice before R6 ran: its procedures read names that the hook had set at what it took for the top level, which the flow's procedure made local, and R6's placement left chain 0's band without a flop that reset makes known. Both were fixed (commits after 2b10940), and the chains now end on such flops 13.9 to 226.5 um from the flop that location would have put last, chain 0 with one taken from another band.
+
+R6's detailed route started at 01:07 on 12 cores as one call to the router's end. Its progress and result are not in this record.
