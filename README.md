@@ -8,7 +8,7 @@ It comes in two revisions: A0, the frozen design, and B0, whose L2 bank arbiters
 
 ![Routed layout, run R4](runs/pictures/r4_routing.png)
 
-Neither revision is signed off. A0 was last judged in full by `signoff run` on run R3 (SIGNOFF OPEN, every failing item on the pending list). Run R4 (flow at commit 080155c) carries the new clock tree, hold repair with delay cells, the wider supply mesh and design repair on the global route; it reached the detailed router's first iteration, and a partial sign-off run on that database gave the figures marked R4 below (record `runs/r4_signoff.rst`). A second router call from that database stopped on pins without access points, so R4 was not routed further. Trial R5 lowered the placement density to thin the crowded centre of the logic bands (setup at global route -16.5 to -0.8 ps), and run R6 rebuilds A0 with it; R6 had not reached the detailed router when this was written. The route is not complete, so routing, DRC and LVS still fail, and the routed ECO stage has not run on a routed database yet. B0 exists as RTL and testbench patches that pass the bench, and as an ECO script tried on R3's database (176 cells added, routing not finished); it has no sign-off run. `signoff run --release` has not been run on either configuration.
+Neither revision is signed off. A0 was last judged in full on run R3's database. `signoff run --release` on that database with the present configuration gives SIGNOFF FAIL: 22 checks pass, routing, DRC, LVS, slack, clocks and electrical fail on R3's unfinished route, and `ir` stops with an error, because the bump feed points now lie on the wider supply mesh that R3 does not have. `signoff run --release` on B0 gives SIGNOFF FAIL: its function checks pass (bench 14 of 14, coverage 99.7% of lines and 98.9% of branches, mutants 29 of 30 and 20 of 20), and every check of its database stops with an error, since B0 is derived from a routed A0 and none exists yet. Run R4 (flow at commit 080155c) carries the new clock tree, hold repair with delay cells, the wider supply mesh and design repair on the global route. It reached the detailed router's first iteration, where a partial sign-off run gave the figures marked R4 below (record `runs/r4_signoff.rst`), and a second router call from that database stopped on pins without access points. Trial R5 lowered the placement density to thin the crowded centre of the logic bands, and run R6 (commit 51aec37) rebuilds A0 with it and with scan chains that end on registers that reset makes known (record `runs/r6_route.rst`). R6's detailed route was under way when this was written, so routing, DRC and LVS still fail, and the routed ECO stage has not yet run on a routed database.
 
 ## Targets and results
 
@@ -94,6 +94,17 @@ A run from an empty build folder and an empty HOME passed in 13.5 minutes on a s
 - `constraints/` SDC by mode, `flow/` the flow configuration, hooks and the routed ECO stage, `scripts/` own checks
 - `signoff/` the sign-off configurations of A0 and B0, the locked limits and the pending list, `runs/` run records
 
+## Release 1.0
+
+Release 1.0 is not declared: neither revision passes `signoff run --release`. The verdicts as they stand, with the reason for each open row:
+
+| revision, database | verdict | open rows and reasons |
+|---|---|---|
+| A0, run R3 (the last taken to GDS), configuration of commit 20d00d6 | SIGNOFF FAIL, 22 checks pass | routing, drc and lvs: R3's router stopped after its first iteration (29,045 violations, 1,548 shorted net groups). slack: setup -81.4 ps and hold -27.4 to -30.9 ps, before any routed ECO. clocks: port registers 77.0 ps from the mean at SS, clock-pin slew 74.8 ps at TT. electrical: 239 pins over the slew limit at SS, fixed in the flow since R4. ir: error, the bump feed points lie on the mesh of R4 and later, not on R3's |
+| B0 (RTL patch of commit 20d00d6), derived from R3 and stopped before its detailed route | SIGNOFF FAIL, 6 checks pass | lock, size, design, bench (14 of 14), coverage and mutants pass. Every check of the database stops with an error, since B0's final database is derived from a routed A0 and none exists yet |
+
+A `--release` run judges every check without the pending list. The pending list (`signoff/pending`) gives each open item's latest figure for the plain run.
+
 ## Closed
 
 - Specification, interface, integration notes and review table (R01 to R17, S1 to S5, C1 to C9), reference model, Murphi models with seeded faults, including the B0 arbitration rule.
@@ -118,7 +129,6 @@ A run from an empty build folder and an empty HOME passed in 13.5 minutes on a s
 - Size: 81,913 cells at global route in R4, against the specification's corrected plan of about 79,000 and the requirement's about 50,000 (pending row `size_against_specification`).
 - B0: the ECO script's detailed route and B0's sign-off run have not been made; it waits for a routed A0. On R3's database the B0 scan shift simulation passes (8 chains), and the netlist four-state simulation fails on `scan_out[3:0]` for A0 and B0 alike (4,152 unknown samples), since R3's chains end on registers without reset; the flow's new chain ends fix that from the next rebuilt A0 on. Coverage, mutants and gate-level simulation have not run on B0.
 - Hand-off views have been built only from R3's database; B0's views have not been built.
-- `signoff run --release` has not been run on either configuration, so release 1.0 is not declared.
 - A write manager holds at most 16 writes awaiting B, so full throughput needs B responses within about 16 cycles.
 - No bump plan is given for the block, so the feed points for the IR drop check are our own (specification, section Power).
 
