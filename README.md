@@ -127,7 +127,7 @@ A `--release` run judges every check without the pending list. The pending list 
 - Timing: setup -24.5 ps and hold -24.8 to -37.4 ps on R4's first-pass database. The routed ECO stage (`make eco`) has run only as a trial on R3's database without its incremental route, so its result on a routed database is not known.
 - Clock tree: mean insertion delay 581 ps against the 450 ps target, and tap arrivals 306 to 436 ps against 10 ps, because the tree builder still balances the taps with delay buffers on the lane nets (review row C1). The SRAM clock leads are 24 to 96 ps against the planned 50 (review row C3). At sign-off the port registers lie up to 78.0 ps from the mean at SS (70 over) and 62.1 ps at TT against 53.6 ps, and two clock pins of lane 0's input stage have 75.4 ps of slew at TT against 60 ps.
 - Size: 81,913 cells at global route in R4, against the specification's corrected plan of about 79,000 and the requirement's about 50,000 (pending row `size_against_specification`).
-- B0: the ECO script's detailed route and B0's sign-off run have not been made; it waits for a routed A0. On R3's database the B0 scan shift simulation passes (8 chains), and the netlist four-state simulation fails on `scan_out[3:0]` for A0 and B0 alike (4,152 unknown samples), since R3's chains end on registers without reset; the flow's new chain ends fix that from the next rebuilt A0 on. Coverage, mutants and gate-level simulation have not run on B0.
+- B0: the ECO script's detailed route and B0's sign-off run have not been made; it waits for a routed A0. On R3's database the B0 scan shift simulation passes (8 chains), and the netlist four-state simulation fails on `scan_out[3:0]` for A0 and B0 alike (4,152 unknown samples), since R3's chains end on registers without reset; the flow's new chain ends fix that from the next rebuilt A0 on. On B0's RTL, coverage (99.7% of lines, 98.9% of branches) and mutants (29 of 30 and 20 of 20, the survivor `context_idle[7]` as on A0) pass in its release run; gate-level simulation ran on its synthesized netlist only, since no final B0 netlist exists.
 - Hand-off views have been built only from R3's database; B0's views have not been built.
 - A write manager holds at most 16 writes awaiting B, so full throughput needs B responses within about 16 cycles.
 - No bump plan is given for the block, so the feed points for the IR drop check are our own (specification, section Power).
@@ -142,9 +142,9 @@ A `--release` run judges every check without the pending list. The pending list 
 - A mutated copy changes a module in every instance, so the head-load copy mutates all four lanes, where the draw mutates lane 2 alone.
 - `status_idle_hit_sweep` assumes that a register read samples STATUS at the same core edge whenever the two clocks have the same phase at its start. That holds in simulation, where synchronizers never resolve late.
 - `enable_cancel_race` brings the cancel onto the start of a sweep in one trial only (offset 29 of 22 to 37 on A0). If the timing of the entry's leave moves that point outside the trials, the test fails on its "both outcomes" check rather than passing silently.
-- The new mutant tests have not run under coverage or gate-level simulation, nor on B0.
+- The new mutant tests ran under coverage and mutants on B0's RTL in its release run; they have not run under gate-level simulation of a final netlist.
 - The B0 tests cannot see the cycle in which a lane's 49th replay is appended, so the one-cycle lag of the flag behind the count is not checked. Their expected cycles come from a reference arbiter in the bench and a measured 4-cycle delay from a walk's level-2 response to its fill.
-- Coverage, mutants and gate-level simulation have not run on B0.
+- Gate-level simulation has not run on a final B0 netlist.
 - The bench judges the 4- and 8-cycle latency bounds only on writes that it can tell from the ports issued directly, and the random run judges no micro-TLB hits.
 - The own port-register skew measure judges SS only, and on placement estimates it reads far less than on extracted parasitics (R3's tree stage 40.4 ps, its final database 77.0 ps).
 - The router's violation report of run R3 held exactly 10,000 recheck markers, so it may be capped, and `make drc-summary` counts only what the report holds.
