@@ -41,4 +41,23 @@ The wire grows by 5%, because lanes 0 and 3 now sit in their own slices, further
 
 The scan stitch of commit 2b10940 failed inside the flow twice before R6 ran: its procedures read names that the hook had set at what it took for the top level, which the flow's procedure made local, and R6's placement left chain 0's band without a flop that reset makes known. Both were fixed (commits after 2b10940), and the chains now end on such flops 13.9 to 226.5 um from the flop that location would have put last, chain 0 with one taken from another band.
 
-R6's detailed route started at 01:07 on 12 cores as one call to the router's end. Its progress and result are not in this record.
+Detailed route
+==============
+
+R6's detailed route started at 01:07 on 12 cores as one call to the router's end.
+Its first iteration took 67 minutes (R4's first pass, pin access included: 84 minutes with other work beside it), peaked at 35.5 GB and left 25,961 violations, against R4's 28,235:
+
+===============  =====  =====  =====  =====  =====  =====
+type             M2     M3     V3     M4     V4     M5
+===============  =====  =====  =====  =====  =====  =====
+eolKeepOut       5,697  545    -      1,129  -      183
+recheck          4,686  2,909  -      787    -      226
+metal spacing    502    1,595  -      982    -      530
+short            1,410  419    40     664    77     473
+EOL              758    128    -      186    -      37
+cut spacing      -      -      448    -      621    -
+===============  =====  =====  =====  =====  =====  =====
+
+So the thinner placement cut the first iteration's count by only 8%, and most of it is still M2 end-of-line keep-outs, rechecks and shorts, which points at pin access in the standard-cell rows more than at congestion between them.
+The router's databases after each iteration carry no violation markers, so their places were not mapped; the router writes its report only every fifth iteration and at its end.
+The later iterations and the result are not in this record.
