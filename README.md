@@ -8,7 +8,7 @@ It comes in two revisions: A0, the frozen design, and B0, whose L2 bank arbiters
 
 ![Routed layout, run R4](runs/pictures/r4_routing.png)
 
-Neither revision is signed off. A0 was last judged in full on run R3's database. `signoff run --release` on that database with the present configuration gives SIGNOFF FAIL: 22 checks pass, routing, DRC, LVS, slack, clocks and electrical fail on R3's unfinished route, and `ir` stops with an error, because the bump feed points now lie on the wider supply mesh that R3 does not have. `signoff run --release` on B0 gives SIGNOFF FAIL: its function checks pass (bench 14 of 14, coverage 99.7% of lines and 98.9% of branches, mutants 29 of 30 and 20 of 20), and every check of its database stops with an error, since B0 is derived from a routed A0 and none exists yet. Run R4 (flow at commit 080155c) carries the new clock tree, hold repair with delay cells, the wider supply mesh and design repair on the global route. It reached the detailed router's first iteration, where a partial sign-off run gave the figures marked R4 below (record `runs/r4_signoff.rst`), and a second router call from that database stopped on pins without access points. Trial R5 lowered the placement density to thin the crowded centre of the logic bands, and run R6 (commit 51aec37) rebuilds A0 with it and with scan chains that end on registers that reset makes known (record `runs/r6_route.rst`). R6's detailed route was under way when this was written, so routing, DRC and LVS still fail, and the routed ECO stage has not yet run on a routed database.
+Neither revision is signed off. A0 was last judged in full on run R3's database. `signoff run --release` on that database with the present configuration gives SIGNOFF FAIL: 22 checks pass, routing, DRC, LVS, slack, clocks and electrical fail on R3's unfinished route, and `ir` stops with an error, because the bump feed points now lie on the wider supply mesh that R3 does not have. `signoff run --release` on B0 gives SIGNOFF FAIL: its function checks pass (bench 14 of 14, coverage 99.7% of lines and 98.9% of branches, mutants 29 of 30 and 20 of 20), and every check of its database stops with an error, since B0 is derived from a routed A0 and none exists yet. Run R4 (flow at commit 080155c) carries the new clock tree, hold repair with delay cells, the wider supply mesh and design repair on the global route. It reached the detailed router's first iteration, where a partial sign-off run gave the figures marked R4 below (record `runs/r4_signoff.rst`), and a second router call from that database stopped on pins without access points. Trial R5 lowered the placement density to thin the crowded centre of the logic bands, and run R6 (commit 51aec37) rebuilds A0 with it and with scan chains that end on registers that reset makes known (record `runs/r6_route.rst`). R6's detailed route was still running when this was written (first iteration: 25,961 violations), so routing, DRC and LVS still fail, and the routed ECO stage has not yet run on a routed database.
 
 ## Targets and results
 
@@ -20,19 +20,19 @@ Neither revision is signed off. A0 was last judged in full on run R3's database.
 | micro-TLB hit latency | <= 4 cycles | 3 (B0 3) | bench | 3077152 |
 | L2 hit latency | <= 8 cycles | 7 (B0 7) | bench | 3077152 |
 | size | about 50,000 instances; planned about 79,000 routed (specification, section Units) | 81,913 standard cells in R4's database (R3: 95,604); 69,284 after synthesis. Each 128-bit lane holds about 2,800 flops and a miss-queue entry about 890 cells, so the requirement's 50,000 is not reachable at MQ_DEPTH 24 | R4 | 080155c |
-| hold buffers | at most 4,000, by cause | 3,729 (3,727 HB4xp67, tree stage): 786 port inputs, 147 SRAM inputs, 422 register to register, 2,374 scan (`make hold-causes`); R3 17,635 BUFx2 | R4 | 080155c |
+| hold buffers | at most 4,000, by cause | R6: 3,545 at the tree stage. R4: 3,729 (3,727 HB4xp67), 786 port inputs, 147 SRAM inputs, 422 register to register, 2,374 scan (`make hold-causes`); R3 17,635 BUFx2 | R6, R4 | 51aec37, 080155c |
 | utilization at the start | 54% | 54.0% at the floorplan | R3, R4 | 568c8a2 |
 | aspect ratio | 4.5:1 | 4.499 (core) | R3, R4 | 568c8a2 |
 | die area | at most 47,797 um2 | 456.25 x 104.76 = 47,796 um2 | R4 | 080155c |
 | SLVT share | <= 28% of cells | R3: 0.4% | R3 | 568c8a2 |
-| insertion delay | mean at most 450 ps at SS | sign-off mean 543 ps; flow: mean 581.4 ps, registers 478.3 to 645.4 ps (flow's clock report after extraction) (R3: 735 ps) | R4 | 080155c |
+| insertion delay | mean at most 450 ps at SS | R4 sign-off mean 543 ps; flow: mean 581.4 ps, registers 478.3 to 645.4 ps (flow's clock report after extraction) (R3: 735 ps). R6 tree stage 609.3 ps (R4 584.9) | R4, R6 | 080155c, 51aec37 |
 | taps | within 10 ps | 308.1 to 448.5 ps at the tree stage: the builder pads taps on the lane nets (review row C1) | R4 | 080155c |
 | port-register skew | within 5% of the period (53.6 ps) at every corner | sign-off: 78.0 ps at SS (70 of 2,859 over), 62.1 ps at TT, within the bar at FF (R3: 77.0 ps SS) | R4 (R3) | 080155c |
 | clock-pin slew at TT | <= 60 ps | sign-off: 75.4 ps on 2 pins of lane 0's input stage (R3: 74.8 ps on 6 pins) | R4 (R3) | 080155c |
 | slew, capacitance, fanout | no miss at any corner | sign-off: no miss at any corner (R3: 239 pins at SS, worst 0.550 ns) | R4 (R3) | 080155c |
 | power | reported | 111.0 mW at TT on the workload (R3: 111.8 mW at TT) | R4 (R3) | 080155c |
 | static IR drop | <= 2.5% a rail | sign-off: VDD 1.63%, VSS 1.74% (R3: VDD 5.21%, VSS 5.65%) | R4 (R3) | 080155c |
-| route, DRC, LVS | clean | first router iteration 28,235 violations (R3: 29,045); the route was not completed; DRC and LVS not run on R4 | R4 (R3) | 080155c |
+| route, DRC, LVS | clean | first router iteration 25,961 violations in R6 (R4: 28,235; R3: 29,045); no route completed yet; DRC and LVS last run on R3 | R6 (R4, R3) | 51aec37 |
 | ECO B0 disturbance | at most 400 cells | 176 added, 0 moved (24 removed), on R3's database before its detailed route; setup through the new cells +29.5 ps at SS on global-route parasitics | B0 try 2 | 1d4ad61 |
 | CI time | about 20 minutes | 13.5 minutes | CI | eaa05ff |
 
@@ -123,7 +123,7 @@ A `--release` run judges every check without the pending list. The pending list 
 
 ## Open
 
-- The route is not complete. R4's first router iteration left 28,235 violations (R3 29,045), in the north and south logic bands between x = 68 and 390 um and the two upright channels near x = 110 and 342 um. The placer had filled the centre of both bands to its target density of 0.62 while the ends of lanes 0 and 3 stayed nearly empty, and the tree, hold and repair cells then took the centre to about 80%. At 0.50 (trial R5, `runs/pictures/r5_congestion.png` against `r4_grt_congestion.png`) the cells spread over the ends, and setup at global route went from -16.5 to -0.8 ps and hold from -48.6 to -25.5 ps, for 5% more wire. A router call taken up again from a routed database stopped on pins without access points (DRT-1231), so the route stage is one call from the global route to the router's end, which needs an uninterrupted run of some hours. Routing, LVS and DRC fail until then (DRC and LVS figures are still R3's).
+- The route is not complete. R4's first router iteration left 28,235 violations (R3 29,045), in the north and south logic bands between x = 68 and 390 um and the two upright channels near x = 110 and 342 um. The placer had filled the centre of both bands to its target density of 0.62 while the ends of lanes 0 and 3 stayed nearly empty, and the tree, hold and repair cells then took the centre to about 80%. At 0.50 (runs R5 and R6, `runs/r6_route.rst`) the cells spread over the ends, centre peaks fall to 69% and 63%, and setup at global route went from -16.5 to -0.9 ps and hold from -48.6 to -34.3 ps, for 5% more wire. R6's router call took 67 minutes for its first iteration and left 25,961 violations, still mostly M2 end-of-line keep-outs, rechecks and shorts, so the thinner placement removed only 8% of them. A router call taken up again from a routed database stopped on pins without access points (DRT-1231), so the route stage is one call from the global route to the router's end, which does not resume after a stop. Routing, LVS and DRC fail until a route completes (DRC and LVS figures are still R3's).
 - Timing: setup -24.5 ps and hold -24.8 to -37.4 ps on R4's first-pass database. The routed ECO stage (`make eco`) has run only as a trial on R3's database without its incremental route, so its result on a routed database is not known.
 - Clock tree: mean insertion delay 581 ps against the 450 ps target, and tap arrivals 306 to 436 ps against 10 ps, because the tree builder still balances the taps with delay buffers on the lane nets (review row C1). The SRAM clock leads are 24 to 96 ps against the planned 50 (review row C3). At sign-off the port registers lie up to 78.0 ps from the mean at SS (70 over) and 62.1 ps at TT against 53.6 ps, and two clock pins of lane 0's input stage have 75.4 ps of slew at TT against 60 ps.
 - Size: 81,913 cells at global route in R4, against the specification's corrected plan of about 79,000 and the requirement's about 50,000 (pending row `size_against_specification`).
@@ -152,4 +152,4 @@ A `--release` run judges every check without the pending list. The pending list 
 - The views' read-back check does not read the SDC files back, and the GDS is only copied.
 - CI does not run the flow's own timing- and routability-driven global placement, so a fault that only that mode shows (an SDC object lost to a removed buffer, an open supply on a repair buffer) is found only by `make place` or `make signoff`.
 
-Figures in this file come from commits 080155c (run R4 and its partial sign-off run), 568c8a2 (run R3 and its full sign-off run), 3077152 (bench, mutants and B0 bench), cec773a (CI time) and 55cc2e0 (the B0 ECO try on R3's database), as each row of the table says.
+Figures in this file come from commits 080155c (run R4 and its partial sign-off run), 568c8a2 (run R3 and its full sign-off run), 51aec37 (run R6), 20d00d6 (both `--release` runs, and B0's coverage and mutants), 3077152 (bench, mutants and B0 bench), eaa05ff (CI time), 1d4ad61 (the B0 ECO try on R3's database) and 6b52abb (hold cells by cause), as each row of the table says.
