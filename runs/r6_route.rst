@@ -58,6 +58,17 @@ EOL              758    128    -      186    -      37
 cut spacing      -      -      448    -      621    -
 ===============  =====  =====  =====  =====  =====  =====
 
-So the thinner placement cut the first iteration's count by only 8%, and most of it is still M2 end-of-line keep-outs, rechecks and shorts, which points at pin access in the standard-cell rows more than at congestion between them.
-The router's databases after each iteration carry no violation markers, so their places were not mapped; the router writes its report only every fifth iteration and at its end.
-The later iterations and the result are not in this record.
+So the thinner placement cut the first iteration's count by only 8%, and most of it is still M2 end-of-line keep-outs, rechecks and shorts, as in R4.
+The router's databases after each iteration carry no violation markers, and it writes its report only every fifth iteration and at its end, so we ran its checker (``drt::check_drc -box``, two threads, 46 to 93 s a window) on the database after the first iteration in three windows of 40 x 26 um:
+
+==========================  ==================  ==========  ======================
+window (um)                 cell area           violations  violations per um2
+==========================  ==================  ==========  ======================
+south band, x = 20 to 60    259 um2 (25%)       230         0.22
+south band, x = 160 to 200  662 um2 (64%)       978         0.94
+north band, x = 160 to 200  638 um2 (61%)       786         0.76
+==========================  ==================  ==========  ======================
+
+In the window at x = 160 to 200 um of the south band, 234 are M2 end-of-line keep-outs, 120 M4 shorts and 109 M4 end-of-line keep-outs, and the report names an instance in only 56 of its 1,696 sources, the rest being nets.
+The count follows the local cell area, and R6's centre still reached 61 to 64% once the tree, hold and repair cells were in.
+The second iteration was slower than the first (20% of the die after 23 minutes, with no count yet below 25,961), so at that pace the route would not have ended within the session. It was stopped at 02:47, and run R7 places at a density of 0.45, a little above the placer's minimum feasible 0.42 to 0.43, to spread the bands further.

@@ -21,6 +21,7 @@ R4a    7fd2f58     clock tree      84,459           -3.5        -5.5         -3.
 R4b    4cca0b4     global route    not counted      -61.9       -6,544       -48.6       0          -             456.25 x 104.76 = 47,796
 R4     080155c     1st route iter  81,913           -24.5       not kept     -37.4       0          28,235 (1st)  456.25 x 104.76 = 47,796
 R5     23b9a5c+    global route    not counted      -0.8        -1.0         -25.5       0          -             456.25 x 104.76 = 47,796
+R6     51aec37     1st route iter  not counted      -0.9        -2.1         -34.3       0          25,961 (1st)  456.25 x 104.76 = 47,796
 =====  ==========  ==============  ===============  ==========  ===========  ==========  =========  ============  ============================
 
 P1 is the trial netlist at MQ_DEPTH 32, between commits 3dad46b and a17c29d, before the first bench fixes (record ``p1_trial_place.rst``).
@@ -37,4 +38,5 @@ R4a moves the taps to the sinks, skips the binary tree's nets in the tree builde
 R4b repeats the tree stage with the RVT delay cells allowed for hold and stops after global routing with design repair only. Its timing is on global-route parasitics.
 R4 repeats R4b with setup repair on global-route parasitics and runs the router's first iteration. Its timing figures are sign-off's on that database (``--only``, no routed ECO, record ``r4_signoff.rst``). A second router call from the first iteration's database stopped on pins without access points (DRT-1231), so R4 was not routed further.
 R5 is R4's flow with a placement density of 0.50 in place of 0.62, taken to global route in a work tree of its own. Its timing is on global-route parasitics, with 3,793 hold cells at the tree stage and 1,003,922 um of global wire (R4: 953,211). Its congestion map is ``pictures/r5_congestion.png`` (R4's at the same stage: ``pictures/r4_grt_congestion.png``).
-R6 rebuilds A0 with that density and with scan chains that end on registers reset makes known (commit 51aec37). It was still running when this was written.
+R6 rebuilds A0 with that density and with scan chains that end on registers reset makes known (commit 51aec37). Its router call was stopped in its second iteration (record ``r6_route.rst``).
+R7 places at a density of 0.45 (commit 7188c9e). It was still running when this was written.
