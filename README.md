@@ -115,7 +115,7 @@ A `--release` run judges every check without the pending list. The pending list 
 - Clock tree and hold: taps by sink count, the binary tree kept from the tree builder, ICGx4 gates, regional `scan_en` buffers for the gate test enables, and hold repair with RVT delay cells: mean insertion delay 585 ps at the tree stage (R3 741 ps) and 3,729 hold cells (R3 17,635), run R4.
 - Supply mesh of trial I1 in the flow, with feed points generated from the bump plan.
 - Routed ECO stage (`make eco`) in the order of the reference note on timing ECO order; tried on R3's database up to its incremental route (setup -76.8 to +1.0 ps and hold -30.9 to +2.0 ps on its own estimates, 2,209 nets touched).
-- Scan chains end on a register that reset makes known, so `scan_out` is known after reset on the netlist too (on R4's placement, 4,152 unknown samples before and 0 after, `make four-state-netlist`); in the flow from commit 2b10940, not yet in a routed database.
+- Scan chains end on a register that reset makes known, so `scan_out` is known after reset on the netlist too (on R4's placement, 4,152 unknown samples before and 0 after, `make four-state-netlist`); in the flow from commit 51aec37, not yet in a routed database.
 - Hold cells counted by cause (`make hold-causes`).
 - Own measure of port-register skew counts the registers that the specification names (R3: 77.0 ps over 2,859 registers, the same figure as sign-off's).
 - B0: RTL and testbench patches, `make bench-b0`, B0 synthesis and the ECO script (`make b0`), its sign-off configuration with the frozen table and the disturbance goal; on R3's database the script added 176 cells, and frozen, equiv, rtl and structure pass on its result before detailed routing. Its new cells go to the free sites nearest their neighbours, which took the new logic's setup on R3 from -549.95 to +29.49 ps at global route (record `runs/b0_try.rst`). `make signoff` derives B0 and signs off both revisions.
