@@ -74,5 +74,5 @@ The count follows the local cell area, and R6's centre still reached 61 to 64% o
 The second iteration was slower than the first (20% of the die after 23 minutes, with no count yet below 25,961), so at that pace the route would not have ended within the session. It was stopped at 02:47, and run R7 places at a density of 0.45, a little above the placer's minimum feasible 0.42 to 0.43, to spread the bands further.
 
 R7 placed its cells more evenly: the global placement's peak bins fell from 284 to 258 um2 in the south band and from 278 to 258 in the north, and the east end of lane 3 took cells in both bands.
-The spread placement then showed 7,200 setup-violating endpoints at the placement stage's repair, against R6's 924 (which it cleared in 32 s). They are the scan-enable pins of the flops (worst -102.3 ps at the start, -40.1 ps after 1,336 iterations of resizing, with no buffer inserted), which the flow's constraints leave free and so time at the core clock, while sign-off holds ``scan_en`` constant in ``func`` and shifts at 100 MHz.
+The spread placement then showed 7,200 setup-violating endpoints at the placement stage's repair, against R6's 924 (which it cleared in 32 s). The worst of them at every step of the repair's log was a flop's scan-enable pin (678 of 678 lines; -102.3 ps at the start, -40.1 ps after 1,336 iterations of resizing, with no buffer inserted). The flow's constraints leave ``scan_en`` free and so time it at the core clock, while sign-off holds it constant in ``func`` and shifts at 100 MHz.
 The longer ``scan_en`` tree of the wider placement misses that clock, and the repair spends its time there. It was still running when this was written, and R7's tree stage and global route are not in this record. Timing the enable at the shift clock in the flow is the next thing to weigh, with its proof.

@@ -8,7 +8,7 @@ It comes in two revisions: A0, the frozen design, and B0, whose L2 bank arbiters
 
 ![Routed layout, run R4](runs/pictures/r4_routing.png)
 
-Neither revision is signed off. A0 was last judged in full on run R3's database. `signoff run --release` on that database with the present configuration gives SIGNOFF FAIL: 22 checks pass, routing, DRC, LVS, slack, clocks and electrical fail on R3's unfinished route, and `ir` stops with an error, because the bump feed points now lie on the wider supply mesh that R3 does not have. `signoff run --release` on B0 gives SIGNOFF FAIL: its function checks pass (bench 14 of 14, coverage 99.7% of lines and 98.9% of branches, mutants 29 of 30 and 20 of 20), and every check of its database stops with an error, since B0 is derived from a routed A0 and none exists yet. Run R4 (flow at commit 080155c) carries the new clock tree, hold repair with delay cells, the wider supply mesh and design repair on the global route. It reached the detailed router's first iteration, where a partial sign-off run gave the figures marked R4 below (record `runs/r4_signoff.rst`), and a second router call from that database stopped on pins without access points. Trial R5 lowered the placement density to thin the crowded centre of the logic bands, and run R6 (commit 51aec37) rebuilds A0 with it and with scan chains that end on registers that reset makes known (record `runs/r6_route.rst`). R6's router call left 25,961 violations after its first iteration and was stopped in its second, which at its pace would not have ended within the session. Its violations follow the local cell area, so run R7 places at a density of 0.45; R7 was still in its placement repair when this was written, where the wider `scan_en` tree misses the core clock that the flow's constraints give it on 7,200 scan-enable pins (record `runs/r6_route.rst`). No route has completed, so routing, DRC and LVS still fail, and the routed ECO stage has not yet run on a routed database.
+Neither revision is signed off. A0 was last judged in full on run R3's database. `signoff run --release` on that database with the present configuration gives SIGNOFF FAIL: 22 checks pass, routing, DRC, LVS, slack, clocks and electrical fail on R3's unfinished route, and `ir` stops with an error, because the bump feed points now lie on the wider supply mesh that R3 does not have. `signoff run --release` on B0 gives SIGNOFF FAIL: its function checks pass (bench 14 of 14, coverage 99.7% of lines and 98.9% of branches, mutants 29 of 30 and 20 of 20), and every check of its database stops with an error, since B0 is derived from a routed A0 and none exists yet. Run R4 (flow at commit 080155c) carries the new clock tree, hold repair with delay cells, the wider supply mesh and design repair on the global route. It reached the detailed router's first iteration, where a partial sign-off run gave the figures marked R4 below (record `runs/r4_signoff.rst`), and a second router call from that database stopped on pins without access points. Trial R5 lowered the placement density to thin the crowded centre of the logic bands, and run R6 (commit 51aec37) rebuilds A0 with it and with scan chains that end on registers that reset makes known (record `runs/r6_route.rst`). R6's router call left 25,961 violations after its first iteration and was stopped in its second, which at its pace would not have ended within the session. Its violations follow the local cell area, so run R7 places at a density of 0.45; R7 was still in its placement repair when this was written, where 7,200 endpoints miss setup, the worst at every step a scan-enable pin, since the wider `scan_en` tree misses the core clock that the flow's constraints give it (record `runs/r6_route.rst`). No route has completed, so routing, DRC and LVS still fail, and the routed ECO stage has not yet run on a routed database.
 
 ## Targets and results
 
@@ -124,7 +124,7 @@ A `--release` run judges every check without the pending list. The pending list 
 ## Open
 
 - The route is not complete. R4's first router iteration left 28,235 violations (R3 29,045), in the north and south logic bands between x = 68 and 390 um and the two upright channels near x = 110 and 342 um. The placer had filled the centre of both bands to its target density of 0.62 while the ends of lanes 0 and 3 stayed nearly empty, and the tree, hold and repair cells then took the centre to about 80%. At 0.50 (runs R5 and R6, `runs/r6_route.rst`) the cells spread over the ends, centre peaks fall to 69% and 63%, and setup at global route went from -16.5 to -0.9 ps and hold from -48.6 to -34.3 ps, for 5% more wire. R6's router call took 67 minutes for its first iteration and left 25,961 violations, still mostly M2 end-of-line keep-outs, rechecks and shorts, so the thinner placement removed only 8% of them. Sampled with the router's checker, they follow the local cell area (0.22 per um2 at 25%, 0.76 to 0.94 at 61 to 64%), and R6's centre bins still reach 61 to 64% after the tree, hold and repair cells, so R7 places at 0.45. The second iteration ran slower than the first, and the call was stopped at 20% of it: a route of this design takes longer than a session leaves after the earlier stages, and the stopped call keeps nothing but its first iteration's database. A router call taken up again from a routed database stopped on pins without access points (DRT-1231), so the route stage is one call from the global route to the router's end, which does not resume after a stop. Routing, LVS and DRC fail until a route completes (DRC and LVS figures are still R3's).
-- The flow's constraints leave `scan_en` free, so its paths are timed at the core clock, while sign-off holds it constant in `func` and shifts at 100 MHz. At density 0.45 (R7) the placement repair meets 7,200 scan-enable pins over that clock. Timing the enable at the shift clock in the flow, with its proof, is open.
+- The flow's constraints leave `scan_en` free, so its paths are timed at the core clock, while sign-off holds it constant in `func` and shifts at 100 MHz. At density 0.45 (R7) the placement repair meets 7,200 failing endpoints, the worst at every step a scan-enable pin. Timing the enable at the shift clock in the flow, with its proof, is open.
 - Timing: setup -24.5 ps and hold -24.8 to -37.4 ps on R4's first-pass database. The routed ECO stage (`make eco`) has run only as a trial on R3's database without its incremental route, so its result on a routed database is not known.
 - Clock tree: mean insertion delay 581 ps against the 450 ps target, and tap arrivals 306 to 436 ps against 10 ps, because the tree builder still balances the taps with delay buffers on the lane nets (review row C1). The SRAM clock leads are 24 to 96 ps against the planned 50 (review row C3). At sign-off the port registers lie up to 78.0 ps from the mean at SS (70 over) and 62.1 ps at TT against 53.6 ps, and two clock pins of lane 0's input stage have 75.4 ps of slew at TT against 60 ps.
 - Size: 81,913 cells at global route in R4, against the specification's corrected plan of about 79,000 and the requirement's about 50,000 (pending row `size_against_specification`).
