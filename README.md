@@ -126,7 +126,7 @@ A `--release` run judges every check without the pending list. The pending list 
 - The route is not complete. R4's first router iteration left 28,235 violations (R3 29,045), in the north and south logic bands between x = 68 and 390 um and the two upright channels near x = 110 and 342 um. The placer had filled the centre of both bands to its target density of 0.62 while the ends of lanes 0 and 3 stayed nearly empty, and the tree, hold and repair cells then took the centre to about 80%. At 0.50 (runs R5 and R6, `runs/r6_route.rst`) the cells spread over the ends, centre peaks fall to 69% and 63%, and setup at global route went from -16.5 to -0.9 ps and hold from -48.6 to -34.3 ps, for 5% more wire. R6's router call took 67 minutes for its first iteration and left 25,961 violations, still mostly M2 end-of-line keep-outs, rechecks and shorts, so the thinner placement removed only 8% of them. Sampled with the router's checker, they follow the local cell area (0.22 per um2 at 25%, 0.76 to 0.94 at 61 to 64%), and R6's centre bins still reach 61 to 64% after the tree, hold and repair cells, so R7 places at 0.45. The second iteration ran slower than the first, and the call was stopped at 20% of it: a route of this design takes longer than a session leaves after the earlier stages, and the stopped call keeps nothing but its first iteration's database. A router call taken up again from a routed database stopped on pins without access points (DRT-1231), so the route stage is one call from the global route to the router's end, which does not resume after a stop. Routing, LVS and DRC fail until a route completes (DRC and LVS figures are still R3's).
 - The flow's constraints leave `scan_en` free, so its paths are timed at the core clock, while sign-off holds it constant in `func` and shifts at 100 MHz. At density 0.45 (R7) the placement repair meets 7,200 failing endpoints, the worst at every step a scan-enable pin. Timing the enable at the shift clock in the flow, with its proof, is open.
 - Timing: setup -24.5 ps and hold -24.8 to -37.4 ps on R4's first-pass database. The routed ECO stage (`make eco`) has run only as a trial on R3's database without its incremental route, so its result on a routed database is not known.
-- Clock tree: mean insertion delay 581 ps against the 450 ps target, and tap arrivals 306 to 436 ps against 10 ps, because the tree builder still balances the taps with delay buffers on the lane nets (review row C1). The SRAM clock leads are 24 to 96 ps against the planned 50 (review row C3). At sign-off the port registers lie up to 78.0 ps from the mean at SS (70 over) and 62.1 ps at TT against 53.6 ps, and two clock pins of lane 0's input stage have 75.4 ps of slew at TT against 60 ps.
+- Clock tree: mean insertion delay 581 ps (R4 after extraction; R6's tree stage 609 ps on its wider placement) against the 450 ps target, and tap arrivals 306 to 436 ps against 10 ps, because the tree builder still balances the taps with delay buffers on the lane nets (review row C1). Record T2 splits R4's 585 ps into 137 ps of trunk, 213 ps from the root to the taps and 235 ps below them, and none of three tree tries (best 516 ps) kept the port-register skew and clock-pin slew in bounds. The SRAM clock leads are 24 to 96 ps against the planned 50 (review row C3). At sign-off the port registers lie up to 78.0 ps from the mean at SS (70 over) and 62.1 ps at TT against 53.6 ps, and two clock pins of lane 0's input stage have 75.4 ps of slew at TT against 60 ps.
 - Size: 81,913 cells at global route in R4, against the specification's corrected plan of about 79,000 and the requirement's about 50,000 (pending row `size_against_specification`).
 - B0: the ECO script's detailed route and B0's sign-off run have not been made; it waits for a routed A0. On R3's database the B0 scan shift simulation passes (8 chains), and the netlist four-state simulation fails on `scan_out[3:0]` for A0 and B0 alike (4,152 unknown samples), since R3's chains end on registers without reset; the flow's new chain ends fix that from the next rebuilt A0 on. On B0's RTL, coverage (99.7% of lines, 98.9% of branches) and mutants (29 of 30 and 20 of 20, the survivor `context_idle[7]` as on A0) pass in its release run; gate-level simulation ran on its synthesized netlist only, since no final B0 netlist exists.
 - Hand-off views have been built only from R3's database; B0's views have not been built.
