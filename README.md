@@ -10,7 +10,7 @@ It comes in two revisions: A0, the frozen design, and B0, whose L2 bank arbiters
 
 Neither revision is signed off. A0 was last judged in full on run R3's database. `signoff run --release` on that database with the present configuration gives SIGNOFF FAIL: 22 checks pass, routing, DRC, LVS, slack, clocks and electrical fail on R3's unfinished route, and `ir` stops with an error, because the bump feed points now lie on the wider supply mesh that R3 does not have. `signoff run --release` on B0 gives SIGNOFF FAIL: its function checks pass (bench 14 of 14, coverage 99.7% of lines and 98.9% of branches, mutants 29 of 30 and 20 of 20), and every check of its database stops with an error, since B0 is derived from a routed A0 and none exists yet.
 
-Run R4 (flow at commit 080155c) carries the new clock tree, hold repair with delay cells, the wider supply mesh and design repair on the global route; a partial sign-off run on its first router iteration gave the figures marked R4 below (record `runs/r4_signoff.rst`). Run R6 (commit 51aec37) rebuilds A0 at a placement density of 0.50 with scan chains that end on registers that reset makes known (record `runs/r6_route.rst`). Run R8 (commit a92fb75) is the route stage on R6's global route: the router's first iteration left 25,961 violations after 1 h 24 min and its second 3,107 after another 2 h 31 min (record `runs/r8_route.rst`). The route has not completed, because each of the router's first three iterations takes 1.5 to 2.5 hours on 12 threads. `make route-continue` now takes a stopped route up from its newest iteration database by stepping the router through its own schedule, but on this block its opening marker pass costs about as much as a first iteration (80% of the die after 1 h 32 min, with 8,322 violations counted against the 3,107 left), and R8's continuation was stopped inside that pass. Until a route completes, routing, DRC and LVS fail, and the routed ECO stage has not run on a routed database.
+Run R4 (flow at commit 080155c) carries the new clock tree, hold repair with delay cells, the wider supply mesh and design repair on the global route; a partial sign-off run on its first router iteration gave the figures marked R4 below (record `runs/r4_signoff.rst`). Run R6 (commit 51aec37) rebuilds A0 at a placement density of 0.50 with scan chains that end on registers that reset makes known (record `runs/r6_route.rst`). Run R8 (commit a92fb75) is the route stage on R6's global route: the router's first iteration left 25,961 violations after 1 h 24 min and its second 3,107 after another 2 h 31 min (record `runs/r8_route.rst`). The route has not completed, because each of the router's first three iterations takes 1.5 to 2.5 hours on 12 threads. `make route-continue` now takes a stopped route up from its newest iteration database by stepping the router through its own schedule, but on this block its opening marker pass costs about as much as a first iteration (80% of the die after 1 h 32 min, with 8,322 violations counted against the 3,107 left), and R8's continuation was stopped inside that pass. Run R10 (commit 6a4a5aa) rebuilt A0 on a new machine from an empty build folder: its global route equals R6's exactly, 38 min 22 s after synthesis started, and the router's first iteration again left 25,961 violations, in 45 min 32 s at full speed of the machine; it was stopped in its second iteration at the end of the session (record `runs/r10_rebuild.rst`). Until a route completes, routing, DRC and LVS fail, and the routed ECO stage has not run on a routed database.
 
 ## Targets and results
 
@@ -34,7 +34,7 @@ Run R4 (flow at commit 080155c) carries the new clock tree, hold repair with del
 | slew, capacitance, fanout | no miss at any corner | sign-off: no miss at any corner (R3: 239 pins at SS, worst 0.550 ns) | R4 (R3) | 080155c |
 | power | reported | 111.0 mW at TT on the workload (R3: 111.8 mW at TT) | R4 (R3) | 080155c |
 | static IR drop | <= 2.5% a rail | sign-off: VDD 1.63%, VSS 1.74% (R3: VDD 5.21%, VSS 5.65%) | R4 (R3) | 080155c |
-| route, DRC, LVS | clean | 3,107 violations after the router's second iteration, 25,961 after its first (R4: 28,235 and R3: 29,045 after the first); no route completed yet; DRC and LVS last run on R3 | R8 (R4, R3) | a92fb75 |
+| route, DRC, LVS | clean | 3,107 violations after the router's second iteration, 25,961 after its first (R4: 28,235 and R3: 29,045 after the first); no route completed yet; DRC and LVS last run on R3 | R8, R10 (R4, R3) | a92fb75, 6a4a5aa |
 | ECO B0 disturbance | at most 400 cells | 176 added, 0 moved (24 removed), on R3's database before its detailed route; setup through the new cells +29.5 ps at SS on global-route parasitics | B0 try 2 | 1d4ad61 |
 | CI time | about 20 minutes | 13.5 minutes | CI | eaa05ff |
 
@@ -127,7 +127,7 @@ A `--release` run judges every check without the pending list. The pending list 
 
 ## Open
 
-- The route is not complete. The router's first iteration leaves about 26,000 violations at a density of 0.50 (R6, R8) and 28,235 at 0.62 (R4), mostly M2 end-of-line keep-outs, rechecks and shorts in the north and south logic bands, and they follow the local cell area (0.22 per um2 at 25%, 0.76 to 0.94 at 61 to 64%, record `runs/r6_route.rst`). R8's second iteration brought them to 3,107, but each of the router's three rip-up-all iterations takes 1.5 to 2.5 hours, so one router call does not end within a working session, and any stop ends it. `make route-continue` takes the route up from the newest iteration database; R8 was taken up that way from its second iteration, and its result, if it completes, differs from what one uninterrupted call gives. Eight complex-gate topologies (OA33, AO33, AO221, AO32, AO222, OA211, OA222, OA22) draw 3.6 to 13.8 times their share of cell area in M2 violations; trial R9 without them was stopped at the tree stage with a placement-driven setup miss of -137.4 ps, so their effect on the router is not known (record `runs/r8_route.rst`). Routing, LVS and DRC fail until a route completes (DRC and LVS figures are still R3's).
+- The route is not complete. The router's first iteration leaves about 26,000 violations at a density of 0.50 (R6, R8) and 28,235 at 0.62 (R4), mostly M2 end-of-line keep-outs, rechecks and shorts in the north and south logic bands, and they follow the local cell area (0.22 per um2 at 25%, 0.76 to 0.94 at 61 to 64%, record `runs/r6_route.rst`). R8's second iteration brought them to 3,107, but each of the router's three rip-up-all iterations takes 1.5 to 2.5 hours, so one router call does not end within a working session, and any stop ends it. `make route-continue` takes the route up from the newest iteration database; R8 was taken up that way from its second iteration, and its result, if it completes, differs from what one uninterrupted call gives. Eight complex-gate topologies (OA33, AO33, AO221, AO32, AO222, OA211, OA222, OA22) draw 3.6 to 13.8 times their share of cell area in M2 violations; trial R9 without them was stopped at the tree stage with a placement-driven setup miss of -137.4 ps, so their effect on the router is not known (record `runs/r8_route.rst`). Routing, LVS and DRC fail until a route completes (DRC and LVS figures are still R3's). R10 shows the router's times at the machine's full speed (first iteration 45 min 32 s, 8 h 52 min of CPU time, 35.1 GB), which is still several times the CPU time per cell that a stock ASAP7 block of similar size takes; the cause is not known yet, and none of the router's settings was changed.
 - The flow's constraints leave `scan_en` free, so its paths are timed at the core clock, while sign-off holds it constant in both modes. At density 0.45 (R7) the placement repair met 7,200 failing endpoints at its start, the worst at every step a scan-enable pin, and ended at -12.0 ps on 103. A multicycle bound on `scan_en` in the flow needs a settling rule for the enable in the specification first (the tester's dead cycles around each change), with its proof; it is open, and the flow stays at 0.50.
 - Timing: setup -24.5 ps and hold -24.8 to -37.4 ps on R4's first-pass database; R6's global route has setup -0.9 ps and hold -34.3 ps. The routed ECO stage (`make eco`) has run only as a trial on R3's database without its incremental route, and its stepped incremental route only on a trial block, so its result on a routed database is not known. At R6's global route (placement-free parasitics, own measure) 5 port registers lie over the bar, the worst 57.5 ps late.
 - Clock tree: mean insertion delay 581 ps (R4 after extraction; R6's tree stage 609 ps on its wider placement) against the 450 ps target, and tap arrivals 306 to 436 ps against 10 ps, because the tree builder still balances the taps with delay buffers on the lane nets (review row C1). Record T2 splits R4's 585 ps into 137 ps of trunk, 213 ps from the root to the taps and 235 ps below them, and none of three tree tries (best 516 ps) kept the port-register skew and clock-pin slew in bounds. The SRAM clock leads are 24 to 96 ps against the planned 50 (review row C3). At sign-off the port registers lie up to 78.0 ps from the mean at SS (70 over) and 62.1 ps at TT against 53.6 ps, and two clock pins of lane 0's input stage have 75.4 ps of slew at TT against 60 ps.
@@ -159,4 +159,4 @@ A `--release` run judges every check without the pending list. The pending list 
 - A snapshot between router steps set the repair back in the trial (row 4 left 200 violations after a restart and 2 without), so a continued route that is stopped again loses the steps since its last snapshot.
 - CI does not run the flow's own timing- and routability-driven global placement, so a fault that only that mode shows (an SDC object lost to a removed buffer, an open supply on a repair buffer) is found only by `make place` or `make signoff`.
 
-Figures in this file come from commits a92fb75 (run R8 and the routing row), faea792 (trial R9), 9cd2de6 (the stepped router trial), 080155c (run R4 and its partial sign-off run), 568c8a2 (run R3 and its full sign-off run), 51aec37 (run R6), 20d00d6 (both `--release` runs, and B0's coverage and mutants), 3077152 (bench, mutants and B0 bench), eaa05ff (CI time), 1d4ad61 (the B0 ECO try on R3's database) and 6b52abb (hold cells by cause), as each row of the table says.
+Figures in this file come from commits 6a4a5aa (run R10, the rebuild on a new machine), a92fb75 (run R8 and the routing row), faea792 (trial R9), 9cd2de6 (the stepped router trial), 080155c (run R4 and its partial sign-off run), 568c8a2 (run R3 and its full sign-off run), 51aec37 (run R6), 20d00d6 (both `--release` runs, and B0's coverage and mutants), 3077152 (bench, mutants and B0 bench), eaa05ff (CI time), 1d4ad61 (the B0 ECO try on R3's database) and 6b52abb (hold cells by cause), as each row of the table says.
