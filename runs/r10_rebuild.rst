@@ -46,4 +46,8 @@ R10 adds no new route result: its counts are R8's.
 It shows that the flow repeats on a new machine and gives the router's times at full speed, on which the next session can plan: the global route in about 40 minutes, the first two iterations in about 2 hours.
 Why this block's router iterations cost several times the CPU time per cell of a stock ASAP7 block of similar size is not yet known; its peak memory (35 GB on 12 threads) is part of the same question, and none of the router's settings was changed here.
 
+A first lead, read from R10's global-route database with an own count of the grid's via shapes and not yet tested: the M1 to M2 connection of each full row rail is one via array of 12,553 cuts at a 36 nm pitch across the 452 um core (190 such arrays, besides shorter ones beside the macros), and the M2 to M5 stacks add 21,039 V2, 21,039 V3 and 27,383 V4 arrays.
+The stock ASAP7 grid has the same M1 to M2 connection, but on stock blocks, which are a fraction of this core's width, each such array holds a few thousand cuts.
+If the router's workers load a whole array wherever a clip touches it, their cost and memory grow with the die's width; the test is the router's first iteration on this block with the same rails connected by shorter arrays.
+
 The power grid's M6 to M7 vias were checked against the deck's cut spacing while R10 ran: V6 cuts are 32 nm wide, and the grid's cut pitch of 78 nm leaves 46 nm between them, against the 45 nm of the deck, so the grid was not changed.

@@ -127,7 +127,7 @@ A `--release` run judges every check without the pending list. The pending list 
 
 ## Open
 
-- The route is not complete. The router's first iteration leaves about 26,000 violations at a density of 0.50 (R6, R8) and 28,235 at 0.62 (R4), mostly M2 end-of-line keep-outs, rechecks and shorts in the north and south logic bands, and they follow the local cell area (0.22 per um2 at 25%, 0.76 to 0.94 at 61 to 64%, record `runs/r6_route.rst`). R8's second iteration brought them to 3,107, but each of the router's three rip-up-all iterations takes 1.5 to 2.5 hours, so one router call does not end within a working session, and any stop ends it. `make route-continue` takes the route up from the newest iteration database; R8 was taken up that way from its second iteration, and its result, if it completes, differs from what one uninterrupted call gives. Eight complex-gate topologies (OA33, AO33, AO221, AO32, AO222, OA211, OA222, OA22) draw 3.6 to 13.8 times their share of cell area in M2 violations; trial R9 without them was stopped at the tree stage with a placement-driven setup miss of -137.4 ps, so their effect on the router is not known (record `runs/r8_route.rst`). Routing, LVS and DRC fail until a route completes (DRC and LVS figures are still R3's). R10 shows the router's times at the machine's full speed (first iteration 45 min 32 s, 8 h 52 min of CPU time, 35.1 GB), which is still several times the CPU time per cell that a stock ASAP7 block of similar size takes; the cause is not known yet, and none of the router's settings was changed.
+- The route is not complete. The router's first iteration leaves about 26,000 violations at a density of 0.50 (R6, R8) and 28,235 at 0.62 (R4), mostly M2 end-of-line keep-outs, rechecks and shorts in the north and south logic bands, and they follow the local cell area (0.22 per um2 at 25%, 0.76 to 0.94 at 61 to 64%, record `runs/r6_route.rst`). R8's second iteration brought them to 3,107, but each of the router's three rip-up-all iterations takes 1.5 to 2.5 hours, so one router call does not end within a working session, and any stop ends it. `make route-continue` takes the route up from the newest iteration database; R8 was taken up that way from its second iteration, and its result, if it completes, differs from what one uninterrupted call gives. Eight complex-gate topologies (OA33, AO33, AO221, AO32, AO222, OA211, OA222, OA22) draw 3.6 to 13.8 times their share of cell area in M2 violations; trial R9 without them was stopped at the tree stage with a placement-driven setup miss of -137.4 ps, so their effect on the router is not known (record `runs/r8_route.rst`). Routing, LVS and DRC fail until a route completes (DRC and LVS figures are still R3's). R10 shows the router's times at the machine's full speed (first iteration 45 min 32 s, 8 h 52 min of CPU time, 35.1 GB), which is still several times the CPU time per cell that a stock ASAP7 block of similar size takes; the cause is not known yet, and none of the router's settings was changed. A lead, untested: each full row's M1 to M2 connection is one via array of 12,553 cuts across the 452 um core (record `runs/r10_rebuild.rst`).
 - The flow's constraints leave `scan_en` free, so its paths are timed at the core clock, while sign-off holds it constant in both modes. At density 0.45 (R7) the placement repair met 7,200 failing endpoints at its start, the worst at every step a scan-enable pin, and ended at -12.0 ps on 103. A multicycle bound on `scan_en` in the flow needs a settling rule for the enable in the specification first (the tester's dead cycles around each change), with its proof; it is open, and the flow stays at 0.50.
 - Timing: setup -24.5 ps and hold -24.8 to -37.4 ps on R4's first-pass database; R6's global route has setup -0.9 ps and hold -34.3 ps. The routed ECO stage (`make eco`) has run only as a trial on R3's database without its incremental route, and its stepped incremental route only on a trial block, so its result on a routed database is not known. At R6's global route (placement-free parasitics, own measure) 5 port registers lie over the bar, the worst 57.5 ps late.
 - Clock tree: mean insertion delay 581 ps (R4 after extraction; R6's tree stage 609 ps on its wider placement) against the 450 ps target, and tap arrivals 306 to 436 ps against 10 ps, because the tree builder still balances the taps with delay buffers on the lane nets (review row C1). Record T2 splits R4's 585 ps into 137 ps of trunk, 213 ps from the root to the taps and 235 ps below them, and none of three tree tries (best 516 ps) kept the port-register skew and clock-pin slew in bounds. The SRAM clock leads are 24 to 96 ps against the planned 50 (review row C3). At sign-off the port registers lie up to 78.0 ps from the mean at SS (70 over) and 62.1 ps at TT against 53.6 ps, and two clock pins of lane 0's input stage have 75.4 ps of slew at TT against 60 ps.
