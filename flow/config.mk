@@ -95,6 +95,8 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_repair.tcl
 # DETAILED ROUTING
 # The router's own limit. Its first iteration took 65 to 89 minutes on 12 cores in runs R3 and R4.
 export ROUTE_END_ITERATION = 64
+# The largest number of cuts that one M1 to M2 rail via keeps (split_rail_vias.tcl).
+export SPLIT_RAIL_VIA_CUTS = 64
 
 # ROUTED ECO
 # Sign-off's hold at FF came within 1 ps of the flow's in run R3, so the ECO keeps 2 ps of margin.

@@ -8,6 +8,14 @@ load_design 5_1_grt.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set_thread_count $::env(NUM_CORES)
 
+# The rails' via arrays are split before the router reads the grid (split_rail_vias.tcl); the cuts stay where they
+# are. In a trial on R10's global route, a split and an unsplit run of the router on 6 threads each, side by side,
+# both reached 20% of the first iteration after about 5 min 5 s; the split run reached 30% after 7 min 51 s, and the
+# unsplit run had not reached it after 11 min 50 s, when the kernel stopped it for lack of memory. One trial, so the
+# gain is a lead and not a measurement.
+source [file join [file dirname [info script]] split_rail_vias.tcl]
+split_rail_vias $::env(SPLIT_RAIL_VIA_CUTS)
+
 set snapshots $::env(RESULTS_DIR)/route_iterations
 file delete -force $snapshots
 file mkdir $snapshots

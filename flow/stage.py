@@ -30,7 +30,7 @@ STAGES = {
     "global_route": {"after": "cts", "sections": ["ROUTING"], "files": ["flow/grt_layers.tcl", "flow/grt_repair.tcl", "flow/clock_taps.tcl", "flow/clock_report.tcl"],
                      "result": "5_1_grt.odb"},
     "route": {"after": "global_route", "sections": ["DETAILED ROUTING"],
-              "files": ["flow/detail_route.tcl"], "result": "5_route.odb"},
+              "files": ["flow/detail_route.tcl", "flow/split_rail_vias.tcl"], "result": "5_route.odb"},
     "final": {"after": "route", "sections": ["FINAL"],
               "files": ["flow/layer_rc.tcl", "flow/final_timing.tcl", "flow/clock_taps.tcl", "flow/clock_report.tcl"],
               "result": "6_final.odb"},
