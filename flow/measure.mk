@@ -107,3 +107,21 @@ drc-summary:
 
 drc-summary-bad:
 	$(call check_fails,drc_summary_bad,$(DRC_SUMMARY) $(FLOW_ROOT)/tests/cases/drc_report_cut.rpt,$(DRC_SUMMARY_BAD_FAULT))
+
+# RAIL VIA SPLIT
+# split_rail_vias.tcl on a one-via case: 200 cuts at a 37 nm pitch split into four arrays, and 201 cuts, whose first
+# piece would be centred off the grid, stop the split.
+RAIL_VIA_CASE = CASE_FLOW=$(FLOW_MK_DIR) CASE_TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  openroad -no_init -no_splash -exit $(FLOW_ROOT)/tests/cases/rail_via_odd_pitch.tcl
+SPLIT_RAIL_VIAS_BAD_FAULT = rail_case_via splits off the grid
+
+.PHONY: split-rail-vias split-rail-vias-bad
+split-rail-vias:
+	@mkdir -p $(CHECK_WORK)
+	@CASE_CUTS=200 $(RAIL_VIA_CASE) > $(CHECK_WORK)/split_rail_vias.log 2>&1; status=$$?; \
+	cat $(CHECK_WORK)/split_rail_vias.log; \
+	if [ $$status -ne 0 ] || ! grep -qF "Rail vias: 1 arrays of more than 64 cuts split into 4" $(CHECK_WORK)/split_rail_vias.log; then \
+	  echo "split_rail_vias: the case did not split into four arrays"; exit 1; fi
+
+split-rail-vias-bad:
+	$(call check_fails,split_rail_vias_bad,CASE_CUTS=201 $(RAIL_VIA_CASE),$(SPLIT_RAIL_VIAS_BAD_FAULT))
