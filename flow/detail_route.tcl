@@ -9,10 +9,9 @@ set_propagated_clock [all_clocks]
 set_thread_count $::env(NUM_CORES)
 
 # The rails' via arrays are split before the router reads the grid (split_rail_vias.tcl); the cuts stay where they
-# are. In a trial on R10's global route, a split and an unsplit run of the router on 6 threads each, side by side,
-# both reached 20% of the first iteration after about 5 min 5 s; the split run reached 30% after 7 min 51 s, and the
-# unsplit run had not reached it after 11 min 50 s, when the kernel stopped it for lack of memory. One trial, so the
-# gain is a lead and not a measurement.
+# are. With the split, run R11's first iteration took 36 min 26 s and 7 h 3 min of CPU time on 12 threads, against
+# 45 min 32 s and 8 h 52 min in run R10 on the same kind of machine without it, and the route ended at zero
+# violations after nine iterations.
 source [file join [file dirname [info script]] split_rail_vias.tcl]
 split_rail_vias $::env(SPLIT_RAIL_VIA_CUTS)
 
@@ -27,16 +26,12 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maz
 if {[env_var_exists_and_non_empty REPAIR_PDN_VIA_LAYER]} {
   lappend route_args -repair_pdn_vias $::env(REPAIR_PDN_VIA_LAYER)
 }
-set route_log $::env(REPORTS_DIR)/5_2_route_router.log
-tee -file $route_log [concat detailed_route $route_args]
+detailed_route {*}$route_args
 
 # VIOLATIONS LEFT
-set stream [open $route_log]
-set counts [regexp -all -inline -line {Number of violations = ([0-9]+)} [read $stream]]
-close $stream
-if {![llength $counts]} {
-  error "the router reported no violation count"
-}
-puts "Route: [lindex $counts end] violations left"
-file delete -force $snapshots
+# The database is written first. Run R11's call ended at zero violations and wrote its database, and then stopped
+# with "invalid command name" after reading a copy of the router's output back through tee; the count now comes
+# from the router itself.
 write_db $::env(RESULTS_DIR)/5_2_route.odb
+puts "Route: [detailed_route_num_drvs] violations left"
+file delete -force $snapshots

@@ -6,35 +6,41 @@ A 64-bit AXI4 manager carries page walks, entry writes and pool refills, and an 
 The block is one flat level, `backstay_mmu`, in ASAP7 with a 933 MHz core clock and 16 SRAM macros.
 It comes in two revisions: A0, the frozen design, and B0, whose L2 bank arbiters let a lane with a replay backlog win over a walker fill (specification, section ECO B0).
 
-![Routed layout, run R4](runs/pictures/r4_routing.png)
+![Routed layout, run R11 (route stage, before the routed ECO stage)](runs/pictures/r11_routing.png)
 
-Neither revision is signed off. A0 was last judged in full on run R3's database. `signoff run --release` on that database with the present configuration gives SIGNOFF FAIL: 22 checks pass, routing, DRC, LVS, slack, clocks and electrical fail on R3's unfinished route, and `ir` stops with an error, because the bump feed points now lie on the wider supply mesh that R3 does not have. `signoff run --release` on B0 gives SIGNOFF FAIL: its function checks pass (bench 14 of 14, coverage 99.7% of lines and 98.9% of branches, mutants 29 of 30 and 20 of 20), and every check of its database stops with an error, since B0 is derived from a routed A0 and none exists yet.
+Neither revision is signed off.
 
-Run R4 (flow at commit 080155c) carries the new clock tree, hold repair with delay cells, the wider supply mesh and design repair on the global route; a partial sign-off run on its first router iteration gave the figures marked R4 below (record `runs/r4_signoff.rst`). Run R6 (commit 51aec37) rebuilds A0 at a placement density of 0.50 with scan chains that end on registers that reset makes known (record `runs/r6_route.rst`). Run R8 (commit a92fb75) is the route stage on R6's global route: the router's first iteration left 25,961 violations after 1 h 24 min and its second 3,107 after another 2 h 31 min (record `runs/r8_route.rst`). The route has not completed, because each of the router's first three iterations takes 1.5 to 2.5 hours on 12 threads. `make route-continue` now takes a stopped route up from its newest iteration database by stepping the router through its own schedule, but on this block its opening marker pass costs about as much as a first iteration (80% of the die after 1 h 32 min, with 8,322 violations counted against the 3,107 left), and R8's continuation was stopped inside that pass. Run R10 (commit 6a4a5aa) rebuilt A0 on a new machine from an empty build folder: its global route equals R6's exactly, 38 min 22 s after synthesis started, and the router's first iteration again left 25,961 violations, in 45 min 32 s at full speed of the machine; it was stopped in its second iteration at the end of the session (record `runs/r10_rebuild.rst`). Until a route completes, routing, DRC and LVS fail, and the routed ECO stage has not run on a routed database.
+Run R11 (commit 0b50824, record `runs/r11_route.rst`) is A0's first complete route: rebuilt from an empty build folder on a new machine, its router ended at zero violations after nine iterations in 2 h 42 min on 12 threads, once the grid's M1 to M2 rail via arrays (one per row, up to 12,553 cuts long) were split into arrays of at most 64 cuts with every cut in place.
+A plain `signoff run` on R11's route-stage database, read in place of the routed ECO's result, gives SIGNOFF FAIL with 22 checks passing and no routing, DRC, LVS or IR miss: those three checks fail only on their pending rows, under which nothing fails any more (the rows were then removed), and IR drop is 1.61% on VDD and 1.72% on VSS.
+What is open on that database is timing: setup -42.1 ps on 25 endpoints at SS, hold -33.3 ps (SS) to -22.0 ps (FF, 724 endpoints), 29 to 44 scan-enable pins over the slew limit, clock-pin slew 107.8 ps at TT on 23 pins and port-register skew 67.7 ps at SS; the `record` check still compares with R3's recorded figures.
+The routed ECO stage that is to close these ran on R11 but did not finish: its repairs ran without the extracted parasitics (the resizer fell back to wire load models), and its incremental route was stopped in its marker pass to free the machine's memory for the sign-off run.
+B0 has not been derived from a routed A0 yet.
+
+Earlier runs: R3 (commit 568c8a2) was the last full sign-off run in both modes on an unfinished route (record `runs/r3_signoff.rst`); R4 (080155c) brought the new clock tree, hold repair with delay cells and the wider supply mesh (record `runs/r4_signoff.rst`); R6 (51aec37) and R8 (a92fb75) moved to a placement density of 0.50 and ran the router's first two iterations (25,961 and 3,107 violations, records `runs/r6_route.rst` and `runs/r8_route.rst`); R10 (6a4a5aa) showed that the flow repeats exactly on a new machine (record `runs/r10_rebuild.rst`).
 
 ## Targets and results
 
 | target | specification | A0 measured | run | commit |
 |---|---|---|---|---|
-| core clock, SS, func | 1.0718 ns, WNS >= 0 after routing | sign-off: setup -24.5 ps, 30 of 36,560 endpoints, hub walk key to entry age, before the routed ECO stage (R3: -81.4 ps, 285 endpoints); flow at global route -16.5 ps | R4 (R3) | 080155c (568c8a2) |
-| hold, every corner | >= 0 | sign-off: -37.4 ps SS, -24.8 ps TT, -34.5 ps FF (670 endpoints at FF), before the routed ECO stage (R3: -30.9 ps at FF); no routed ECO yet | R4 (R3) | 080155c |
+| core clock, SS, func | 1.0718 ns, WNS >= 0 after routing | sign-off: setup -42.1 ps, 25 of 36,560 endpoints, `bin0_addr[30]` to lane 0's input-stage head register, complete route before the routed ECO stage (R4 first router pass: -24.5 ps; R3: -81.4 ps) | R11 (R4, R3) | 0b50824 (080155c, 568c8a2) |
+| hold, every corner | >= 0 | sign-off: -33.3 ps SS (44 endpoints), -25.6 ps TT (122), -22.0 ps FF (724), before the routed ECO stage (R4: -37.4, -24.8, -34.5 ps) | R11 (R4) | 0b50824 (080155c) |
 | throughput on micro-TLB hits | 59.7 GB/s | 59.71 GB/s (B0 59.71) | bench | 3077152 |
 | micro-TLB hit latency | <= 4 cycles | 3 (B0 3) | bench | 3077152 |
 | L2 hit latency | <= 8 cycles | 7 (B0 7) | bench | 3077152 |
-| size | about 50,000 instances; planned about 79,000 routed (specification, section Units) | 81,913 standard cells in R4's database (R3: 95,604); 69,284 after synthesis. Each 128-bit lane holds about 2,800 flops and a miss-queue entry about 890 cells, so the requirement's 50,000 is not reachable at MQ_DEPTH 24 | R4 | 080155c |
+| size | about 50,000 instances; planned about 79,000 routed (specification, section Units) | 82,343 standard cells and 5,704 tap cells in R11's routed database (R4: 81,913; R3: 95,604); 69,284 after synthesis. Each 128-bit lane holds about 2,800 flops and a miss-queue entry about 890 cells, so the requirement's 50,000 is not reachable at MQ_DEPTH 24 | R4 | 080155c |
 | hold buffers | at most 4,000, by cause | R6: 3,545 at the tree stage. R4: 3,729 (3,727 HB4xp67), 786 port inputs, 147 SRAM inputs, 422 register to register, 2,374 scan (`make hold-causes`); R3 17,635 BUFx2 | R6, R4 | 51aec37, 080155c |
 | utilization at the start | 54% | 54.0% at the floorplan | R3, R4 | 568c8a2 |
 | aspect ratio | 4.5:1 | 4.499 (core) | R3, R4 | 568c8a2 |
 | die area | at most 47,797 um2 | 456.25 x 104.76 = 47,796 um2 | R4 | 080155c |
 | SLVT share | <= 28% of cells | R3: 0.4% | R3 | 568c8a2 |
-| insertion delay | mean at most 450 ps at SS | R4 sign-off mean 543 ps; flow: mean 581.4 ps, registers 478.3 to 645.4 ps (flow's clock report after extraction) (R3: 735 ps). R6 tree stage 609.3 ps (R4 584.9) | R4, R6 | 080155c, 51aec37 |
+| insertion delay | mean at most 450 ps at SS | R11 sign-off: mean of the port registers 566.1 ps at SS; R4 sign-off mean 543 ps; flow: mean 581.4 ps, registers 478.3 to 645.4 ps (flow's clock report after extraction) (R3: 735 ps). R6 tree stage 609.3 ps (R4 584.9) | R4, R6 | 080155c, 51aec37 |
 | taps | within 10 ps | 308.1 to 448.5 ps at the tree stage: the builder pads taps on the lane nets (review row C1) | R4 | 080155c |
-| port-register skew | within 5% of the period (53.6 ps) at every corner | sign-off: 78.0 ps at SS (70 of 2,859 over), 62.1 ps at TT, within the bar at FF (R3: 77.0 ps SS) | R4 (R3) | 080155c |
-| clock-pin slew at TT | <= 60 ps | sign-off: 75.4 ps on 2 pins of lane 0's input stage (R3: 74.8 ps on 6 pins) | R4 (R3) | 080155c |
-| slew, capacitance, fanout | no miss at any corner | sign-off: no miss at any corner (R3: 239 pins at SS, worst 0.550 ns) | R4 (R3) | 080155c |
-| power | reported | 111.0 mW at TT on the workload (R3: 111.8 mW at TT) | R4 (R3) | 080155c |
-| static IR drop | <= 2.5% a rail | sign-off: VDD 1.63%, VSS 1.74% (R3: VDD 5.21%, VSS 5.65%) | R4 (R3) | 080155c |
-| route, DRC, LVS | clean | 3,107 violations after the router's second iteration, 25,961 after its first (R4: 28,235 and R3: 29,045 after the first); no route completed yet; DRC and LVS last run on R3 | R8, R10 (R4, R3) | a92fb75, 6a4a5aa |
+| port-register skew | within 5% of the period (53.6 ps) at every corner | sign-off: 67.7 ps at SS (198 of 2,858 over), 48.5 ps at TT, within the bar at FF (R4: 78.0 ps SS, 62.1 ps TT; R3: 77.0 ps SS) | R11 (R4, R3) | 0b50824 (080155c) |
+| clock-pin slew at TT | <= 60 ps | sign-off: 107.8 ps on 23 pins, the worst at lane 1's input-stage head register (R4: 75.4 ps on 2 pins; R3: 74.8 ps on 6) | R11 (R4, R3) | 0b50824 (080155c) |
+| slew, capacitance, fanout | no miss at any corner | sign-off: scan-enable pins of lane 2's and lane 3's write managers over 0.32 ns, 29 at SS, 37 at TT, 44 at FF, worst 0.380 ns at FF; no capacitance miss, and fanout has no limit in Liberty or the SDC (R4: no miss; R3: 239 pins at SS) | R11 (R4, R3) | 0b50824 (080155c) |
+| power | reported | 111.5 mW at TT on the workload (R4: 111.0 mW) | R11 (R4) | 0b50824 (080155c) |
+| static IR drop | <= 2.5% a rail | sign-off: VDD 1.61%, VSS 1.72% (R4: 1.63%, 1.74%; R3: 5.21%, 5.65%) | R11 (R4, R3) | 0b50824 (080155c) |
+| route, DRC, LVS | clean | sign-off: routing, DRC and LVS pass on their own items (0 router violations after nine iterations; the DRC deck on 102 of 506 windows, 17 rules that stock blocks break not judged; LVS by trace, no LVS deck in the kit); each check still fails on its stale pending row in that run, and the rows were then removed | R11 | 0b50824 |
 | ECO B0 disturbance | at most 400 cells | 176 added, 0 moved (24 removed), on R3's database before its detailed route; setup through the new cells +29.5 ps at SS on global-route parasitics | B0 try 2 | 1d4ad61 |
 | CI time | about 20 minutes | 13.5 minutes | CI | eaa05ff |
 
@@ -84,6 +90,7 @@ A run from an empty build folder and an empty HOME passed in 13.5 minutes on a s
 | `early`, `check-floorplan`, `check-global-place`, `report-placed`, `pictures` | checks and reports on the placed design; `PLACED_STAGE=global_place` points the placed checks at global placement |
 | `four-state`, `four-state-netlist`, `scan-shift`, `measure`, `hold-causes` and their `-bad` cases | the project's own checks |
 | `scan-shift-b0`, `four-state-b0` | the scan shift and netlist four-state simulations on B0 |
+| `split-rail-vias`, `split-rail-vias-bad` | the rail via split on a one-via case, and its failing case |
 | `drc-summary`, `drc-summary-bad` | the detailed router's violations by type, layer, place and (from the placed DEF) the master under each M2 marker, and its failing case |
 | `route-continue` | takes a stopped detailed route up from its newest iteration database (`ROUTE_CONTINUE_DB` names another) and finishes the route stage |
 | `b0-rtl`, `lint-b0`, `bench-b0`, `b0-patch`, `b0-tb-patch` | stepping B0 as patches on copies of `rtl/` and `tb/` (`eco/README.rst`) |
@@ -106,10 +113,12 @@ Release 1.0 is not declared: neither revision passes `signoff run --release`. Th
 | A0, run R3 (the last taken to GDS), configuration of commit 20d00d6 | SIGNOFF FAIL, 22 checks pass | routing, drc and lvs: R3's router stopped after its first iteration (29,045 violations, 1,548 shorted net groups). slack: setup -81.4 ps and hold -27.4 to -30.9 ps, before any routed ECO. clocks: port registers 77.0 ps from the mean at SS, clock-pin slew 74.8 ps at TT. electrical: 239 pins over the slew limit at SS, fixed in the flow since R4. ir: error, the bump feed points lie on the mesh of R4 and later, not on R3's |
 | B0 (RTL patch of commit 20d00d6), derived from R3 and stopped before its detailed route | SIGNOFF FAIL, 6 checks pass | lock, size, design, bench (14 of 14), coverage and mutants pass. Every check of the database stops with an error, since B0's final database is derived from a routed A0 and none exists yet |
 
+A plain run on R11's route-stage database (record `runs/r11_route.rst`) gives SIGNOFF FAIL with 22 checks passing and routing, DRC, LVS and IR clean; `--release` has not been run on it.
 A `--release` run judges every check without the pending list. The pending list (`signoff/pending`) gives each open item's latest figure for the plain run.
 
 ## Closed
 
+- A complete route of A0 (R11): the router ends its own schedule at zero violations after nine iterations (2 h 42 min on 12 threads), and sign-off's routing, DRC, LVS and IR items pass on it. Before the router reads the grid, `flow/split_rail_vias.tcl` splits the rail via arrays into arrays of at most 64 cuts and checks that every cut stays in place (`make split-rail-vias` and its failing case); R11's first router iteration took 36 min 26 s against R10's 45 min 32 s without the split.
 - Specification, interface, integration notes and review table (R01 to R17, S1 to S5, C1 to C9), reference model, Murphi models with seeded faults, including the B0 arbitration rule.
 - Full-size RTL with MQ_DEPTH 24, lint clean, frozen as of commit 08083d5. The outline that 54% utilization and 4.5:1 give for that netlist is derived in the specification, section Floorplan: core 451.93 x 100.44 um, die 456.25 x 104.76 um (47,796 um2).
 - Bench: nine runs pass on A0 and ten on B0 (the B0 run `arbitration` checks the new rule cycle by cycle). Mutants: 29 of 30 and 20 of 20 caught in the default draw, 28 of 30 and 19 of 20 with `--seed 2`; the four survivors change no port (section Known weaknesses of the tests). Coverage: 99.7% of lines, 98.9% of branches.
@@ -127,12 +136,14 @@ A `--release` run judges every check without the pending list. The pending list 
 
 ## Open
 
-- The route is not complete. The router's first iteration leaves about 26,000 violations at a density of 0.50 (R6, R8) and 28,235 at 0.62 (R4), mostly M2 end-of-line keep-outs, rechecks and shorts in the north and south logic bands, and they follow the local cell area (0.22 per um2 at 25%, 0.76 to 0.94 at 61 to 64%, record `runs/r6_route.rst`). R8's second iteration brought them to 3,107, but each of the router's three rip-up-all iterations takes 1.5 to 2.5 hours, so one router call does not end within a working session, and any stop ends it. `make route-continue` takes the route up from the newest iteration database; R8 was taken up that way from its second iteration, and its result, if it completes, differs from what one uninterrupted call gives. Eight complex-gate topologies (OA33, AO33, AO221, AO32, AO222, OA211, OA222, OA22) draw 3.6 to 13.8 times their share of cell area in M2 violations; trial R9 without them was stopped at the tree stage with a placement-driven setup miss of -137.4 ps, so their effect on the router is not known (record `runs/r8_route.rst`). Routing, LVS and DRC fail until a route completes (DRC and LVS figures are still R3's). R10 shows the router's times at the machine's full speed (first iteration 45 min 32 s, 8 h 52 min of CPU time, 35.1 GB), which is still several times the CPU time per cell that a stock ASAP7 block of similar size takes; the cause is not known yet, and none of the router's settings was changed. A lead, untested: each full row's M1 to M2 connection is one via array of 12,553 cuts across the 452 um core (record `runs/r10_rebuild.rst`).
+- The routed ECO stage (`make eco`) does not yet work on a routed database. On R11 its repairs ran without the extracted parasitics: the resizer warned that it had no estimated parasitics and used wire load models, so its design repair saw 4 of the 44 slew misses and its setup and hold figures after repair are not results. Setting the resizer's parasitics source to the router's wires stops the design repair on its first net (RSZ-0074), since a session opened on the routed database has no global routes to give it. Its incremental route met a pin without an access point (DRT-1231) at once, and its whole-die marker pass costs about as much as a router iteration (30% of the die after 14 min), before any repair row starts. Record `runs/r11_route.rst`.
+- The route stage's script stopped after writing R11's routed database ("invalid command name", cause not found), and the stage's remaining steps were run by hand from its recipe. Its tail is rewritten (the count comes from the router, the database is written first), but the new tail has not run on a full route.
+- The route stage takes about 2 h 45 min and 38 GB on 12 threads, after about 37 minutes to the global route; profiling of the router's first iteration shows most worker time entering the fixed shapes of each window (`FlexDRWorker::initMazeCost_fixedObj`), and the grid's 3.16 million V1 rail cuts are the most numerous of them. A sparser M1 to M2 cut pitch is the next lead, to be judged with sign-off's IR check.
 - The flow's constraints leave `scan_en` free, so its paths are timed at the core clock, while sign-off holds it constant in both modes. At density 0.45 (R7) the placement repair met 7,200 failing endpoints at its start, the worst at every step a scan-enable pin, and ended at -12.0 ps on 103. A multicycle bound on `scan_en` in the flow needs a settling rule for the enable in the specification first (the tester's dead cycles around each change), with its proof; it is open, and the flow stays at 0.50.
-- Timing: setup -24.5 ps and hold -24.8 to -37.4 ps on R4's first-pass database; R6's global route has setup -0.9 ps and hold -34.3 ps. The routed ECO stage (`make eco`) has run only as a trial on R3's database without its incremental route, and its stepped incremental route only on a trial block, so its result on a routed database is not known. At R6's global route (placement-free parasitics, own measure) 5 port registers lie over the bar, the worst 57.5 ps late.
-- Clock tree: mean insertion delay 581 ps (R4 after extraction; R6's tree stage 609 ps on its wider placement) against the 450 ps target, and tap arrivals 306 to 436 ps against 10 ps, because the tree builder still balances the taps with delay buffers on the lane nets (review row C1). Record T2 splits R4's 585 ps into 137 ps of trunk, 213 ps from the root to the taps and 235 ps below them, and none of three tree tries (best 516 ps) kept the port-register skew and clock-pin slew in bounds. The SRAM clock leads are 24 to 96 ps against the planned 50 (review row C3). At sign-off the port registers lie up to 78.0 ps from the mean at SS (70 over) and 62.1 ps at TT against 53.6 ps, and two clock pins of lane 0's input stage have 75.4 ps of slew at TT against 60 ps.
-- Size: 81,913 cells at global route in R4, against the specification's corrected plan of about 79,000 and the requirement's about 50,000 (pending row `size_against_specification`).
-- B0: the ECO script's detailed route and B0's sign-off run have not been made; it waits for a routed A0. On R3's database the B0 scan shift simulation passes (8 chains), and the netlist four-state simulation fails on `scan_out[3:0]` for A0 and B0 alike (4,152 unknown samples), since R3's chains end on registers without reset; the flow's new chain ends fix that from the next rebuilt A0 on. On B0's RTL, coverage (99.7% of lines, 98.9% of branches) and mutants (29 of 30 and 20 of 20, the survivor `context_idle[7]` as on A0) pass in its release run; gate-level simulation ran on its synthesized netlist only, since no final B0 netlist exists.
+- Timing on R11's complete route, before the routed ECO stage (sign-off): setup -42.1 ps on 25 endpoints at SS, hold -33.3 ps SS, -25.6 ps TT and -22.0 ps FF (724 endpoints at FF), and 29 to 44 scan-enable pins of the write managers over the slew limit; these are left to the routed ECO stage, which has to read the extracted parasitics first.
+- Clock tree: mean insertion delay 581 ps (R4 after extraction; R6's tree stage 609 ps on its wider placement) against the 450 ps target, and tap arrivals 306 to 436 ps against 10 ps, because the tree builder still balances the taps with delay buffers on the lane nets (review row C1). Record T2 splits R4's 585 ps into 137 ps of trunk, 213 ps from the root to the taps and 235 ps below them, and none of three tree tries (best 516 ps) kept the port-register skew and clock-pin slew in bounds. The SRAM clock leads are 24 to 96 ps against the planned 50 (review row C3). At sign-off on R11 the port registers lie up to 67.7 ps from the mean at SS (198 of 2,858 over 53.6 ps; 48.5 ps at TT), and 23 clock pins have up to 107.8 ps of slew at TT against 60 ps (R4: 2 pins, 75.4 ps).
+- Size: 82,343 standard cells in R11's routed database (81,913 in R4), against the specification's corrected plan of about 79,000 and the requirement's about 50,000 (pending row `size_against_specification`).
+- B0: the ECO script's detailed route and B0's sign-off run have not been made. B0 starts from the routed ECO stage's result, which R11 did not reach, and a routed database lasts only as long as its machine, so the next session rebuilds A0 first. On R3's database the B0 scan shift simulation passes (8 chains), and the netlist four-state simulation fails on `scan_out[3:0]` for A0 and B0 alike (4,152 unknown samples), since R3's chains end on registers without reset; the flow's new chain ends fix that from the next rebuilt A0 on. On B0's RTL, coverage (99.7% of lines, 98.9% of branches) and mutants (29 of 30 and 20 of 20, the survivor `context_idle[7]` as on A0) pass in its release run; gate-level simulation ran on its synthesized netlist only, since no final B0 netlist exists.
 - Hand-off views have been built only from R3's database; B0's views have not been built.
 - A write manager holds at most 16 writes awaiting B, so full throughput needs B responses within about 16 cycles.
 - No bump plan is given for the block, so the feed points for the IR drop check are our own (specification, section Power).
@@ -159,4 +170,4 @@ A `--release` run judges every check without the pending list. The pending list 
 - A snapshot between router steps set the repair back in the trial (row 4 left 200 violations after a restart and 2 without), so a continued route that is stopped again loses the steps since its last snapshot.
 - CI does not run the flow's own timing- and routability-driven global placement, so a fault that only that mode shows (an SDC object lost to a removed buffer, an open supply on a repair buffer) is found only by `make place` or `make signoff`.
 
-Figures in this file come from commits 6a4a5aa (run R10, the rebuild on a new machine), a92fb75 (run R8 and the routing row), faea792 (trial R9), 9cd2de6 (the stepped router trial), 080155c (run R4 and its partial sign-off run), 568c8a2 (run R3 and its full sign-off run), 51aec37 (run R6), 20d00d6 (both `--release` runs, and B0's coverage and mutants), 3077152 (bench, mutants and B0 bench), eaa05ff (CI time), 1d4ad61 (the B0 ECO try on R3's database) and 6b52abb (hold cells by cause), as each row of the table says.
+Figures in this file come from commits 0b50824 (run R11, the complete route and its sign-off run), 6a4a5aa (run R10, the rebuild on a new machine), a92fb75 (run R8 and the routing row), faea792 (trial R9), 9cd2de6 (the stepped router trial), 080155c (run R4 and its partial sign-off run), 568c8a2 (run R3 and its full sign-off run), 51aec37 (run R6), 20d00d6 (both `--release` runs, and B0's coverage and mutants), 3077152 (bench, mutants and B0 bench), eaa05ff (CI time), 1d4ad61 (the B0 ECO try on R3's database) and 6b52abb (hold cells by cause), as each row of the table says.
