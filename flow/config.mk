@@ -93,7 +93,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_repair.tcl
 
 # DETAILED ROUTING
-# The router's own limit. Its first iteration took 65 to 89 minutes on 12 cores in runs R3 and R4.
+# The router's own limit. Its first iteration took 65 to 89 minutes on 12 cores in runs R3 and R4 and 36 minutes in
+# run R11, whose route ended at zero violations after nine iterations (2 h 42 min).
 export ROUTE_END_ITERATION = 64
 # The largest number of cuts that one M1 to M2 rail via keeps (split_rail_vias.tcl).
 export SPLIT_RAIL_VIA_CUTS = 64
