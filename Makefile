@@ -59,7 +59,7 @@ ci-mutants:
 ci-placed: early check-floorplan measure-placed scan-shift-placed
 
 ci-cases: four-state check-floorplan-bad four-state-bad four-state-netlist-bad measure-bad scan-shift-bad drc-summary-bad \
-  split-rail-vias split-rail-vias-bad check-guides check-guides-bad \
+  split-rail-vias split-rail-vias-bad check-guides check-guides-bad spef-filter spef-filter-bad \
   hold-causes-bad
 
 # FULL SIGN-OFF
@@ -71,7 +71,8 @@ SIGNOFF_LOG = build/signoff/$(TOP).log
 B0_SIGNOFF_LOG = build/signoff/$(TOP)_b0.log
 B0_DERIVE_LOG = build/signoff/$(TOP)_b0_derive.log
 OWN_CHECKS = scan-shift four-state four-state-netlist measure hold-causes check-floorplan scan-shift-bad four-state-bad \
-  four-state-netlist-bad measure-bad hold-causes-bad split-rail-vias split-rail-vias-bad check-guides check-guides-bad
+  four-state-netlist-bad measure-bad hold-causes-bad split-rail-vias split-rail-vias-bad check-guides check-guides-bad \
+  spef-filter spef-filter-bad
 B0_OWN_CHECKS = scan-shift-b0 four-state-b0
 STEP = $(MAKE) --no-print-directory
 

@@ -605,6 +605,10 @@ On R11 these are 47 leaf nets, most of them below the write managers' and input 
 The margins below the sign-off bars (5 ps of slew, 8.6 ps of skew) cover what R11's flow figures and sign-off's differed by (2.2 ps and 5.8 ps).
 The causes lie in the tree stage and are not removed there yet: a gate clone groups its registers by place, but one group can still span a lane's height, and why the edge lanes' gated leaves come out early has not been traced.
 
+The stage runs twice.
+The first round judges its new nets on placement estimates, and on R11 its new clock buffers' nets routed faster than estimated, so that registers behind them launched early and sign-off read up to 23.3 ps of hold misses that the round had repaired on its own figures (run R12).
+The second round repeats the same steps on the first round's result, where every net is extracted, and its result is A0's final database.
+
 Vt mix
 ------
 

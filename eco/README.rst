@@ -76,9 +76,8 @@ The tests cannot see the cycle in which a lane's 49th replay is appended, so the
 Inputs
 ======
 
-``b0-eco`` starts from the final database of the A0 eco variant and its SDC (``B0_START``, ``B0_START_SDC``) and from the A0 synthesized netlist (``B0_A0_NETLIST``).
+``b0-eco`` starts from A0's final database, the second round of the routed ECO stage (variant ``eco2``), with its SDC and SPEF (``B0_START``, ``B0_START_SDC``, ``B0_START_SPEF``), from the A0 synthesized netlist (``B0_A0_NETLIST``) and from the violation report of A0's last route (``B0_BASE_DRC``), which bounds B0's route.
 Each can be pointed at another run, for example ``make b0-eco B0_START=/path/6_final.odb B0_A0_NETLIST=/path/1_2_yosys.v``.
-``B0_ROUTE_END_ITERATION`` limits the detailed router's passes and is empty by default, so the router runs to its end.
 
 Logic patch
 ===========
@@ -109,10 +108,11 @@ Physical patch
 * A new register joins the nearest leaf net of the existing clock tree that clocks A0 registers on its own B0 clock net. The tree's cells are not touched.
 * The scan chains are traced from ``scan_in`` through the SI pins. A new register goes into the chain of the nearest register on its clock that is not a synchronizer first stage, straight after it, and takes its scan enable. The chain list of B0 is written as ``scan_chains.json`` beside the database.
 * New gates on nets that span more than 10 um take a stronger drive of their kind. The resizer is not used, because with the A0 cells dont_touch it stops on the first A0 load that it would buffer (RSZ-3006), and without that it works on every A0 endpoint.
-* Every touched net loses its wires, is routed again incrementally and then by the detailed router, and the rows are filled again.
-* The script reports the worst setup and hold slack and their totals at each corner on global-route parasitics, and the worst path through the new cells in full.
-* The script prints cells added, moved, removed and resized against the A0 database, with filler apart, and stops after writing the database if added plus moved plus removed is over 400.
-* ``B0_STOP_BEFORE_ROUTE=1`` stops before the detailed router and leaves the touched nets with global routes only. The rows are filled, the disturbance is counted and the database is written as usual. Such a database serves the logic and scan checks while the router is busy elsewhere, and is not for sign-off.
+* The script reports the worst setup and hold slack and their totals at each corner, and the worst path through the new cells in full. Nets that the ECO left as they were keep A0's extracted parasitics: the script writes a copy of A0's SPEF without the touched nets (``spef_without_nets.py``) and reads it over placement estimates, so the touched nets are judged on placement estimates.
+* Every touched net loses its wires and its old guides, and a global route of those nets alone gives them new guides, as in A0's routed ECO stage. The global router's incremental mode is not used, because a session on a routed database has no global routes of its own, and in the A0 stage it stopped the setup repair (GRT-0703).
+* The script prints cells added, moved, removed and resized against the A0 database (filler not counted) and stops if added plus moved plus removed is over 400. It writes ``7_b0_repaired.odb``.
+* The incremental detailed route runs in a session of its own with A0's route script (``flow/eco_route.tcl``): a marker pass over the die routes the nets without wires, the router's repair rows follow, and the route must end with no more violations than A0's last route. The rows are then filled, the new filler named ``B0_FILLER_``.
+* ``B0_STOP_BEFORE_ROUTE=1`` stops before the detailed route and leaves the touched nets with guides only. Such a database is not routed and not for sign-off.
 
 The result is ``6_1_fill.odb`` and ``6_1_fill.sdc`` of the variant ``b0`` in ``build/b0/flow``, on which the flow's own final report and GDS steps write ``6_final.odb`` and ``6_final.gds``.
 
@@ -123,7 +123,7 @@ The result depends only on the inputs.
 
 * Random patterns come from a fixed seed and the register, port or macro pin name, not from the order of the netlist.
 * The Python lists are sorted by name, and a tie goes to the first name. The Tcl script walks the database in its own order, which is fixed for a given start database, and its choices (site, clock leaf, chain position) keep the first of equal candidates.
-* The router and the global router run with the flow's ``OR_SEED`` and a fixed thread count (``B0_CORES``, 3).
+* The router and the global router run with the flow's ``OR_SEED`` and a fixed thread count (``B0_CORES``, the route stage's 12).
 
 Run on R3
 =========

@@ -61,13 +61,16 @@ b0-synth: b0-rtl
 
 # B0 DATABASE
 # b0_patch.py compares the A0 and B0 netlists and writes the patch, and b0_eco.tcl applies it to the routed
-# A0 database, which is the final database of the eco variant unless B0_START names another. The result is
+# A0 database, which is the final database of the eco2 variant (the second ECO round) unless B0_START names another. The result is
 # 6_1_fill.odb of the b0 variant in the B0 flow folder, and the flow's final report and GDS steps run there.
-B0_START ?= $(FLOW_WORK)/results/asap7/backstay_mmu/eco/6_final.odb
+B0_START ?= $(FLOW_WORK)/results/asap7/backstay_mmu/eco2/6_final.odb
 B0_START_SDC ?= $(basename $(B0_START)).sdc
+B0_START_SPEF ?= $(basename $(B0_START)).spef
+# Hold margin in ps on the paths through the new cells, which the ECO judges on placement estimates.
+B0_HOLD_MARGIN = 10
 B0_A0_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
 # The router's report of A0's last route, the ECO's when it ran, bounds B0's violations.
-B0_BASE_DRC ?= $(FLOW_REPORTS)/eco_route_drc.rpt
+B0_BASE_DRC ?= $(FLOW_REPORTS)/eco2_route_drc.rpt
 B0_RESULTS = $(B0_FLOW)/results/asap7/backstay_mmu/b0
 B0_LIBERTY = $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_LVT_SS_*.lib.gz))
 # The router's marker pass covers the whole die, so B0 takes the route's thread count. The count is fixed,
@@ -79,20 +82,25 @@ B0_ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -C $(FLOW_ROOT
 # b0 rebuilds A0 up to its routed ECO stage first, where the stage keys say so. b0-eco alone takes the inputs
 # as they are, which also serves for a start database of another run.
 .PHONY: b0 b0-eco
-b0: eco b0-synth
+b0: eco2 b0-synth
 	$(MAKE) --no-print-directory b0-eco
 
 b0-eco:
-	test -f $(B0_START) && test -f $(B0_START_SDC) && test -f $(B0_A0_NETLIST) && test -f $(B0_BASE_DRC)
+	test -f $(B0_START) && test -f $(B0_START_SDC) && test -f $(B0_START_SPEF) && test -f $(B0_A0_NETLIST) && test -f $(B0_BASE_DRC)
 	mkdir -p $(B0_RESULTS)
 	python3 eco/b0_patch.py --a0 $(B0_A0_NETLIST) --b0 $(B0_FLOW)/results/asap7/backstay_mmu/base/1_2_yosys.v \
 	  --liberty $(B0_LIBERTY) --out $(B0_RESULTS)/b0_patch.tcl
 	$(B0_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/b0_eco.tcl RUN_LOG_NAME_STEM=8_b0 FLOW_VARIANT=b0 \
-	  B0_START=$(abspath $(B0_START)) B0_START_SDC=$(abspath $(B0_START_SDC)) \
-	  B0_PATCH=$(B0_RESULTS)/b0_patch.tcl B0_RESULTS_DIR=$(B0_RESULTS) B0_ROUTE_END_ITERATION=$(B0_ROUTE_END_ITERATION) \
-	  B0_STOP_BEFORE_ROUTE=$(B0_STOP_BEFORE_ROUTE) B0_FLOW_SCRIPTS=$(FLOW_MK_DIR) B0_BASE_DRC=$(abspath $(B0_BASE_DRC))
-	$(B0_ORFS) FLOW_VARIANT=b0 SKIP_REPORT_METRICS=1 do-6_report
-	$(B0_ORFS) FLOW_VARIANT=b0 do-gds
+	  B0_START=$(abspath $(B0_START)) B0_START_SDC=$(abspath $(B0_START_SDC)) B0_START_SPEF=$(abspath $(B0_START_SPEF)) \
+	  B0_PATCH=$(B0_RESULTS)/b0_patch.tcl B0_RESULTS_DIR=$(B0_RESULTS) B0_FLOW_SCRIPTS=$(FLOW_MK_DIR) \
+	  B0_HOLD_MARGIN=$(B0_HOLD_MARGIN)
+	if [ "$(B0_STOP_BEFORE_ROUTE)" = 1 ]; then echo "B0 ECO: stopped before detailed routing"; else \
+	  $(B0_ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=8_b0_route FLOW_VARIANT=b0 \
+	    ECO_RESULTS_DIR=$(B0_RESULTS) ECO_ROUTE_INPUT=$(B0_RESULTS)/7_b0_repaired.odb ECO_NAME=b0 \
+	    ECO_BASE_DRC=$(abspath $(B0_BASE_DRC)) ECO_FILL_PREFIX=B0_FILLER_ && \
+	  $(B0_ORFS) FLOW_VARIANT=b0 SKIP_REPORT_METRICS=1 do-6_report && \
+	  cp $(B0_RESULTS)/6_1_fill.sdc $(B0_RESULTS)/6_final.sdc && \
+	  $(B0_ORFS) FLOW_VARIANT=b0 do-gds; fi
 
 # SCAN SHIFT AND FOUR-STATE SIMULATION OF B0
 # Both read B0's final database unless B0_CHECK_DB names another. The scan shift takes the chain list that the

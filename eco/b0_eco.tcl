@@ -59,6 +59,10 @@ proc detach {iterm} {
     $iterm disconnect
   }
 }
+# A buffer or a hold delay cell, which the flow puts on the scan paths and behind ports.
+proc is_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
 # The database keeps the brackets of hierarchical names escaped.
 proc db_name {name} {
   return [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
@@ -90,8 +94,6 @@ proc loads_of {net} {
   }]
 }
 
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_route -start_incremental
 
 # NEW NETS AND CELLS
 # A B0 cell keeps its synthesized name behind the prefix b0_, and a new register keeps its name.
@@ -137,10 +139,11 @@ proc reference_net {reference} {
       set bterm [$block findBTerm [lindex $reference 1]]
       if {$bterm eq "NULL"} { error "B0 ECO: no port [lindex $reference 1]" }
       set net [$bterm getNet]
-      # A port's own input buffer stays its only load.
+      # A port's own input buffer, and any hold cells in front of it, stay its only load.
       set loads [loads_of $net]
-      if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
-        return [[driver_of_inst [[lindex $loads 0] getInst]] getNet]
+      while {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
+        set net [[driver_of_inst [[lindex $loads 0] getInst]] getNet]
+        set loads [loads_of $net]
       }
       return $net
     }
@@ -534,7 +537,7 @@ foreach flop $patch_flops {
 }
 
 # SCAN CHAINS
-# The chains are traced from scan_in through the SI pins, passing the hold buffers on the way. A new
+# The chains are traced from scan_in through the SI pins, passing the buffers and hold delay cells on the way. A new
 # register goes into the chain of the nearest register on its clock that is not a synchronizer first stage,
 # straight after it, and takes that register's scan enable.
 proc next_in_chain {net} {
@@ -548,7 +551,7 @@ proc next_in_chain {net} {
       foreach iterm [loads_of $current] {
         set master [[$iterm getInst] getMaster]
         if {[[$iterm getMTerm] getName] eq "SI"} { return [list flop $iterm $current] }
-        if {[string match BUF* [$master getName]]} {
+        if {[is_buffer [$iterm getInst]]} {
           lappend next [[driver_of_inst [$iterm getInst]] getNet]
         }
       }
@@ -648,8 +651,6 @@ proc net_span {net} {
   if {[llength $xs] < 2} { return 0 }
   return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
-estimate_parasitics -placement
-report_worst_slack -max
 set resized_new 0
 foreach inst $new_cells {
   set master [[$inst getMaster] getName]
@@ -667,33 +668,40 @@ foreach inst $new_cells {
     }
   }
 }
-estimate_parasitics -placement
-report_worst_slack -max
 puts "B0 ECO: $resized_new new gates given a stronger drive"
 puts "B0 ECO: [legalize_new] new cells placed again after the repair"
 check_placement -verbose
-
-# GLOBAL ROUTE OF WHAT CHANGED
 global_connect
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_b0.rpt
 
-# TOUCHED NETS
-# Global routing has dropped the wires of the nets that it rerouted, and every other touched net loses its
-# wires here, so that the detailed router routes them again.
-set wires_removed 0
-foreach name [lsort [dict keys $touched]] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr wires_removed
+# PARASITICS
+# A0's extracted parasitics on every net that the ECO left as it was, placement estimates on the touched nets:
+# the estimates are made for every net first, and a copy of A0's SPEF without the touched nets then replaces them
+# on the rest. The touched nets include every net whose pins changed, so no A0 network stands on a changed net.
+set script_dir [file dirname [info script]]
+proc load_parasitics {} {
+  global touched results script_dir
+  set touched_file [file join $results touched_nets.txt]
+  set stream [open $touched_file w]
+  puts $stream [join [lsort [dict keys $touched]] "\n"]
+  close $stream
+  exec python3 [file join $script_dir spef_without_nets.py] --spef $::env(B0_START_SPEF) \
+    --nets $touched_file --out [file join $results a0_untouched.spef] >@ stdout
+  estimate_parasitics -placement
+  # Coupling capacitors of A0's SPEF that name a removed net or cell draw a warning each (STA-1650, STA-1648).
+  suppress_message STA 1650
+  suppress_message STA 1648
+  foreach scene [sta::scenes] {
+    read_spef -corner $scene [file join $results a0_untouched.spef]
   }
+  unsuppress_message STA 1650
+  unsuppress_message STA 1648
+  file delete [file join $results a0_untouched.spef]
 }
-puts "B0 ECO: [dict size $touched] nets touched, $wires_removed wires removed"
+load_parasitics
 
 # TIMING OF THE PATCH
-# Global-route parasitics. The paths through the new cells are reported by themselves, the worst in full.
-estimate_parasitics -global_routing
-timing_report "global route"
+# The paths through the new cells are reported by themselves, the worst in full.
+timing_report "A0 extraction and placement estimates on touched nets"
 set pins [lmap iterm [concat {*}[lmap inst $new_cells {$inst getITerms}]] {
   if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
   sta::find_pin [$iterm getName]
@@ -702,67 +710,107 @@ report_checks -through $pins -path_delay max -group_path_count 5 -format end
 report_checks -through $pins -path_delay min -group_path_count 5 -format end
 report_checks -through $pins -path_delay max -fields {slew capacitance fanout} -digits 1
 
-# INCREMENTAL DETAILED ROUTE
-# The router runs in steps, as in the routed ECO of A0: its marker pass routes the nets without wires and records
-# the violations, and repair steps follow from the fourth row of its schedule, each visiting only the windows that
-# hold violations. The route stops at zero violations, or once it is at or below A0's count and has not improved
-# for four steps that the router did not skip. B0_ROUTE_END_ITERATION caps the rows.
-source [file join $::env(B0_FLOW_SCRIPTS) route_steps.tcl]
-set stream [open $::env(B0_BASE_DRC)]
-set violations_before [regexp -all {violation type:} [read $stream]]
-close $stream
-set route_args [list -single_step_dr -output_drc $::env(REPORTS_DIR)/b0_route_drc.rpt -or_seed $::env(OR_SEED) \
-  -verbose 1]
-set route_log $::env(REPORTS_DIR)/b0_route.log
-set step_log $::env(REPORTS_DIR)/b0_route_step.log
-set last_row [expr {[llength $schedule] - 1}]
-if {[info exists ::env(B0_ROUTE_END_ITERATION)] && $::env(B0_ROUTE_END_ITERATION) ne ""} {
-  set last_row [expr {min($last_row, $::env(B0_ROUTE_END_ITERATION))}]
-}
+# TIMING REPAIR OF THE NEW PATHS
+# The resizer is not used for setup here. With every A0 cell dont_touch and only sizing and Vt moves allowed, its
+# first pass on run R12's database took the worst slack from -11.18 to -102.94 ps before any move, as it estimated
+# nets again that the SPEF had given, and it ended at -85.03 ps. Setup through the new cells rests on the sizing by
+# span above and is judged on the routed database.
+set_dont_use $::env(DONT_USE_CELLS)
 
-# B0_STOP_BEFORE_ROUTE = 1 leaves the touched nets with their global routes only, which serves the logic and
-# scan checks while the router is busy elsewhere. Such a database is not routed and not for sign-off.
-if {[info exists ::env(B0_STOP_BEFORE_ROUTE)] && $::env(B0_STOP_BEFORE_ROUTE) eq "1"} {
-  puts "B0 ECO: stopped before detailed routing, the touched nets are not routed"
-} else {
-  file delete -force $route_log
-  router [concat detailed_route $route_args]
-  route_step $marker_pass
-  puts "B0 ECO route: [detailed_route_num_drvs] violations after the marker pass, $violations_before in A0"
-  set best [detailed_route_num_drvs]
-  set stale 0
-  for {set row 3} {$row <= $last_row && [detailed_route_num_drvs] > 0} {incr row} {
-    set text [route_step [lindex $schedule $row]]
-    set violations [detailed_route_num_drvs]
-    if {[string match *DRT-0200* $text]} {
+# Hold: an endpoint whose shortest path passes a new cell and misses the hold margin at any corner gets an RVT
+# delay cell in front of it, chosen by the shortfall, as long as its setup slack stays above the setup margin.
+# The flow's hold repair is not used, since it works on every A0 endpoint as well.
+# Up to four rounds, each judged on fresh parasitics. The cells are new cells and count in the disturbance.
+proc new_output_pins {} {
+  global new_cells
+  return [lmap iterm [concat {*}[lmap inst $new_cells {$inst getITerms}]] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    sta::find_pin [$iterm getName]
+  }]
+}
+proc path_slack {pin kind} {
+  set paths [find_timing_paths -to $pin -path_delay $kind -group_path_count 1]
+  if {![llength $paths]} { return 1e9 }
+  return [expr {[get_property [lindex $paths 0] slack] * 1.0}]
+}
+set hold_cells 0
+# B0_HOLD_MARGIN is wider than the A0 stage's, since the new nets are judged on placement estimates.
+set hold_margin $::env(B0_HOLD_MARGIN)
+for {set round 0} {$round < 4} {incr round} {
+  set ends [find_timing_paths -through [new_output_pins] -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max $hold_margin]
+  # Every figure is read before the first edit, since an edit leaves the path objects stale.
+  set misses {}
+  foreach end $ends {
+    set pin [get_property $end endpoint]
+    set shortfall [expr {$hold_margin - [get_property $end slack]}]
+    if {$shortfall <= 0} continue
+    lappend misses [list $pin [get_full_name $pin] $shortfall]
+  }
+  set misses [lmap miss $misses {
+    lassign $miss pin pin_name shortfall
+    list $pin $pin_name $shortfall [path_slack $pin max] [sta::sta_to_db_pin $pin]
+  }]
+  set inserted 0
+  foreach miss $misses {
+    lassign $miss pin pin_name shortfall setup iterm
+    set cell [expr {$shortfall > 30 ? "HB4xp67" : $shortfall > 20 ? "HB3xp67" : $shortfall > 10 ? "HB2xp67" : "HB1xp67"}]
+    # The cell's delay at the slow corner is about three times its delay at the fast one.
+    if {$setup < $::env(ECO_SETUP_MARGIN) + 3 * $shortfall} {
+      puts [format "B0 ECO hold: %s short by %.2f ps, left as it is: setup slack %.2f ps" $pin_name $shortfall $setup]
       continue
     }
-    if {$violations < $best} {
-      set best $violations
-      set stale 0
-    } elseif {[incr stale] >= 4 && $violations <= $violations_before} {
-      break
-    }
+    set old_net [$iterm getNet]
+    # The cell is made and wired in the database, as the patch's cells are (insert_buffer stopped the session
+    # with a segmentation fault here), and aimed at the endpoint's cell.
+    incr hold_cells
+    set inst [create_cell b0_hold_$hold_cells ${cell}_ASAP7_75t_R]
+    set net [new_net hold_net_$hold_cells]
+    attach $iterm $net
+    attach [$inst findITerm Y] $net
+    attach [$inst findITerm A] $old_net
+    dict set targets [$inst getName] [center_of [$iterm getInst]]
+    puts [format "B0 ECO hold: %s short by %.2f ps, setup slack %.2f ps: %s" $pin_name $shortfall $setup $cell]
+    incr inserted
   }
-  drt::step_end
-  set violations [detailed_route_num_drvs]
-  puts "B0 ECO route: $violations violations, $violations_before in A0"
-  if {$violations > $violations_before} {
-    error "B0 ECO: the route left $violations violations, more than A0's $violations_before"
-  }
-  if {![design_is_routed]} {
-    error "B0 ECO: the route left nets unrouted"
-  }
+  if {!$inserted} break
+  puts "B0 ECO: [legalize_new] new cells placed again after hold round $round"
+  global_connect
+  load_parasitics
 }
+puts "B0 ECO: $hold_cells hold delay cells"
+check_placement -verbose
+timing_report "after the repair of the new paths"
+report_checks -through [new_output_pins] -path_delay max -group_path_count 5 -format end
+report_checks -through [new_output_pins] -path_delay min -group_path_count 5 -format end
 
-# FILL
-filler_placement -prefix B0_FILLER_ $::env(FILL_CELLS)
-global_connect
-check_placement
+# GLOBAL ROUTE OF THE TOUCHED NETS
+# Every touched net loses its wires and its old guides, and a global route of those nets alone gives the router
+# its guides, as in the routed ECO of A0 (eco.tcl). The global router's incremental mode is not used: a session
+# on the routed database has no global routes of its own.
+set wires_removed 0
+set touched_nets {}
+foreach name [lsort [dict keys $touched]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr wires_removed
+  }
+  $net clearGuides
+  grt::add_net_to_route $net
+  lappend touched_nets $net
+}
+puts "B0 ECO: [dict size $touched] nets touched, $wires_removed wires removed"
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source [file join $::env(B0_FLOW_SCRIPTS) grt_layers.tcl]
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_b0.rpt -verbose
+source [file join $::env(B0_FLOW_SCRIPTS) route_steps.tcl]
+check_guides
 
 # DISTURBANCE
-# Cells added, moved and removed against the A0 database. Filler is counted apart, since only the sites
-# around the new cells were emptied and filled again.
+# Cells added, moved and removed against the A0 database. Filler is not counted: only the filler under the new
+# cells was taken out here, and the route session fills the gaps again after the route.
 set added 0
 set moved 0
 set resized 0
@@ -794,11 +842,14 @@ dict for {name state} $start_state {
 }
 set disturbance [expr {$added + $moved}]
 puts "B0 ECO: cells added $added, moved $moved, removed $removed_cells, resized $resized"
-puts "B0 ECO: filler taken out $fillers_removed, put in $fillers_added"
+puts "B0 ECO: filler taken out $fillers_removed"
 puts "B0 ECO: disturbance (added plus moved) $disturbance, with removed cells [expr {$disturbance + $removed_cells}], limit 400"
 
-orfs_write_db $results/6_1_fill.odb
-write_sdc -no_timestamp $results/6_1_fill.sdc
 if {$disturbance + $removed_cells > 400} {
   error "B0 ECO: the disturbance is over 400"
 }
+
+# The incremental detailed route runs in a session of its own (flow/eco_route.tcl), as in the routed ECO of A0,
+# so that the router has the machine's memory. It reads this database and writes 6_1_fill.odb of the b0 variant.
+orfs_write_db $results/7_b0_repaired.odb
+write_sdc -no_timestamp $results/7_b0_repaired.sdc

@@ -4,6 +4,12 @@
 # session of its own, without the timing data. The fixes follow the order of the reference document on timing ECO
 # fixes (section on the recommended order): design rules with the clock nets first, then setup, then hold.
 source $::env(SCRIPTS_DIR)/load.tcl
+# ECO_SOURCE_DIR names the results folder whose final database, SPEF and SDC the round starts from: the base flow's
+# for the first round, the first round's for the second. ECO_NAME prefixes the round's reports.
+if {[info exists ::env(ECO_SOURCE_DIR)] && $::env(ECO_SOURCE_DIR) ne ""} {
+  set ::env(RESULTS_DIR) $::env(ECO_SOURCE_DIR)
+}
+set ::eco_name [expr {[info exists ::env(ECO_NAME)] && $::env(ECO_NAME) ne "" ? $::env(ECO_NAME) : "eco"}]
 load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
 set_thread_count $::env(NUM_CORES)
@@ -149,7 +155,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source [file join [file dirname [info script]] grt_layers.tcl]
 # The global route sees only these nets, not the wires of the others, so its congestion report shows only their
 # demand; the router's repair rows do not follow guides.
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt -verbose
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_${::eco_name}.rpt -verbose
 source [file join [file dirname [info script]] route_steps.tcl]
 check_guides
 eco_report "after repair, placement estimates on touched nets"

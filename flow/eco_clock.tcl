@@ -237,7 +237,7 @@ proc eco_clock_nets {slew_target skew_target distance} {
 
 # Data pins within margin percent of their slew limit get a buffer in front of them, grouped by place.
 proc eco_split_slow_loads {margin distance} {
-  set file [file join $::env(REPORTS_DIR) eco_slew_pins.rpt]
+  set file [file join $::env(REPORTS_DIR) ${::eco_name}_slew_pins.rpt]
   set limit_ps [expr {$::env(ECO_DATA_SLEW_LIMIT) * (1.0 - $margin / 100.0)}]
   set_max_transition $limit_ps [current_design]
   report_check_types -max_slew -violators > $file

@@ -4,7 +4,11 @@
 # variant, which the flow's final report and GDS steps then take.
 source $::env(SCRIPTS_DIR)/util.tcl
 set eco_dir $::env(ECO_RESULTS_DIR)
-read_db $eco_dir/7_1_eco_repaired.odb
+# ECO_ROUTE_INPUT names the repaired database (the B0 ECO writes its own), with its SDC beside it, and
+# ECO_FILL_PREFIX the names of the new filler, which must not meet names that the database keeps.
+set route_input [expr {[env_var_exists_and_non_empty ECO_ROUTE_INPUT] ? $::env(ECO_ROUTE_INPUT) : "$eco_dir/7_1_eco_repaired.odb"}]
+set fill_prefix [expr {[env_var_exists_and_non_empty ECO_FILL_PREFIX] ? $::env(ECO_FILL_PREFIX) : "FILLER_"}]
+read_db $route_input
 set_thread_count $::env(NUM_CORES)
 
 # Every net that lost its wires must have global-route guides from eco.tcl's global route of those nets, or the
@@ -18,13 +22,16 @@ check_guides
 # three rows are left out, because they take up every wire in a window. The route stops at zero violations, or once
 # it is at or below the base route's count and has not improved for ECO_ROUTE_PATIENCE steps that the router did
 # not skip.
-set stream [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+# ECO_BASE_DRC is the base route's violation report, which bounds every round; ECO_NAME prefixes the reports.
+set eco_name [expr {[env_var_exists_and_non_empty ECO_NAME] ? $::env(ECO_NAME) : "eco"}]
+set base_drc [expr {[env_var_exists_and_non_empty ECO_BASE_DRC] ? $::env(ECO_BASE_DRC) : "$::env(REPORTS_DIR)/5_route_drc.rpt"}]
+set stream [open $base_drc]
 set violations_before [regexp -all {violation type:} [read $stream]]
 close $stream
-set route_args [list -single_step_dr -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -or_seed $::env(OR_SEED) \
+set route_args [list -single_step_dr -output_drc $::env(REPORTS_DIR)/${eco_name}_route_drc.rpt -or_seed $::env(OR_SEED) \
   -verbose 1]
-set route_log $::env(REPORTS_DIR)/eco_route.log
-set step_log $::env(REPORTS_DIR)/eco_route_step.log
+set route_log $::env(REPORTS_DIR)/${eco_name}_route.log
+set step_log $::env(REPORTS_DIR)/${eco_name}_route_step.log
 file delete -force $route_log
 router [concat detailed_route $route_args]
 route_step $marker_pass
@@ -57,9 +64,9 @@ if {![design_is_routed]} {
 }
 
 # FILL AND SUPPLY
-filler_placement $::env(FILL_CELLS)
+filler_placement -prefix $fill_prefix $::env(FILL_CELLS)
 global_connect
 check_placement
 
 orfs_write_db $eco_dir/6_1_fill.odb
-file copy -force $eco_dir/7_1_eco_repaired.sdc $eco_dir/6_1_fill.sdc
+file copy -force [file rootname $route_input].sdc $eco_dir/6_1_fill.sdc

@@ -104,9 +104,26 @@ FLOW_ECO = run RUN_SCRIPT=$(FLOW_MK_DIR)/eco.tcl RUN_LOG_NAME_STEM=7_1_eco NUM_C
   cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 $(eval $(call flow_stage,eco,final,$(FLOW_ECO),7_))
 
+# SECOND ROUND
+# The same two scripts on the first round's final database, where every net has extracted parasitics: the first
+# round judges its new nets on placement estimates, and run R12's new clock buffers routed faster than estimated,
+# which left hold misses of up to 23 ps at sign-off. The base route's violation count bounds this round too. The
+# result is 6_1_fill.odb of the eco2 variant, whose final report and GDS steps the flow runs, and which sign-off
+# and the B0 ECO read.
+ECO2_RESULTS = $(FLOW_WORK)/results/asap7/backstay_mmu/eco2
+FLOW_ECO2 = run RUN_SCRIPT=$(FLOW_MK_DIR)/eco.tcl RUN_LOG_NAME_STEM=7_3_eco2 NUM_CORES=$(ROUTE_CORES) \
+  ECO_SOURCE_DIR=$(ECO_RESULTS) ECO_RESULTS_DIR=$(ECO2_RESULTS) ECO_NAME=eco2 && \
+  $(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=7_4_eco2_route NUM_CORES=$(ROUTE_CORES) \
+  ECO_RESULTS_DIR=$(ECO2_RESULTS) ECO_NAME=eco2 ECO_BASE_DRC=$(FLOW_REPORTS)/5_route_drc.rpt && \
+  $(ORFS) FLOW_VARIANT=eco2 SKIP_REPORT_METRICS=1 do-6_report && \
+  cp $(ECO2_RESULTS)/6_1_fill.sdc $(ECO2_RESULTS)/6_final.sdc
+$(eval $(call flow_stage,eco2,eco,$(FLOW_ECO2),7_))
+# A0's final database, SPEF, SDC and GDS: the second round's.
+A0_FINAL = $(ECO2_RESULTS)
+
 .PHONY: gds
-gds: eco
-	$(ORFS) FLOW_VARIANT=eco do-gds
+gds: eco2
+	$(ORFS) FLOW_VARIANT=eco2 do-gds
 
 # PICTURES
 FLOW_PICTURES_DB ?= $(PLACED_ODB)

@@ -1,14 +1,14 @@
 # OWN CHECKS BESIDE SIGN-OFF
 # Each check runs on the final database of the routed ECO unless CHECK_DB names another one.
-CHECK_DB ?= $(ECO_RESULTS)/6_final.odb
-CHECK_SPEF ?= $(ECO_RESULTS)/6_final.spef
+CHECK_DB ?= $(A0_FINAL)/6_final.odb
+CHECK_SPEF ?= $(A0_FINAL)/6_final.spef
 CHECK_WORK = $(FLOW_WORK)/checks
 CHECK_LIBS = $(shell $(MAKE) --no-print-directory -s -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefile $(FLOW_VARIABLES) \
   print-SLOW_LIB_FILES 2>/dev/null | sed -n 's/^SLOW_LIB_FILES: //p')
 CHECK_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(filter %_1x_220121a.lef,$(FLOW_LEFS))
 
 .PHONY: scan-shift scan-shift-placed four-state four-state-netlist measure measure-cts measure-placed
-scan-shift: eco
+scan-shift: eco2
 	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/scan_shift.py --odb $(CHECK_DB) --chains $(FLOW_RESULTS)/scan_chains.json \
 	  --work $(CHECK_WORK)/scan_shift
 
@@ -21,11 +21,11 @@ four-state:
 
 # The same simulation on the netlist of the database, with the kit's cell models. On the netlist, scan_out follows
 # the last flop of its chain rather than a tie.
-four-state-netlist: eco
+four-state-netlist: eco2
 	FLOW_HOME=$(FLOW_HOME) $(FLOW_PYTHON) $(FLOW_ROOT)/scripts/four_state.py --odb $(CHECK_DB) \
 	  --work $(CHECK_WORK)/four_state_netlist --timeout 1800
 
-measure: eco
+measure: eco2
 	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/measure.py $(CHECK_DB) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --lib $(CHECK_LIBS)
 
 measure-cts: cts
@@ -143,3 +143,18 @@ check-guides:
 
 check-guides-bad:
 	$(call check_fails,check_guides_bad,CASE_GUIDE=0 $(GUIDE_CASE),$(CHECK_GUIDES_BAD_FAULT))
+
+# spef_without_nets.py (the B0 ECO's copy of A0's SPEF without the touched nets) on a two-net case: it must keep
+# one net and leave out the other, whose name has escaped brackets, and stop on a net without its *END.
+SPEF_FILTER = $(FLOW_PYTHON) $(FLOW_ROOT)/eco/spef_without_nets.py --nets $(FLOW_ROOT)/tests/cases/spef_drop_list.txt
+SPEF_FILTER_BAD_FAULT = spef_without_nets: the net g_lane[0].dropped_net has no *END
+
+.PHONY: spef-filter spef-filter-bad
+spef-filter:
+	@mkdir -p $(CHECK_WORK)
+	@$(SPEF_FILTER) --spef $(FLOW_ROOT)/tests/cases/spef_two_nets.spef --out $(CHECK_WORK)/spef_filter.spef
+	@grep -q '^\*D_NET \*1 ' $(CHECK_WORK)/spef_filter.spef && ! grep -q '^\*D_NET \*2 ' $(CHECK_WORK)/spef_filter.spef || \
+	  { echo "spef_without_nets: the case's nets were not kept and left out as listed"; exit 1; }
+
+spef-filter-bad:
+	$(call check_fails,spef_filter_bad,$(SPEF_FILTER) --spef $(FLOW_ROOT)/tests/cases/spef_unended_net.spef --out $(CHECK_WORK)/spef_filter_bad.spef,$(SPEF_FILTER_BAD_FAULT))

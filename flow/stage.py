@@ -37,6 +37,9 @@ STAGES = {
     "eco": {"after": "final", "sections": ["ROUTED ECO"],
             "files": ["flow/eco.tcl", "flow/eco_clock.tcl", "flow/eco_route.tcl", "flow/route_steps.tcl", "flow/grt_layers.tcl", "flow/layer_rc.tcl", "flow/final_timing.tcl", "flow/clock_taps.tcl", "flow/clock_report.tcl"],
             "result": "../eco/6_final.odb"},
+    "eco2": {"after": "eco", "sections": ["ROUTED ECO"],
+             "files": ["flow/eco.tcl", "flow/eco_clock.tcl", "flow/eco_route.tcl", "flow/route_steps.tcl", "flow/grt_layers.tcl", "flow/layer_rc.tcl", "flow/final_timing.tcl", "flow/clock_taps.tcl", "flow/clock_report.tcl"],
+             "result": "../eco2/6_final.odb"},
 }
 
 

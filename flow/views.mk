@@ -3,8 +3,8 @@
 # Other revisions take VIEWS_ODB, VIEWS_GDS and VIEWS_DIR on the command line.
 # B0_RESULTS is the folder that make b0 writes, set in eco/b0.mk.
 VIEWS_ROOT = $(FLOW_ROOT)/build/views
-A0_ODB ?= $(ECO_RESULTS)/6_final.odb
-A0_GDS ?= $(ECO_RESULTS)/6_final.gds
+A0_ODB ?= $(A0_FINAL)/6_final.odb
+A0_GDS ?= $(A0_FINAL)/6_final.gds
 B0_ODB ?= $(B0_RESULTS)/6_final.odb
 B0_GDS ?= $(B0_RESULTS)/6_final.gds
 
