@@ -107,7 +107,9 @@ Physical patch
 * The cells are not held in the bank channels (the gaps between the two L2 ways of a bank). A0 placed each bank's arbiter registers and the root of its write-data buffer tree well away from the channel, about x = 175 to 210 um for bank 0 against a channel at 69 to 86 um, so the new logic sits beside them instead.
 * A new register joins the nearest leaf net of the existing clock tree that clocks A0 registers on its own B0 clock net. The tree's cells are not touched.
 * The scan chains are traced from ``scan_in`` through the SI pins. A new register goes into the chain of the nearest register on its clock that is not a synchronizer first stage, straight after it, and takes its scan enable. The chain list of B0 is written as ``scan_chains.json`` beside the database.
-* New gates on nets that span more than 10 um take a stronger drive of their kind. The resizer is not used, because with the A0 cells dont_touch it stops on the first A0 load that it would buffer (RSZ-3006), and without that it works on every A0 endpoint.
+* Each new gate takes the smallest drive of its kind, not below the synthesized one, that carries its load at no more than 4 fF a unit of drive, the load being its loads' input capacitance and 0.15 fF for each um of the net's span. An earlier rule gave every net over 10 um the strongest drive, and on run R12's database its INVx8s (4.4 fF of input each) slowed the A0 gates in front of them: setup through the new cells -11.18 ps at SS on placement estimates, +22.43 ps with the load rule.
+* The resizer is not used. With the A0 cells dont_touch it stops on the first A0 load that it would buffer (RSZ-3006), and without that it works on every A0 endpoint. With A0 dont_touch and only sizing and Vt moves, its setup repair on R12's database took the worst slack from -11.18 to -102.94 ps before its first move, as it estimated again nets that the SPEF had given, and ended at -85.03 ps.
+* An endpoint whose shortest path passes a new cell and misses 10 ps of hold (``B0_HOLD_MARGIN``) at either flow corner gets an RVT delay cell in front of it, sized by the shortfall, if its setup slack exceeds the setup margin and three times the shortfall. Up to four rounds, each on fresh parasitics. On R12's database: 11 delay cells, and the worst hold through the new cells from -25.59 ps (a scan path from a new register) to +10.23 ps at FF.
 * The script reports the worst setup and hold slack and their totals at each corner, and the worst path through the new cells in full. Nets that the ECO left as they were keep A0's extracted parasitics: the script writes a copy of A0's SPEF without the touched nets (``spef_without_nets.py``) and reads it over placement estimates, so the touched nets are judged on placement estimates.
 * Every touched net loses its wires and its old guides, and a global route of those nets alone gives them new guides, as in A0's routed ECO stage. The global router's incremental mode is not used, because a session on a routed database has no global routes of its own, and in the A0 stage it stopped the setup repair (GRT-0703).
 * The script prints cells added, moved, removed and resized against the A0 database (filler not counted) and stops if added plus moved plus removed is over 400. It writes ``7_b0_repaired.odb``.

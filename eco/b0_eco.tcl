@@ -636,10 +636,14 @@ puts $stream "  \"chains\": \[\n[join $report ",\n"]\n  \]\n\}"
 close $stream
 
 # TIMING REPAIR OF THE PATCH
-# A new gate whose net spans more than 10 um takes the strongest drive of its kind up to x4 (INV and BUF up to
-# x8). The new logic reaches lane and bank registers across the die, and the gate sizes of the synthesized
-# netlist assume short wires. The resizer is not used here: with the A0 cells dont_touch
-# its buffering stops on the first A0 load (RSZ-3006), and without that it works on every A0 endpoint.
+# A new gate takes the smallest drive of its kind, not below the synthesized one, that carries its load at no more
+# than 4 fF for each unit of drive (INV and BUF up to x8, other kinds up to x4). The load is the input capacitance
+# of the pins on its net (slow-corner Liberty) and 0.15 fF for each um of the net's span. The new logic reaches
+# lane and bank registers across the die, and the synthesized sizes assume short wires. The first version took
+# the strongest drive for every net over 10 um, and on run R12's database its INVx8s, at 4.4 fF of input each
+# against 0.6 fF for INVx1, slowed the A0 gates in front of them (an AND4x1 at 94 ps into 4.9 fF). The sizing
+# runs three times, since a load may itself be resized. The resizer is not used here: with the A0 cells
+# dont_touch its buffering stops on the first A0 load (RSZ-3006), and without that it works on every A0 endpoint.
 proc net_span {net} {
   set xs {}
   set ys {}
@@ -651,24 +655,52 @@ proc net_span {net} {
   if {[llength $xs] < 2} { return 0 }
   return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
-set resized_new 0
-foreach inst $new_cells {
-  set master [[$inst getMaster] getName]
-  if {![regexp {^([A-Z0-9]+)x([0-9]+)(f?)_(ASAP7_75t_\w+)$} $master -> kind size fast flavour] || [string match SDF* $kind]} continue
-  set output [driver_of_inst $inst]
-  if {[$output getNet] eq "NULL" || [net_span [$output getNet]] < 10000} continue
-  set sizes [expr {$kind in {INV BUF} ? {8 6 5 4 3 2} : {4 3 2}}]
-  foreach candidate $sizes {
-    if {$candidate <= $size} break
-    set stronger [[ord::get_db] findMaster ${kind}x${candidate}${fast}_$flavour]
-    if {$stronger ne "NULL"} {
-      $inst swapMaster $stronger
-      incr resized_new
-      break
+set pin_caps {}
+proc pin_cap {iterm} {
+  global pin_caps
+  set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+  if {![dict exists $pin_caps $key]} {
+    set cap 0.0
+    set pins [get_lib_pins -quiet */$key]
+    if {[llength $pins]} { set cap [get_property [lindex $pins 0] capacitance] }
+    dict set pin_caps $key $cap
+  }
+  return [dict get $pin_caps $key]
+}
+proc net_load {net} {
+  set load [expr {[net_span $net] / 1000.0 * 0.15}]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { set load [expr {$load + [pin_cap $iterm]}] }
+  }
+  return $load
+}
+set synthesized_size {}
+set resized_new {}
+for {set pass 0} {$pass < 3} {incr pass} {
+  foreach inst $new_cells {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^([A-Z0-9]+)x([0-9]+)(f?)_(ASAP7_75t_\w+)$} $master -> kind size fast flavour] || [string match SDF* $kind]} continue
+    if {![dict exists $synthesized_size [$inst getName]]} { dict set synthesized_size [$inst getName] $size }
+    set floor [dict get $synthesized_size [$inst getName]]
+    set output [driver_of_inst $inst]
+    if {[$output getNet] eq "NULL"} continue
+    set load [net_load [$output getNet]]
+    set sizes [expr {$kind in {INV BUF} ? {1 2 3 4 5 6 8} : {1 2 3 4}}]
+    set chosen ""
+    foreach candidate $sizes {
+      if {$candidate < $floor} continue
+      if {[[ord::get_db] findMaster ${kind}x${candidate}${fast}_$flavour] eq "NULL"} continue
+      set chosen $candidate
+      if {$load <= 4.0 * $candidate} break
     }
+    if {$chosen ne "" && $chosen != $size} {
+      $inst swapMaster [[ord::get_db] findMaster ${kind}x${chosen}${fast}_$flavour]
+    }
+    if {$chosen ne "" && $chosen != $floor} { dict set resized_new [$inst getName] 1 } else { dict unset resized_new [$inst getName] }
   }
 }
-puts "B0 ECO: $resized_new new gates given a stronger drive"
+set resized_new [dict size $resized_new]
+puts "B0 ECO: $resized_new new gates given another drive than synthesized"
 puts "B0 ECO: [legalize_new] new cells placed again after the repair"
 check_placement -verbose
 global_connect
