@@ -128,3 +128,23 @@ four-state-b0:
 	sed -E 's/^( *)output /\1output logic /' $(B0_FOUR_STATE)/netlist.v | cat $(B0_FOUR_STATE)/cells.v - > $(B0_FOUR_STATE)/backstay_mmu_b0.v
 	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/four_state.py --replace $(B0_FOUR_STATE)/backstay_mmu_b0.v \
 	  --work $(B0_FOUR_STATE) --timeout 1800
+
+# REPRODUCTION
+# Compares two B0 results, B0_COMPARE_A and B0_COMPARE_B (databases, or DEF files), by their DEF: netlist,
+# placement and routed wires, with the DEF's comment and date lines left out. The B0 results of two A0 databases
+# built from one commit must be the same. Fails on any difference, and prints the count of differing lines.
+B0_COMPARE_WORK = $(B0_FLOW)/compare
+B0_COMPARE_DEF = if [ "$${1%.odb}" != "$$1" ]; then printf 'read_db %s\nwrite_def %s\n' "$$1" "$$2.def" > "$$2.tcl" && \
+  openroad -no_init -no_splash -threads 1 -exit "$$2.tcl" > "$$2.log" 2>&1; else cp "$$1" "$$2.def"; fi
+B0_COMPARE = ( mkdir -p $(B0_COMPARE_WORK) && test -f "$(1)" && test -f "$(2)" && \
+  set -- "$(1)" $(B0_COMPARE_WORK)/a && { $(B0_COMPARE_DEF); } && set -- "$(2)" $(B0_COMPARE_WORK)/b && { $(B0_COMPARE_DEF); } && \
+  differing=$$(diff <(grep -v '^\#\|^DATE' $(B0_COMPARE_WORK)/a.def) <(grep -v '^\#\|^DATE' $(B0_COMPARE_WORK)/b.def) | grep -c '^[<>]'); \
+  echo "b0-compare: $$differing differing DEF lines"; [ "$$differing" -eq 0 ] )
+
+.PHONY: b0-compare b0-compare-bad
+b0-compare:
+	@$(call B0_COMPARE,$(B0_COMPARE_A),$(B0_COMPARE_B))
+
+# Two different placements must not compare equal.
+b0-compare-bad:
+	$(call check_fails,b0_compare_bad,$(call B0_COMPARE,$(CURDIR)/tests/cases/macro_r180.def,$(CURDIR)/tests/cases/measure_square.def),differing DEF lines)
