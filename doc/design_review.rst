@@ -152,3 +152,40 @@ E16    the new buffer's name check is a prefix match        minor     an exact m
 
 The reviewer also checked and found sound the units (ps, fF, um against database units), the port-register set (2,858 registers, as sign-off counts), the plain-name lookup of the slew report, the order of the fixes against the reference document on timing ECO fixes (section on the recommended order), the touched-net signatures, the locking around legalization, the repeatability at a fixed thread count, the route loop's rows and stop rules, and the spec's figures against R12's log.
 It asked whether the routed ECO falls under the requirement's limit of 400 disturbed instances; that limit belongs to the functional ECO that derives B0 (specification, section ECO B0), and the routed ECO is a stage of A0's implementation.
+
+B0 ECO on a routed start
+------------------------
+
+The B0 ECO as changed for a routed A0 database (``eco/b0_eco.tcl``, ``eco/b0.mk``, ``eco/spef_without_nets.py``, ``flow/eco_route.tcl``, ``flow/route_steps.tcl``, ``eco/README.rst``) was reviewed by a reviewer who had no part in it, with the requirements and the specification's section ECO B0. It read the scripts only, ran nothing, and did not read ``b0_patch.py`` in full, the RTL and testbench patches, or any run record.
+Rows F1 to F8 are its findings.
+
+=====  ===================================================  ========  ===============================================  ==============================
+row    failing case                                         severity  fix                                              covered by
+=====  ===================================================  ========  ===============================================  ==============================
+F1     a hold delay cell is sized by the shortfall at FF    serious   setup must exceed the margin plus the larger of  B0 try 4 (on R12)
+       and may break setup at SS, which nothing judges                40 ps and three times the shortfall, and setup
+       again                                                          at every repaired endpoint is judged after each
+                                                                      round, the script stopping below the margin
+F2     the hold fix sees only paths through new cells,      serious   the new registers' D and SI pins are endpoints   B0 try 4 (on R12)
+       not the scan path from an A0 register into a new               too, and the registers on the clock leaves that
+       register's SI or the A0 registers on a leaf that               took a new register at the A0 stage's margin;
+       took a new sink; that leaf's clock-pin slew is not             open: the leaves' clock-pin slew is left to
+       reported                                                       sign-off
+F3     a stale routed B0 survives a stopped or failed       moderate  b0-eco deletes the repaired, filled and final    reasoning only
+       run and the B0 checks read it                                  databases first
+F4     a touched net whose name the SPEF spells             moderate  the filter lists the named nets it did not       B0 try 4 (on R12)
+       otherwise keeps A0's parasitics on changed pins,               find, and the script stops on one that still
+       unseen                                                         has A0's wires
+F5     a cut net's A0 driver cloned by A0's repair keeps    moderate  open: the sign-off check equiv proves B0's       sign-off equiv on B0
+       the A0 function on the clone's loads                           final netlist against the B0 RTL
+F6     an SRAM load pulls a new cell's aim to the macro's   minor     open                                             reasoning only
+       centre, not its pins
+F7     each placement pass puts the new cells in name       minor     cells go in the order of their creation,         B0 try 4 (on R12)
+       order, so a hold cell can take a new register's                registers first
+       place after its clock leaf and chain position were
+       chosen
+F8     unused code and stale comments; the route bound      minor     removed and corrected; the bound stays a count   reasoning only
+       compares counts only                                           (A0's route ends at zero, so B0's must too)
+=====  ===================================================  ========  ===============================================  ==============================
+
+The reviewer also checked and found sound the marking of touched nets in every edit, the disturbance count (ties and hold cells counted, removed cells included, the limit judged before the database is written), the filler names, the scan stitching and its length check, the legalizer's site grid and orientation, the failure paths of the make recipes, the route's retry and the order of the Tcl lists.

@@ -130,7 +130,7 @@ The result depends only on the inputs.
 Run on R3
 =========
 
-We tried the script on the final database of run R3 (base variant, since R3 has no eco variant) with ``B0_ROUTE_END_ITERATION=2``.
+We tried the script on the final database of run R3 (base variant, since R3 has no eco variant) with ``B0_ROUTE_END_ITERATION=2``, a limit on the router's passes that the script no longer has.
 A second run that skipped the detailed router wrote a copy before detailed routing, on which the flow's final report and GDS steps ran and the ``frozen``, ``equiv``, ``rtl`` and ``structure`` checks of the B0 configuration were run (variant ``b0_groute``).
 The detailed router's pin access covers the whole die, and on two threads beside the A0 route it had reached 10,000 of about 47,000 groups after 18 minutes, so this record has no routed B0 database, no routed GDS and no timing of routed B0 nets.
 

@@ -88,6 +88,7 @@ b0: eco2 b0-synth
 b0-eco:
 	test -f $(B0_START) && test -f $(B0_START_SDC) && test -f $(B0_START_SPEF) && test -f $(B0_A0_NETLIST) && test -f $(B0_BASE_DRC)
 	mkdir -p $(B0_RESULTS)
+	rm -f $(B0_RESULTS)/7_b0_repaired.* $(B0_RESULTS)/6_1_fill.* $(B0_RESULTS)/6_final.*
 	python3 eco/b0_patch.py --a0 $(B0_A0_NETLIST) --b0 $(B0_FLOW)/results/asap7/backstay_mmu/base/1_2_yosys.v \
 	  --liberty $(B0_LIBERTY) --out $(B0_RESULTS)/b0_patch.tcl
 	$(B0_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/b0_eco.tcl RUN_LOG_NAME_STEM=8_b0 FLOW_VARIANT=b0 \

@@ -52,13 +52,6 @@ proc attach {iterm net} {
   $iterm connect $net
   dict set touched [$net getName] 1
 }
-proc detach {iterm} {
-  global touched
-  if {[$iterm getNet] ne "NULL"} {
-    dict set touched [[$iterm getNet] getName] 1
-    $iterm disconnect
-  }
-}
 # A buffer or a hold delay cell, which the flow puts on the scan paths and behind ports.
 proc is_buffer {inst} {
   return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
@@ -373,10 +366,10 @@ set fillers_removed 0
 # LEGALIZATION
 # Each new cell takes the free stretch of a row nearest to its aim, on the site grid and in the row's
 # orientation, so no other cell moves. Filler counts as free, and only the filler under a new cell is taken
-# out. A cell without an aim (a repair buffer) aims at where the repair put it. The detailed placer is not
+# out. The detailed placer is not
 # used here because it found no site for any cell once the rest of the die was locked.
 proc legalize_new {} {
-  global start_state targets fillers_removed
+  global start_state targets fillers_removed new_cell_names
   set block [ord::get_db_block]
 
   # Rows by their lower edge, and the cells and filler in each
@@ -428,7 +421,14 @@ proc legalize_new {} {
   }
   set row_ys [dict keys $stretches]
 
-  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $movable] {
+  # Cells are placed in the order of their creation, registers first, so that a later cell (a hold delay cell)
+  # never takes the place of one whose clock leaf and chain position were chosen by its place.
+  set order {}
+  foreach name $new_cell_names { dict set order $name [dict size $order] }
+  foreach inst $movable {
+    if {![dict exists $order [$inst getName]]} { error "B0 ECO: [$inst getName] is new but was not made by the ECO" }
+  }
+  foreach inst [lsort -command [list apply {{order a b} {expr {[dict get $order [$a getName]] - [dict get $order [$b getName]]}}} $order] $movable] {
     if {[dict exists $targets [$inst getName]]} {
       lassign [dict get $targets [$inst getName]] x y
     } else {
@@ -716,8 +716,18 @@ proc load_parasitics {} {
   set stream [open $touched_file w]
   puts $stream [join [lsort [dict keys $touched]] "\n"]
   close $stream
+  set missing_file [file join $results touched_nets_missing.txt]
   exec python3 [file join $script_dir spef_without_nets.py] --spef $::env(B0_START_SPEF) \
-    --nets $touched_file --out [file join $results a0_untouched.spef] >@ stdout
+    --nets $touched_file --out [file join $results a0_untouched.spef] --missing $missing_file >@ stdout
+  # A touched net that still has A0's wires must have been found and left out, or its name was misread.
+  set stream [open $missing_file]
+  foreach name [split [string trim [read $stream]] "\n"] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$name ne "" && $net ne "NULL" && [$net getWire] ne "NULL"} {
+      error "B0 ECO: the touched net $name has A0 wires but no parasitics in A0's SPEF"
+    }
+  }
+  close $stream
   estimate_parasitics -placement
   # Coupling capacitors of A0's SPEF that name a removed net or cell draw a warning each (STA-1650, STA-1648).
   suppress_message STA 1650
@@ -746,10 +756,9 @@ report_checks -through $pins -path_delay max -fields {slew capacitance fanout} -
 # The resizer is not used for setup here. With every A0 cell dont_touch and only sizing and Vt moves allowed, its
 # first pass on run R12's database took the worst slack from -11.18 to -102.94 ps before any move, as it estimated
 # nets again that the SPEF had given, and it ended at -85.03 ps. Setup through the new cells rests on the sizing by
-# span above and is judged on the routed database.
-set_dont_use $::env(DONT_USE_CELLS)
+# load above and is judged on the routed database.
 
-# Hold: an endpoint whose shortest path passes a new cell and misses the hold margin at any corner gets an RVT
+# Hold: an endpoint whose shortest path passes a new cell and misses the hold margin at either corner gets an RVT
 # delay cell in front of it, chosen by the shortfall, as long as its setup slack stays above the setup margin.
 # The flow's hold repair is not used, since it works on every A0 endpoint as well.
 # Up to four rounds, each judged on fresh parasitics. The cells are new cells and count in the disturbance.
@@ -765,19 +774,46 @@ proc path_slack {pin kind} {
   if {![llength $paths]} { return 1e9 }
   return [expr {[get_property [lindex $paths 0] slack] * 1.0}]
 }
+# Endpoints that the ECO changed without a new cell on their path: the new registers' D and SI pins (a scan path
+# from an A0 register, a D pin fed by an A0 net), and the registers on the clock leaves that took a new register.
+# The last are judged at the A0 stage's margin.
+set new_set {}
+foreach inst $new_cells { dict set new_set [$inst getName] 1 }
+set register_ends {}
+set leaf_ends {}
+foreach flop $patch_flops {
+  set inst [find_inst [lindex $flop 0]]
+  foreach pin {D SI} { lappend register_ends [sta::find_pin [[$inst findITerm $pin] getName]] }
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    set other [$iterm getInst]
+    if {[[$iterm getMTerm] getName] ne "CLK" || [dict exists $new_set [$other getName]]} continue
+    foreach pin {D SI} {
+      if {[$other findITerm $pin] ne "NULL"} { lappend leaf_ends [sta::find_pin [[$other findITerm $pin] getName]] }
+    }
+  }
+}
+set leaf_ends [lsort -unique $leaf_ends]
+set repaired {}
 set hold_cells 0
 # B0_HOLD_MARGIN is wider than the A0 stage's, since the new nets are judged on placement estimates.
 set hold_margin $::env(B0_HOLD_MARGIN)
 for {set round 0} {$round < 4} {incr round} {
-  set ends [find_timing_paths -through [new_output_pins] -path_delay min -group_path_count 200 -endpoint_path_count 1 \
-    -slack_max $hold_margin]
-  # Every figure is read before the first edit, since an edit leaves the path objects stale.
+  # A search leaves the path objects of the one before stale, and so does an edit, so every figure is read at once.
   set misses {}
-  foreach end $ends {
-    set pin [get_property $end endpoint]
-    set shortfall [expr {$hold_margin - [get_property $end slack]}]
-    if {$shortfall <= 0} continue
-    lappend misses [list $pin [get_full_name $pin] $shortfall]
+  set seen {}
+  set searches [list [list $hold_margin -through [new_output_pins]] [list $hold_margin -to $register_ends]]
+  if {[llength $leaf_ends]} { lappend searches [list $::env(ECO_HOLD_MARGIN) -to $leaf_ends] }
+  foreach search $searches {
+    lassign $search margin kind pins
+    foreach end [find_timing_paths $kind $pins -path_delay min -group_path_count 500 -endpoint_path_count 1 \
+      -slack_max $margin] {
+      set pin [get_property $end endpoint]
+      set pin_name [get_full_name $pin]
+      set shortfall [expr {$margin - [get_property $end slack]}]
+      if {$shortfall <= 0 || [dict exists $seen $pin_name]} continue
+      dict set seen $pin_name 1
+      lappend misses [list $pin $pin_name $shortfall]
+    }
   }
   set misses [lmap miss $misses {
     lassign $miss pin pin_name shortfall
@@ -787,8 +823,9 @@ for {set round 0} {$round < 4} {incr round} {
   foreach miss $misses {
     lassign $miss pin pin_name shortfall setup iterm
     set cell [expr {$shortfall > 30 ? "HB4xp67" : $shortfall > 20 ? "HB3xp67" : $shortfall > 10 ? "HB2xp67" : "HB1xp67"}]
-    # The cell's delay at the slow corner is about three times its delay at the fast one.
-    if {$setup < $::env(ECO_SETUP_MARGIN) + 3 * $shortfall} {
+    # The cell's delay at the slow corner is about three times its delay at the fast one, and at least 40 ps. Setup
+    # at every repaired endpoint is judged again after the round.
+    if {$setup < $::env(ECO_SETUP_MARGIN) + max(40.0, 3 * $shortfall)} {
       puts [format "B0 ECO hold: %s short by %.2f ps, left as it is: setup slack %.2f ps" $pin_name $shortfall $setup]
       continue
     }
@@ -803,12 +840,19 @@ for {set round 0} {$round < 4} {incr round} {
     attach [$inst findITerm A] $old_net
     dict set targets [$inst getName] [center_of [$iterm getInst]]
     puts [format "B0 ECO hold: %s short by %.2f ps, setup slack %.2f ps: %s" $pin_name $shortfall $setup $cell]
+    dict set repaired $pin_name $pin
     incr inserted
   }
   if {!$inserted} break
   puts "B0 ECO: [legalize_new] new cells placed again after hold round $round"
   global_connect
   load_parasitics
+  dict for {pin_name pin} $repaired {
+    set setup [path_slack $pin max]
+    if {$setup < $::env(ECO_SETUP_MARGIN)} {
+      error [format "B0 ECO: a hold delay cell left %s at %.2f ps of setup" $pin_name $setup]
+    }
+  }
 }
 puts "B0 ECO: $hold_cells hold delay cells"
 check_placement -verbose
@@ -821,7 +865,6 @@ report_checks -through [new_output_pins] -path_delay min -group_path_count 5 -fo
 # its guides, as in the routed ECO of A0 (eco.tcl). The global router's incremental mode is not used: a session
 # on the routed database has no global routes of its own.
 set wires_removed 0
-set touched_nets {}
 foreach name [lsort [dict keys $touched]] {
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net isSpecial]} continue
@@ -831,7 +874,6 @@ foreach name [lsort [dict keys $touched]] {
   }
   $net clearGuides
   grt::add_net_to_route $net
-  lappend touched_nets $net
 }
 puts "B0 ECO: [dict size $touched] nets touched, $wires_removed wires removed"
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -846,13 +888,12 @@ check_guides
 set added 0
 set moved 0
 set resized 0
-set fillers_added 0
 set present {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   dict set present $name 1
   if {![dict exists $start_state $name]} {
-    if {[is_filler $inst]} { incr fillers_added } else { incr added }
+    if {![is_filler $inst]} { incr added }
     continue
   }
   lassign [dict get $start_state $name] master location orient

@@ -19,10 +19,13 @@ def main():
     parser.add_argument("--spef", required=True)
     parser.add_argument("--nets", required=True, help="file with one net name a line")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--missing", help="file for the named nets that have no *D_NET, one a line")
     args = parser.parse_args()
 
     with open(args.nets) as stream:
-        drop = {plain(line.strip()) for line in stream if line.strip()}
+        requested = [line.strip() for line in stream if line.strip()]
+    drop = {plain(name) for name in requested}
+    found = set()
 
     names = {}
     in_map = False
@@ -66,6 +69,7 @@ def main():
                 open_net = name
                 skipping = name in drop
                 if skipping:
+                    found.add(name)
                     dropped += 1
                 else:
                     kept += 1
@@ -82,7 +86,11 @@ def main():
         sys.exit(f"spef_without_nets: the net {open_net} has no *END")
     if kept + dropped == 0:
         sys.exit("spef_without_nets: the file holds no *D_NET")
-    print(f"spef_without_nets: {kept} nets kept, {dropped} left out of {len(drop)} named")
+    missing = [name for name in requested if plain(name) not in found]
+    if args.missing:
+        with open(args.missing, "w") as stream:
+            stream.write("".join(name + "\n" for name in missing))
+    print(f"spef_without_nets: {kept} nets kept, {dropped} left out of {len(drop)} named, {len(missing)} named without parasitics")
 
 
 if __name__ == "__main__":

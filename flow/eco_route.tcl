@@ -1,7 +1,7 @@
 # ROUTED ECO, INCREMENTAL ROUTE
-# Opens the repaired database that eco.tcl wrote, without timing data, so that the router has the machine's memory
-# (run R11's route took 38.4 GB on 12 threads), routes the nets without wires and writes 6_1_fill.odb of the eco
-# variant, which the flow's final report and GDS steps then take.
+# Opens the repaired database that eco.tcl or the B0 ECO wrote, without timing data, so that the router has the
+# machine's memory (run R11's route took 38.4 GB on 12 threads), routes the nets without wires and writes
+# 6_1_fill.odb of the round's variant, which the flow's final report and GDS steps then take.
 source $::env(SCRIPTS_DIR)/util.tcl
 set eco_dir $::env(ECO_RESULTS_DIR)
 # ECO_ROUTE_INPUT names the repaired database (the B0 ECO writes its own), with its SDC beside it, and
@@ -11,8 +11,8 @@ set fill_prefix [expr {[env_var_exists_and_non_empty ECO_FILL_PREFIX] ? $::env(E
 read_db $route_input
 set_thread_count $::env(NUM_CORES)
 
-# Every net that lost its wires must have global-route guides from eco.tcl's global route of those nets, or the
-# router has nothing to follow (route_steps.tcl).
+# Every net that lost its wires must have global-route guides from the global route of those nets, or the router
+# has nothing to follow (route_steps.tcl).
 source [file join [file dirname [info script]] route_steps.tcl]
 check_guides
 

@@ -40,3 +40,40 @@ Checks on the result
 * New flops are stitched between two chain flops, never at a chain's end.
 
 Not run: the detailed route, B0's final report and GDS, and the B0 sign-off checks on this placement.
+
+======================================================
+B0 try 3: the ECO on R12's routed database, before its route
+======================================================
+
+The B0 ECO (commit 3dfe484) ran on run R12's final database (the first round of the routed ECO stage) with ``B0_STOP_BEFORE_ROUTE=1`` on 4 threads.
+R12 is a routed database, so the global router's incremental mode no longer serves: the script reads A0's SPEF without the touched nets over placement estimates, and the touched nets get guides from a global route of those nets alone.
+
+Cause
+=====
+
+Three faults showed on the routed start.
+
+* The chain trace stopped at ``scan_in[0]``, whose first cell is now an RVT hold delay cell (HB4xp67) in front of the port buffer. It followed only BUF cells, and now follows delay cells too.
+* The paths through the new cells missed hold at FF by up to 25.6 ps, among them the scan path from a new register into ``hub.entry_age[1]``. The flow's hold repair would work on every A0 endpoint, so endpoints behind new cells that miss 10 ps get an RVT delay cell in front of them. ``insert_buffer`` stopped the session with a segmentation fault, and path objects read after an edit aborted it, so the cells are made in the database and every figure is read before the first edit.
+* Setup through the new cells read -11.18 ps at SS. The new INVx8s (4.4 fF of input) slowed the A0 gates in front of them, an AND4x1 taking 93.8 ps into 4.9 fF. New gates are now sized by their load.
+
+A setup repair by the resizer, with A0 dont_touch and only sizing and Vt moves, took the worst slack to -102.94 ps before its first move and ended at -85.03 ps. It was dropped.
+
+Result
+======
+
+=========================================  ======================  ======================
+figure (placement estimates on new nets)   strongest drive rule    load rule, hold cells
+=========================================  ======================  ======================
+setup through the new cells, SS            -11.18 ps               +22.43 ps
+worst setup, SS                            -11.18 ps               -8.89 ps (A0's own)
+hold through the new cells, FF             -25.59 ps               +10.23 ps
+worst hold, SS / FF                        -23.25 / -25.59 ps      -23.25 / -15.30 ps
+cells added, moved, removed                176, 0, 24              187, 0, 24
+hold delay cells                           0                       11
+nets touched                               363                     377
+=========================================  ======================  ======================
+
+The worst hold and setup that remain lie on A0's own paths, which the second round of the routed ECO stage repairs before the final B0 is derived.
+A second run on the same database and thread count gave the same database before the route (``make b0-compare``, 0 differing DEF lines).
+The detailed route, the final report and the sign-off checks were not run on this try.
