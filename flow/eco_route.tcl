@@ -4,6 +4,7 @@
 # 6_1_fill.odb of the round's variant, which the flow's final report and GDS steps then take.
 source $::env(SCRIPTS_DIR)/util.tcl
 set eco_dir $::env(ECO_RESULTS_DIR)
+set eco_name [expr {[env_var_exists_and_non_empty ECO_NAME] ? $::env(ECO_NAME) : "eco"}]
 # ECO_ROUTE_INPUT names the repaired database (the B0 ECO writes its own), with its SDC beside it, and
 # ECO_FILL_PREFIX the names of the new filler, which must not meet names that the database keeps.
 set route_input [expr {[env_var_exists_and_non_empty ECO_ROUTE_INPUT] ? $::env(ECO_ROUTE_INPUT) : "$eco_dir/7_1_eco_repaired.odb"}]
@@ -14,6 +15,16 @@ set_thread_count $::env(NUM_CORES)
 # Every net that lost its wires must have global-route guides from the global route of those nets, or the router
 # has nothing to follow (route_steps.tcl).
 source [file join [file dirname [info script]] route_steps.tcl]
+
+# RESTART
+# The nets of pins without access points in an earlier attempt lose their wires, and keep their guides.
+set ::route_restart_file $eco_dir/${eco_name}_route_restart_nets.txt
+if {[file exists $::route_restart_file]} {
+  set stream [open $::route_restart_file]
+  set names [lsort -unique [split [string trim [read $stream]] "\n"]]
+  close $stream
+  puts "ECO route: restart, wires of [remove_net_wires $names] nets removed: [join $names]"
+}
 check_guides
 
 # INCREMENTAL DETAILED ROUTE
@@ -22,8 +33,7 @@ check_guides
 # three rows are left out, because they take up every wire in a window. The route stops at zero violations, or once
 # it is at or below the base route's count and has not improved for ECO_ROUTE_PATIENCE steps that the router did
 # not skip.
-# ECO_BASE_DRC is the base route's violation report, which bounds every round; ECO_NAME prefixes the reports.
-set eco_name [expr {[env_var_exists_and_non_empty ECO_NAME] ? $::env(ECO_NAME) : "eco"}]
+# ECO_BASE_DRC is the base route's violation report, which bounds every round.
 set base_drc [expr {[env_var_exists_and_non_empty ECO_BASE_DRC] ? $::env(ECO_BASE_DRC) : "$::env(REPORTS_DIR)/5_route_drc.rpt"}]
 set stream [open $base_drc]
 set violations_before [regexp -all {violation type:} [read $stream]]

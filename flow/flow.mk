@@ -96,11 +96,26 @@ route-continue: global_route
 # 6_1_fill.odb of the eco variant, and the flow's final report and GDS steps run on it there, so sign-off reads the
 # eco variant. The stock step for 6_final.sdc copies the route stage's SDC, which the variant does not have, and
 # the B0 ECO and the views read 6_final.sdc.
+# A route attempt that meets a pin without access point (DRT-1231) adds its nets to the round's restart list and
+# stops, and the next attempt starts from the repaired database without those nets' wires (route_steps.tcl).
+# $(1) make command of the flow, $(2) results folder, $(3) round name, $(4) log stem, $(5) further variables
+ECO_ROUTE_ATTEMPTS = 4
+define eco_route_attempts
+{ rm -f $(2)/$(3)_route_restart_nets.txt; \
+  for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
+    before=$$(cat $(2)/$(3)_route_restart_nets.txt 2>/dev/null | wc -l); \
+    if $(1) run RUN_SCRIPT=$(FLOW_MK_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=$(4)_$$attempt NUM_CORES=$(ROUTE_CORES) \
+      ECO_RESULTS_DIR=$(2) ECO_NAME=$(3) $(5); then break; fi; \
+    after=$$(cat $(2)/$(3)_route_restart_nets.txt 2>/dev/null | wc -l); \
+    [ $$after -gt $$before ] && [ $$attempt -lt $(ECO_ROUTE_ATTEMPTS) ] || exit 1; \
+  done; }
+endef
+
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/backstay_mmu/eco
 FLOW_ECO = run RUN_SCRIPT=$(FLOW_MK_DIR)/eco.tcl RUN_LOG_NAME_STEM=7_1_eco NUM_CORES=$(ROUTE_CORES) \
   ECO_RESULTS_DIR=$(ECO_RESULTS) && \
-  $(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=7_2_eco_route NUM_CORES=$(ROUTE_CORES) \
-  ECO_RESULTS_DIR=$(ECO_RESULTS) && $(ORFS) FLOW_VARIANT=eco SKIP_REPORT_METRICS=1 do-6_report && \
+  $(call eco_route_attempts,$(ORFS),$(ECO_RESULTS),eco,7_2_eco_route) && \
+  $(ORFS) FLOW_VARIANT=eco SKIP_REPORT_METRICS=1 do-6_report && \
   cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 $(eval $(call flow_stage,eco,final,$(FLOW_ECO),7_))
 
@@ -113,8 +128,7 @@ $(eval $(call flow_stage,eco,final,$(FLOW_ECO),7_))
 ECO2_RESULTS = $(FLOW_WORK)/results/asap7/backstay_mmu/eco2
 FLOW_ECO2 = run RUN_SCRIPT=$(FLOW_MK_DIR)/eco.tcl RUN_LOG_NAME_STEM=7_3_eco2 NUM_CORES=$(ROUTE_CORES) \
   ECO_SOURCE_DIR=$(ECO_RESULTS) ECO_RESULTS_DIR=$(ECO2_RESULTS) ECO_NAME=eco2 && \
-  $(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=7_4_eco2_route NUM_CORES=$(ROUTE_CORES) \
-  ECO_RESULTS_DIR=$(ECO2_RESULTS) ECO_NAME=eco2 ECO_BASE_DRC=$(FLOW_REPORTS)/5_route_drc.rpt && \
+  $(call eco_route_attempts,$(ORFS),$(ECO2_RESULTS),eco2,7_4_eco2_route,ECO_BASE_DRC=$(FLOW_REPORTS)/5_route_drc.rpt) && \
   $(ORFS) FLOW_VARIANT=eco2 SKIP_REPORT_METRICS=1 do-6_report && \
   cp $(ECO2_RESULTS)/6_1_fill.sdc $(ECO2_RESULTS)/6_final.sdc
 $(eval $(call flow_stage,eco2,eco,$(FLOW_ECO2),7_))

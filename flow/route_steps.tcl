@@ -93,10 +93,20 @@ proc remove_net_wires {names} {
 
 # Runs one step, and after a DRT-1231 ends the session, takes up the nets named and opens a new session with
 # pin access and a marker pass, then runs the step again unless it was that marker pass. Returns the step's log.
+# With route_restart_file set, the nets named are added to that file and the session stops instead: the failed
+# session's end writes its partial routes, and in the second round of run R13's ECO route, whose DRT-1231 came at
+# 55% of the marker pass, 63 nets came out of it with pins that their wires did not reach (checkConnectivity),
+# and the router crashed. The caller then starts again from its database, without those nets' wires.
 set retries 0
 proc route_step {arguments} {
   while {[catch {router [concat drt::step_dr $arguments]} message]} {
     set names [nets_without_access]
+    if {[llength $names] && [info exists ::route_restart_file]} {
+      set stream [open $::route_restart_file a]
+      puts $stream [join $names "\n"]
+      close $stream
+      error "Route: DRT-1231 on [join $names], restart without their wires: $message"
+    }
     if {![llength $names] || [incr ::retries] > 4} {
       error "detailed route step failed: $message"
     }
