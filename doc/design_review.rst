@@ -128,17 +128,20 @@ E3     the data slew split puts its buffer at the loads,    moderate  open: judg
        four nets are limited by their (hold) drivers
 E4     hold repair errors are caught and the stage goes on  moderate  the error stops the stage once the cell lists    R12
                                                                       are restored
-E5     each DRT-1231 retry costs a new router session and   moderate  open; the pin met in R11's try and R12's first   R12's first try
-       marker pass, and the pin met is the same each run              try is the same scan-enable pin
+E5     each DRT-1231 retry costs a new router session and   moderate  a DRT-1231 ends the attempt, and the next one    R13 (second round)
+       marker pass, and the pin met is the same each run              starts from the repaired database without that
+                                                                      net's wires (the in-session retry left 63 nets
+                                                                      with unreached pins in R13); open: each attempt
+                                                                      still costs a marker pass
 E6     hold repair may spend the setup margin               minor     hold repair gets -setup_margin                   R12
 E7     hold cells not counted against the 4,000 target      minor     the stage prints the hold repair's cell count    R12 (1,175 cells; 4,720 in all)
 E8     the slew split leaves a design-wide transition       minor     the constraints stay the final stage's (copied)  R12
        limit in the written SDC
 E9     a port in the slew report stops the stage            minor     ports are left to the design repair              reasoning only
 E10    repair_clock_nets buffers only the designed trunk    minor     dropped (it changed nothing on R12's tries)      R12
-E11    the specification's arrival is midway between early minor     open: the stage uses the late arrival at the     specification, After the route
-       and late, the stage uses the late arrival at the               slow corner, with margin against sign-off
-       slow corner; every corner against the slow one
+E11    the specification's arrival is midway between        minor     open: the stage uses the late arrival at the     specification, After the route
+       early and late, the stage uses the late arrival at             slow corner, with margin against sign-off
+       the slow corner; every corner against the slow one
 E12    check_guides passes a touched net on its stale       minor     touched nets lose their guides before their      R12 (2,513 nets, all guided)
        guides from the base route                                     global route
 E13    the ECO's global route sees no other net's wires     minor     said in the script; the router's repair rows do  reasoning only

@@ -151,7 +151,7 @@ cells added, moved, removed, resized   176, 0, 24, 0                        176,
 filler taken out, put in               185, 172                             235, 281
 scan chain lengths                     2411, 2411, 2412, 2420, 2417,        2411, 2416, 2413, 2419, 2412,
                                        2411, 2410, 106                      2411, 2410, 106
-setup, placement estimate, SS          -1218.14 ps, -833.05 ps after sizing -136.23 ps, -100.35 ps after sizing
+setup, placement estimate, SS          -1218.14 ps (-833.05 ps sized)       -136.23 ps (-100.35 ps sized)
 setup, global route, SS (total)        -549.95 ps (-192,696 ps)             29.49 ps (0)
 hold, global route, SS (total)         -98.77 ps (-7,714 ps)                -98.77 ps (-7,722 ps)
 setup, global route, FF                70.75 ps                             296.97 ps

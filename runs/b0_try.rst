@@ -41,9 +41,9 @@ Checks on the result
 
 Not run: the detailed route, B0's final report and GDS, and the B0 sign-off checks on this placement.
 
-======================================================
+============================================================
 B0 try 3: the ECO on R12's routed database, before its route
-======================================================
+============================================================
 
 The B0 ECO (commit 3dfe484) ran on run R12's final database (the first round of the routed ECO stage) with ``B0_STOP_BEFORE_ROUTE=1`` on 4 threads.
 R12 is a routed database, so the global router's incremental mode no longer serves: the script reads A0's SPEF without the touched nets over placement estimates, and the touched nets get guides from a global route of those nets alone.
