@@ -96,11 +96,18 @@ b0-eco:
 	  B0_PATCH=$(B0_RESULTS)/b0_patch.tcl B0_RESULTS_DIR=$(B0_RESULTS) B0_FLOW_SCRIPTS=$(FLOW_MK_DIR) \
 	  B0_HOLD_MARGIN=$(B0_HOLD_MARGIN)
 	if [ "$(B0_STOP_BEFORE_ROUTE)" = 1 ]; then echo "B0 ECO: stopped before detailed routing"; else \
-	  $(call eco_route_attempts,$(B0_ORFS),$(B0_RESULTS),b0,8_b0_route,FLOW_VARIANT=b0 \
-	    ECO_ROUTE_INPUT=$(B0_RESULTS)/7_b0_repaired.odb ECO_BASE_DRC=$(abspath $(B0_BASE_DRC)) ECO_FILL_PREFIX=B0_FILLER_) && \
-	  $(B0_ORFS) FLOW_VARIANT=b0 SKIP_REPORT_METRICS=1 do-6_report && \
-	  cp $(B0_RESULTS)/6_1_fill.sdc $(B0_RESULTS)/6_final.sdc && \
-	  $(B0_ORFS) FLOW_VARIANT=b0 do-gds; fi
+	  $(MAKE) --no-print-directory b0-route; fi
+
+# b0-route routes, reports and streams the repaired database alone, so that a stopped route starts again from it.
+.PHONY: b0-route
+b0-route:
+	test -f $(B0_RESULTS)/7_b0_repaired.odb && test -f $(B0_BASE_DRC)
+	rm -f $(B0_RESULTS)/6_1_fill.* $(B0_RESULTS)/6_final.*
+	$(call eco_route_attempts,$(B0_ORFS),$(B0_RESULTS),b0,8_b0_route,FLOW_VARIANT=b0 \
+	  ECO_ROUTE_INPUT=$(B0_RESULTS)/7_b0_repaired.odb ECO_BASE_DRC=$(abspath $(B0_BASE_DRC)) ECO_FILL_PREFIX=B0_FILLER_)
+	$(B0_ORFS) FLOW_VARIANT=b0 SKIP_REPORT_METRICS=1 do-6_report
+	cp $(B0_RESULTS)/6_1_fill.sdc $(B0_RESULTS)/6_final.sdc
+	$(B0_ORFS) FLOW_VARIANT=b0 do-gds
 
 # SCAN SHIFT AND FOUR-STATE SIMULATION OF B0
 # Both read B0's final database unless B0_CHECK_DB names another. The scan shift takes the chain list that the
