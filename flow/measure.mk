@@ -25,8 +25,10 @@ four-state-netlist: eco2
 	FLOW_HOME=$(FLOW_HOME) $(FLOW_PYTHON) $(FLOW_ROOT)/scripts/four_state.py --odb $(CHECK_DB) \
 	  --work $(CHECK_WORK)/four_state_netlist --timeout 1800
 
+# The final database lies in the ECO's variant, and the floorplan in the base flow's results.
 measure: eco2
-	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/measure.py $(CHECK_DB) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --lib $(CHECK_LIBS)
+	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/measure.py $(CHECK_DB) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --lib $(CHECK_LIBS) \
+	  --floorplan $(FLOW_RESULTS)/2_floorplan.odb
 
 measure-cts: cts
 	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/measure.py $(FLOW_RESULTS)/4_cts.odb --lib $(CHECK_LIBS)
