@@ -13,6 +13,8 @@ Both have the same outline, pins, power grid and clock tree, so one floorplan at
 
 The design is not signed off yet.
 Every figure marked R3 below comes from the A0 database of run R3, whose open items are listed at the end.
+A0's latest database is that of run R13, after the second round of the routed ECO stage: setup misses by 0.4 ps on 2 endpoints and hold by 10.1 to 15.5 ps on lane 3's binning-port inputs, and every other sign-off check passes (README, section Targets and results).
+Its views build and read back, and the figures below have not yet been taken from it.
 
 Hand-off views
 ==============
@@ -38,7 +40,7 @@ file                        content
 The views are built by make from the repository root.
 
 * ``make views`` builds A0's views in ``build/views/a0`` from the flow's final database, so ``make gds`` must have run first.
-* ``make views-b0`` builds B0's views in ``build/views/b0`` from the ECO's final database, which it expects in ``build/flow/results/asap7/backstay_mmu/b0`` (``B0_RESULTS`` moves it).
+* ``make views-b0`` builds B0's views in ``build/views/b0`` from the ECO's final database, which it expects in ``build/b0/flow/results/asap7/backstay_mmu/b0`` (``B0_RESULTS`` moves it).
 * Any other database takes ``VIEWS_ODB``, ``VIEWS_GDS`` and ``VIEWS_DIR`` on the command line, and ``VIEWS_THREADS`` sets the threads of each session (2 by default).
 * ``make views-check`` reads the views back without rebuilding them, and ``make views-check-bad`` shows that check failing on the slow model given as the fast one.
 

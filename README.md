@@ -6,44 +6,45 @@ A 64-bit AXI4 manager carries page walks, entry writes and pool refills, and an 
 The block is one flat level, `backstay_mmu`, in ASAP7 with a 933 MHz core clock and 16 SRAM macros.
 It comes in two revisions: A0, the frozen design, and B0, whose L2 bank arbiters let a lane with a replay backlog win over a walker fill (specification, section ECO B0).
 
-![Routed layout, run R12 (after the routed ECO stage)](runs/pictures/r12_routing.png)
+![Routed layout, run R13 (after the second round of the routed ECO stage)](runs/pictures/r13_routing.png)
 
 Neither revision is signed off.
 
-Run R12 (commit de56c4c, record `runs/r12_eco.rst`) takes A0 through the rewritten routed ECO stage, on the complete route of run R11 (commit 0b50824, record `runs/r11_route.rst`).
-The stage reads the extracted parasitics, gives clock leaf nets a buffer level for clock-pin slew and port-register skew, repairs design rules, setup and hold, and routes what changed to zero violations.
-`signoff run --record` on its result gives SIGNOFF FAIL with 25 checks passing: routing, DRC, LVS and IR pass (VDD 1.61%, VSS 1.72%), and port-register skew now lies within the bar at every corner (46.4 ps at SS against 53.6 ps).
-Open are setup -10.5 ps on 3 endpoints at SS, hold -23.3 ps (SS) to -15.7 ps (FF, 90 endpoints), 2 pins over the slew limit at SS, and clock-pin slew 67.8 ps at TT on 2 pins against 60 ps.
-The worst hold paths start at registers behind the new clock buffers, whose nets routed faster than their placement estimates, so a second round of the stage on this result is the next step.
-R12 ran the stage's recipe by hand, because the route stage's key no longer matches R11's database, and `make signoff` has not yet rebuilt A0 from a clean checkout with the new stage.
-B0 has not been derived from a routed A0 yet.
+Run R13 (commit 8451a66, record `runs/r13_eco2.rst`) runs the routed ECO stage a second time, on run R12's result, where every net is extracted (`make eco2`); its result is A0's final database.
+`signoff run --record` on it gives SIGNOFF FAIL with 25 checks passing: routing, DRC, LVS, IR (VDD 1.61%, VSS 1.72%), clock-pin slew (50.0 ps at TT), port-register skew (46.2 ps at SS) and the slew limits all pass.
+Open is slack alone: setup -0.4 ps on 2 endpoints at SS and hold -10.1 ps (SS), -11.7 ps (TT) and -15.5 ps (FF, 33 endpoints), all on lane 3's binning-port inputs.
+The checks clocks and electrical failed only on their stale pending rows, which are removed.
+R13 ran the stage's recipe by hand, because the route stage's key no longer matches R11's database, and `make signoff` has not yet rebuilt A0 from a clean checkout with the two-round stage.
 
-Earlier runs: R11 (0b50824) was the first complete route, signed off on its route-stage database with 22 checks passing; R3 (commit 568c8a2) was the last full sign-off run in both modes on an unfinished route (record `runs/r3_signoff.rst`); R4 (080155c) brought the new clock tree, hold repair with delay cells and the wider supply mesh (record `runs/r4_signoff.rst`); R6 (51aec37) and R8 (a92fb75) moved to a placement density of 0.50 and ran the router's first two iterations (25,961 and 3,107 violations, records `runs/r6_route.rst` and `runs/r8_route.rst`); R10 (6a4a5aa) showed that the flow repeats exactly on a new machine (record `runs/r10_rebuild.rst`).
+B0 has been derived from R13 up to its detailed route (`make b0-eco B0_STOP_BEFORE_ROUTE=1`): 185 cells added, none moved, 24 removed, so the disturbance is 185 against 400.
+On that database the sign-off checks frozen, equiv, rtl and structure pass, and the B0 scan shift simulation passes; B0's detailed route, final report and full sign-off have not run (record `runs/b0_try.rst`, try 4).
+
+Earlier runs: R12 (de56c4c) was the first round of the routed ECO stage, on R11's route (record `runs/r12_eco.rst`); R11 (0b50824) was the first complete route, signed off on its route-stage database with 22 checks passing; R3 (commit 568c8a2) was the last full sign-off run in both modes on an unfinished route (record `runs/r3_signoff.rst`); R4 (080155c) brought the new clock tree, hold repair with delay cells and the wider supply mesh (record `runs/r4_signoff.rst`); R6 (51aec37) and R8 (a92fb75) moved to a placement density of 0.50 and ran the router's first two iterations (25,961 and 3,107 violations, records `runs/r6_route.rst` and `runs/r8_route.rst`); R10 (6a4a5aa) showed that the flow repeats exactly on a new machine (record `runs/r10_rebuild.rst`).
 
 ## Targets and results
 
 | target | specification | A0 measured | run | commit |
 |---|---|---|---|---|
-| core clock, SS, func | 1.0718 ns, WNS >= 0 after routing | sign-off: setup -10.5 ps, 3 of 36,560 endpoints, `bin3_addr[18]` to lane 3's input-stage head register, after the routed ECO stage (R11 before it: -42.1 ps on 25; R3: -81.4 ps) | R12 (R11, R3) | de56c4c (0b50824, 568c8a2) |
-| hold, every corner | >= 0 | sign-off: -23.3 ps SS (7 endpoints), -18.9 ps TT (11), -15.7 ps FF (90), after the routed ECO stage (R11 before it: -33.3, -25.6, -22.0 ps, 724 at FF) | R12 (R11) | de56c4c (0b50824) |
+| core clock, SS, func | 1.0718 ns, WNS >= 0 after routing | sign-off: setup -0.4 ps, 2 of 36,560 endpoints, `bin3_addr[26]` to lane 3's input-stage head register, after the second round of the routed ECO stage (R12 after one round: -10.5 ps on 3; R11 before the stage: -42.1 ps on 25; R3: -81.4 ps) | R13 (R12, R11, R3) | 8451a66 (de56c4c, 0b50824, 568c8a2) |
+| hold, every corner | >= 0 | sign-off: -10.1 ps SS (1 endpoint), -11.7 ps TT (1), -15.5 ps FF (33), `bin3_addr[28]` to lane 3's input-stage spare register, after the second round (R12: -23.3, -18.9, -15.7 ps, 90 at FF; R11: -33.3, -25.6, -22.0 ps, 724 at FF) | R13 (R12, R11) | 8451a66 (de56c4c, 0b50824) |
 | throughput on micro-TLB hits | 59.7 GB/s | 59.71 GB/s (B0 59.71) | bench | 3077152 |
 | micro-TLB hit latency | <= 4 cycles | 3 (B0 3) | bench | 3077152 |
 | L2 hit latency | <= 8 cycles | 7 (B0 7) | bench | 3077152 |
-| size | about 50,000 instances; planned about 79,000 routed (specification, section Units) | 83,584 standard cells and 5,704 tap cells in R12's routed database (R11 before the ECO: 82,343; R3: 95,604); 69,284 after synthesis. Each 128-bit lane holds about 2,800 flops and a miss-queue entry about 890 cells, so the requirement's 50,000 is not reachable at MQ_DEPTH 24 | R4 | 080155c |
-| hold buffers | at most 4,000, by cause | R12: 4,720 in the routed database, 3,545 from the tree stage and 1,175 from the routed ECO stage (not counted by cause). R6: 3,545 at the tree stage. R4: 3,729 (3,727 HB4xp67), 786 port inputs, 147 SRAM inputs, 422 register to register, 2,374 scan (`make hold-causes`); R3 17,635 BUFx2 | R6, R4 | 51aec37, 080155c |
+| size | about 50,000 instances; planned about 79,000 routed (specification, section Units) | 83,713 standard cells and 5,704 tap cells in R13's routed database (R12: 83,584; R11 before the ECO: 82,343; R3: 95,604); 69,284 after synthesis. Each 128-bit lane holds about 2,800 flops and a miss-queue entry about 890 cells, so the requirement's 50,000 is not reachable at MQ_DEPTH 24 | R13, R4 | 8451a66, 080155c |
+| hold buffers | at most 4,000, by cause | R13: 4,842 in the routed database (own measure), 3,545 from the tree stage and 1,297 from the two rounds of the routed ECO stage (1,175 and 122, not counted by cause). R6: 3,545 at the tree stage. R4: 3,729 (3,727 HB4xp67), 786 port inputs, 147 SRAM inputs, 422 register to register, 2,374 scan (`make hold-causes`); R3 17,635 BUFx2 | R13, R6, R4 | 8451a66, 51aec37, 080155c |
 | utilization at the start | 54% | 54.0% at the floorplan | R3, R4 | 568c8a2 |
 | aspect ratio | 4.5:1 | 4.499 (core) | R3, R4 | 568c8a2 |
 | die area | at most 47,797 um2 | 456.25 x 104.76 = 47,796 um2 | R4 | 080155c |
-| SLVT share | <= 28% of cells | R12: 0.5% (387 of 83,584); R3: 0.4% | R12, R3 | de56c4c, 568c8a2 |
-| insertion delay | mean at most 450 ps at SS | R12 sign-off: mean 568.2 ps at SS, and the own measure the same (registers 470.8 to 622.7 ps); R11 sign-off: mean 566.1 ps at SS; R4 sign-off mean 543 ps; flow: mean 581.4 ps, registers 478.3 to 645.4 ps (flow's clock report after extraction) (R3: 735 ps). R6 tree stage 609.3 ps (R4 584.9) | R12, R4, R6 | de56c4c, 080155c, 51aec37 |
+| SLVT share | <= 28% of cells | R13: 0.5% (389 of 83,713, own measure); R3: 0.4% | R13, R3 | 8451a66, 568c8a2 |
+| insertion delay | mean at most 450 ps at SS | R13 sign-off: mean 568.5 ps at SS, and the own measure the same (registers 471.0 to 622.8 ps); R11 sign-off: mean 566.1 ps at SS; R4 sign-off mean 543 ps (R3: 735 ps). R6 tree stage 609.3 ps (R4 584.9) | R13, R4, R6 | 8451a66, 080155c, 51aec37 |
 | taps | within 10 ps | 308.1 to 448.5 ps at the tree stage: the builder pads taps on the lane nets (review row C1) | R4 | 080155c |
-| port-register skew | within 5% of the period (53.6 ps) at every corner | sign-off: 46.4 ps at SS, 37.5 ps at TT, 32.4 ps at FF, 0 of 2,858 over (the own measure `scripts/measure.py` on the same database: 46.4 ps over the same 2,858 registers), after the routed ECO stage delayed 47 early leaf nets (R11 before it: 67.7 ps SS, 198 over; R3: 77.0 ps SS) | R12 (R11, R3) | de56c4c (0b50824) |
-| clock-pin slew at TT | <= 60 ps | sign-off: 67.8 ps on 2 pins, lane 0's input-stage `head[21]` and `spare[21]` behind the ECO's skew buffers (R11 before it: 107.8 ps on 23 pins; R3: 74.8 ps on 6) | R12 (R11, R3) | de56c4c (0b50824) |
-| slew, capacitance, fanout | no miss at any corner | sign-off: 2 pins over 0.32 ns at SS and none at TT or FF, the input of the ECO's new scan-enable buffer (0.341 ns) and a hold cell's output (0.339 ns); no capacitance miss, and fanout has no limit in Liberty or the SDC (R11 before the ECO: 44 scan-enable pins at FF; R3: 239 pins at SS) | R12 (R11, R3) | de56c4c (0b50824) |
-| power | reported | 111.6 mW at TT on the workload (R11: 111.5 mW) | R12 (R11) | de56c4c (0b50824) |
-| static IR drop | <= 2.5% a rail | sign-off: VDD 1.61%, VSS 1.72% (R4: 1.63%, 1.74%; R3: 5.21%, 5.65%) | R12 (R4, R3) | de56c4c (080155c) |
-| route, DRC, LVS | clean | sign-off: routing, DRC and LVS pass (0 router violations after the ECO's route; the DRC deck on a drawn subset of the die's windows, 17 rules that stock blocks break not judged; LVS by trace, no LVS deck in the kit) | R12 (R11) | de56c4c (0b50824) |
-| ECO B0 disturbance | at most 400 cells | 176 added, 0 moved (24 removed), on R3's database before its detailed route; setup through the new cells +29.5 ps at SS on global-route parasitics | B0 try 2 | 1d4ad61 |
+| port-register skew | within 5% of the period (53.6 ps) at every corner | sign-off: 46.2 ps at SS, 37.2 ps at TT, 32.1 ps at FF, 0 of 2,858 over (the own measure on the same database: 46.2 ps over the same 2,858 registers); the routed ECO stage delayed early leaf nets (R11 before it: 67.7 ps SS, 198 over; R3: 77.0 ps SS) | R13 (R11, R3) | 8451a66 (0b50824) |
+| clock-pin slew at TT | <= 60 ps | sign-off: 50.0 ps, no pin over, after the second round split the two leaf nets behind lane 0's skew buffers (R12: 67.8 ps on 2 pins; R11 before the stage: 107.8 ps on 23; R3: 74.8 ps on 6) | R13 (R12, R11, R3) | 8451a66 (de56c4c, 0b50824) |
+| slew, capacitance, fanout | no miss at any corner | sign-off: no slew or capacitance miss at any corner, and fanout has no limit in Liberty or the SDC (R12: 2 pins at SS; R11 before the ECO: 44 scan-enable pins at FF; R3: 239 pins at SS) | R13 (R12, R11, R3) | 8451a66 (de56c4c, 0b50824) |
+| power | reported | 111.6 mW at TT on the workload (R11: 111.5 mW) | R13 (R11) | 8451a66 (0b50824) |
+| static IR drop | <= 2.5% a rail | sign-off: VDD 1.61%, VSS 1.72% (R4: 1.63%, 1.74%; R3: 5.21%, 5.65%) | R13 (R4, R3) | 8451a66 (080155c) |
+| route, DRC, LVS | clean | sign-off: routing, DRC and LVS pass (0 router violations after the ECO's route; the DRC deck on a drawn subset of the die's windows, 17 rules that stock blocks break not judged; LVS by trace, no LVS deck in the kit) | R13 (R12, R11) | 8451a66 (de56c4c, 0b50824) |
+| ECO B0 disturbance | at most 400 cells | 185 added (9 of them hold delay cells), 0 moved, 24 removed, on R13's database before B0's detailed route; hold through the new cells +10.2 ps at FF and setup +23.1 ps at SS, on A0's extraction and placement estimates of the touched nets | B0 try 4 | 610718b |
 | CI time | about 20 minutes | 13.5 minutes | CI | eaa05ff |
 
 Figures marked sign-off come from `signoff run` on the final database (extracted parasitics, 5% OCV); the others from the flow's reports and the own measures (records in runs/).
@@ -87,7 +88,7 @@ A run from an empty build folder and an empty HOME passed in 13.5 minutes on a s
 | `lint` | Verilator lint of the RTL |
 | `bench`, `mutants`, `coverage` | the sign-off command's function checks |
 | `model` | Murphi models of the replay protocol and pipeline, A0 and B0 (outside CI) |
-| `synth`, `floorplan`, `global_place`, `place`, `cts`, `global_route`, `route`, `final`, `eco`, `gds` | flow stages; a stage reruns when the content of its inputs changes. `eco` is the routed timing ECO on the final database, whose result (the eco variant) sign-off reads |
+| `synth`, `floorplan`, `global_place`, `place`, `cts`, `global_route`, `route`, `final`, `eco`, `eco2`, `gds` | flow stages; a stage reruns when the content of its inputs changes. `eco` is the routed timing ECO on the final database, and `eco2` its second round on the first round's result, which is A0's final database (the eco2 variant) that sign-off, the views and B0 read |
 | `signoff` | the whole flow to GDS, then `signoff run` with `--record` and the own checks on the final database |
 | `early`, `check-floorplan`, `check-global-place`, `report-placed`, `pictures` | checks and reports on the placed design; `PLACED_STAGE=global_place` points the placed checks at global placement |
 | `four-state`, `four-state-netlist`, `scan-shift`, `measure`, `hold-causes` and their `-bad` cases | the project's own checks |
@@ -97,6 +98,8 @@ A run from an empty build folder and an empty HOME passed in 13.5 minutes on a s
 | `drc-summary`, `drc-summary-bad` | the detailed router's violations by type, layer, place and (from the placed DEF) the master under each M2 marker, and its failing case |
 | `route-continue` | takes a stopped detailed route up from its newest iteration database (`ROUTE_CONTINUE_DB` names another) and finishes the route stage |
 | `b0-rtl`, `lint-b0`, `bench-b0`, `b0-patch`, `b0-tb-patch` | stepping B0 as patches on copies of `rtl/` and `tb/` (`eco/README.rst`) |
+| `b0`, `b0-eco`, `b0-route`, `b0-compare`, `b0-compare-bad` | B0's synthesis and ECO on A0's final database, its route from the repaired database alone, and the comparison of two B0 results by their DEF with its failing case |
+| `spef-filter`, `spef-filter-bad` | the B0 ECO's SPEF copy without the touched nets, on a two-net case, and its failing case |
 | `views`, `views-b0`, `views-check-bad` | hand-off views of a revision and the check that reads them back (`doc/integration.rst`) |
 
 ## Repository
@@ -116,7 +119,7 @@ Release 1.0 is not declared: neither revision passes `signoff run --release`. Th
 | A0, run R3 (the last taken to GDS), configuration of commit 20d00d6 | SIGNOFF FAIL, 22 checks pass | routing, drc and lvs: R3's router stopped after its first iteration (29,045 violations, 1,548 shorted net groups). slack: setup -81.4 ps and hold -27.4 to -30.9 ps, before any routed ECO. clocks: port registers 77.0 ps from the mean at SS, clock-pin slew 74.8 ps at TT. electrical: 239 pins over the slew limit at SS, fixed in the flow since R4. ir: error, the bump feed points lie on the mesh of R4 and later, not on R3's |
 | B0 (RTL patch of commit 20d00d6), derived from R3 and stopped before its detailed route | SIGNOFF FAIL, 6 checks pass | lock, size, design, bench (14 of 14), coverage and mutants pass. Every check of the database stops with an error, since B0's final database is derived from a routed A0 and none exists yet |
 
-A `--record` run on R12's database, A0 after the routed ECO stage (record `runs/r12_eco.rst`), gives SIGNOFF FAIL with 25 checks passing; failed: clocks (clock-pin slew, and the stale pending row for port-register skew, which now passes); open: slack and electrical. `--release` has not been run on it.
+The latest `--record` run, on R13's database (A0 after the second round of the routed ECO stage, record `runs/r13_eco2.rst`), gives SIGNOFF FAIL with 25 checks passing; failed: clocks and electrical, each only on its stale pending row (removed since); open: slack (setup -0.4 ps on 2 endpoints, hold -10.1 to -15.5 ps). `--release` has not been run on R13 or on any B0 database derived from it.
 A `--release` run judges every check without the pending list. The pending list (`signoff/pending`) gives each open item's latest figure for the plain run.
 
 ## Closed
@@ -129,27 +132,27 @@ A `--release` run judges every check without the pending list. The pending list 
 - Full sign-off run of A0 in `func` and `shift` on run R3 (`runs/signoff.csv`): lock, size, placement, structure, grid, design, bench, crossings, coverage, equiv, parasitics, corners, gatesim, power, macros, rtl, mutants, constrained, exceptions, sdc and goals pass.
 - Clock tree and hold: taps by sink count, the binary tree kept from the tree builder, ICGx4 gates, regional `scan_en` buffers for the gate test enables, and hold repair with RVT delay cells: mean insertion delay 585 ps at the tree stage (R3 741 ps) and 3,729 hold cells (R3 17,635), run R4.
 - Supply mesh of trial I1 in the flow, with feed points generated from the bump plan.
-- Routed ECO stage (`make eco`) in the order of the reference document on timing ECO fixes (section on the recommended order), run to the end on R11 (run R12): its repairs read the extracted parasitics over placement estimates, clock leaf nets get a buffer level by place for slew and by arrival for port-register skew, touched nets get guides from a global route of those nets alone (`make check-guides` and its failing case), and the incremental route runs in a session of its own. On R12, sign-off's port-register skew passes at every corner (67.7 to 46.4 ps at SS) and slew misses fell from 44 to 2. Review rows E1 to E16.
-- Scan chains end on a register that reset makes known, so `scan_out` is known after reset on the netlist too (on R4's placement, 4,152 unknown samples before and 0 after, `make four-state-netlist`); in the flow from commit 51aec37, not yet in a routed database.
+- Routed ECO stage (`make eco`, `make eco2`) in the order of the reference document on timing ECO fixes (section on the recommended order), run twice: on R11 (run R12) and on R12's result (run R13). Its repairs read the extracted parasitics over placement estimates, clock leaf nets get a buffer level by place for slew and by arrival for port-register skew, touched nets get guides from a global route of those nets alone (`make check-guides` and its failing case), and the incremental route runs in a session of its own, starting again from the repaired database when a pin has no access point. After the second round, sign-off's clock-pin slew (50.0 ps), port-register skew (46.2 ps at SS) and slew limits pass, and setup misses by 0.4 ps. Review rows E1 to E16.
+- Scan chains end on a register that reset makes known, so `scan_out` is known after reset on the netlist too (on R4's placement, 4,152 unknown samples before and 0 after; on R13's routed database 0 of 1,259 samples unknown, `make four-state-netlist`).
 - Hold cells counted by cause (`make hold-causes`).
 - Stepped router: `make route-continue` takes a stopped route up, and the routed ECO and the B0 ECO route their changes with one marker pass and the router's repair rows instead of three whole-die passes (a trial block of 5,247 cells: 14:01 to 0 violations against 14:39 uninterrupted, record `runs/r8_route.rst`).
 - Own measure of port-register skew counts the registers that the specification names (R3: 77.0 ps over 2,859 registers, the same figure as sign-off's).
-- B0: RTL and testbench patches, `make bench-b0`, B0 synthesis and the ECO script (`make b0`), its sign-off configuration with the frozen table and the disturbance goal; on R3's database the script added 176 cells, and frozen, equiv, rtl and structure pass on its result before detailed routing. Its new cells go to the free sites nearest their neighbours, which took the new logic's setup on R3 from -549.95 to +29.49 ps at global route (record `runs/b0_try.rst`). `make signoff` derives B0 and signs off both revisions.
-- Hand-off views (`make views`): built and read back on R3's database (65 judged items pass).
+- B0: RTL and testbench patches, `make bench-b0`, B0 synthesis and the ECO script (`make b0`), its sign-off configuration with the frozen table and the disturbance goal. The script now starts from a routed A0: it reads A0's SPEF without the touched nets over placement estimates, gives the touched nets guides from a global route of those nets alone, sizes new gates by their load and puts RVT delay cells in front of endpoints behind new cells that miss 10 ps of hold (review rows F1 to F8). On R13's database it adds 185 cells and moves none, and frozen, equiv, rtl and structure pass on its result before detailed routing, as do the B0 scan shift and netlist four-state simulations (record `runs/b0_try.rst`, try 4). Two runs on the same database gave the same result before the route (`make b0-compare`).
+- Hand-off views (`make views`): built and read back on R13's database (VIEWS PASS); earlier on R3's (65 judged items pass).
 
 ## Open
 
-- Timing after the routed ECO stage (R12, sign-off): setup -10.5 ps on 3 endpoints at SS, hold -23.3 ps SS, -18.9 ps TT and -15.7 ps FF (90 endpoints), 2 pins over the slew limit at SS, and clock-pin slew 67.8 ps at TT on 2 pins. The stage judges the nets it changes on placement estimates, and its new clock nets routed faster than estimated, so hold repair judged their registers' launches too late; a second round of the stage on R12's result, where every net is extracted, is the next step. The stage does not stop when its own after-repair figures miss (review row E1), and its data slew split puts the buffer at the far end of a long wire (row E3).
-- The routed ECO stage's route costs about 45 minutes for its whole-die marker pass, whatever the change, and a scan-enable pin in lane 1's write manager has no access point in a new session (DRT-1231) in every run so far, which costs another session and the marker pass's work up to that point. R12 also ran the marker pass twice after that retry (fixed after the run, commit 20b5d28, not yet run).
-- The route stage's key no longer matches R11's database, so R12 ran the ECO stage's recipe by hand, and A0 has not been rebuilt from a clean checkout with the new stage (`make signoff`).
-- Hold cells: 4,720 in R12's database (3,545 from the tree stage, 1,175 from the routed ECO stage) against the plan's 4,000; the ECO's are not counted by cause.
+- Timing after the second round of the routed ECO stage (R13, sign-off): setup -0.4 ps on 2 endpoints at SS, hold -10.1 ps SS, -11.7 ps TT and -15.5 ps FF (33 endpoints), all on lane 3's binning-port inputs. The round judges the nets it changes on placement estimates, and they routed differently, as in R12 (the flow's own final report reads hold -12.9 ps). A third round or a hold fix on the routed database has not been tried. The stage does not stop when its own after-repair figures miss (review row E1), and its data slew split puts the buffer at the far end of a long wire (row E3).
+- The routed ECO stage's route costs about 50 minutes for its whole-die marker pass and 47 minutes for its first repair row, whatever the change (R13). A scan-enable pin without access point (DRT-1231) met every run so far: R13's first attempt ran its marker pass, and its in-process retry then left 63 nets with unreached pins and crashed the router. An attempt now stops on DRT-1231 and the next one starts from the repaired database without that net's wires (commit 6ed2f6d), which served R13's second attempt; each restart still costs a marker pass.
+- The route stage's key no longer matches R11's database, so R12 and R13 ran the ECO stage's recipe by hand, and A0 has not been rebuilt from a clean checkout with the two-round stage (`make signoff`).
+- Hold cells: 4,842 in R13's database (3,545 from the tree stage, 1,297 from the two ECO rounds) against the plan's 4,000; the ECO's are not counted by cause.
 - The route stage's script stopped after writing R11's routed database ("invalid command name", cause not found), and the stage's remaining steps were run by hand from its recipe. Its tail is rewritten (the count comes from the router, the database is written first), but the new tail has not run on a full route.
 - The route stage takes about 2 h 45 min and 38 GB on 12 threads, after about 37 minutes to the global route; profiling of the router's first iteration shows most worker time entering the fixed shapes of each window (`FlexDRWorker::initMazeCost_fixedObj`), and the grid's 3.16 million V1 rail cuts are the most numerous of them. A sparser M1 to M2 cut pitch is the next lead, to be judged with sign-off's IR check.
 - The flow's constraints leave `scan_en` free, so its paths are timed at the core clock, while sign-off holds it constant in both modes. At density 0.45 (R7) the placement repair met 7,200 failing endpoints at its start, the worst at every step a scan-enable pin, and ended at -12.0 ps on 103. A multicycle bound on `scan_en` in the flow needs a settling rule for the enable in the specification first (the tester's dead cycles around each change), with its proof; it is open, and the flow stays at 0.50.
 - Clock tree: mean insertion delay 581 ps (R4 after extraction; R6's tree stage 609 ps on its wider placement) against the 450 ps target, and tap arrivals 306 to 436 ps against 10 ps, because the tree builder still balances the taps with delay buffers on the lane nets (review row C1). Record T2 splits R4's 585 ps into 137 ps of trunk, 213 ps from the root to the taps and 235 ps below them, and none of three tree tries (best 516 ps) kept the port-register skew and clock-pin slew in bounds. The SRAM clock leads are 24 to 96 ps against the planned 50 (review row C3). The routed ECO stage mends the leaves after the route (R12: port registers within the bar at every corner, clock-pin slew 67.8 ps on 2 pins), but the causes stay in the tree stage: a gate clone's registers can span a lane's height, and the early gated leaves of lanes 0 and 3 are not traced.
 - Size: 83,584 standard cells in R12's routed database (82,343 in R11 before the ECO), against the specification's corrected plan of about 79,000 and the requirement's about 50,000 (pending row `size_against_specification`).
-- B0: the ECO script's detailed route and B0's sign-off run have not been made. B0 starts from the routed ECO stage's result, which R12 gives for the first time; the B0 ECO script still uses the global router's incremental mode, which stopped the A0 stage's setup repair on a routed database (GRT-0703); whether it serves B0's script there has not been tried. On R3's database the B0 scan shift simulation passes (8 chains), and the netlist four-state simulation fails on `scan_out[3:0]` for A0 and B0 alike (4,152 unknown samples), since R3's chains end on registers without reset; the flow's new chain ends fix that from the next rebuilt A0 on. On B0's RTL, coverage (99.7% of lines, 98.9% of branches) and mutants (29 of 30 and 20 of 20, the survivor `context_idle[7]` as on A0) pass in its release run; gate-level simulation ran on its synthesized netlist only, since no final B0 netlist exists.
-- Hand-off views have been built only from R3's database; B0's views have not been built.
+- B0: the detailed route of the script's result on R13, B0's final report, GDS, views and full sign-off have not been made; the route was started at the end of the session and takes about 1 h 45 min (`make b0-route`). Through the new cells, setup reads +23.1 ps at SS and hold +10.2 ps at FF on placement estimates of the touched nets only. On B0's RTL, coverage (99.7% of lines, 98.9% of branches) and mutants (29 of 30 and 20 of 20, the survivor `context_idle[7]` as on A0) pass in its release run; gate-level simulation ran on its synthesized netlist only. A cut net's A0 driver that A0's repair cloned would keep A0's function on the clone's loads; only sign-off's equiv shows that (passing on R13's B0 before the route, review row F5).
+- B0's hand-off views have not been built, since no routed B0 exists.
 - A write manager holds at most 16 writes awaiting B, so full throughput needs B responses within about 16 cycles.
 - No bump plan is given for the block, so the feed points for the IR drop check are our own (specification, section Power).
 
@@ -171,8 +174,8 @@ A `--release` run judges every check without the pending list. The pending list 
 - The router's violation report of run R3 held exactly 10,000 recheck markers, so it may be capped, and `make drc-summary` counts only what the report holds.
 - The bench requires `scan_out` only to be known in functional mode, so the RTL's tie-low is no longer tested (the interface gives 0 in RTL and stitched chains in layout).
 - The views' read-back check does not read the SDC files back, and the GDS is only copied.
-- The stepped router's retry after a pin without access points (DRT-1231) ran in R12's ECO route and recovered, but then ran the marker pass a second time (fixed after the run, not yet run). Its stop after eight steps without fewer violations is a chosen figure, not a measured one.
+- The route's restart after a pin without access points (DRT-1231) served once (R13's second attempt); the restart list only grows, so a pin that fails again with its net already without wires stops the round after four attempts. The stop after four steps without fewer violations is a chosen figure, not a measured one.
 - A snapshot between router steps set the repair back in the trial (row 4 left 200 violations after a restart and 2 without), so a continued route that is stopped again loses the steps since its last snapshot.
 - CI does not run the flow's own timing- and routability-driven global placement, so a fault that only that mode shows (an SDC object lost to a removed buffer, an open supply on a repair buffer) is found only by `make place` or `make signoff`.
 
-Figures in this file come from commits de56c4c (run R12, the routed ECO stage on R11 and its `--record` sign-off run), 0b50824 (run R11, the complete route and its sign-off run), 6a4a5aa (run R10, the rebuild on a new machine), a92fb75 (run R8 and the routing row), faea792 (trial R9), 9cd2de6 (the stepped router trial), 080155c (run R4 and its partial sign-off run), 568c8a2 (run R3 and its full sign-off run), 51aec37 (run R6), 20d00d6 (both `--release` runs, and B0's coverage and mutants), 3077152 (bench, mutants and B0 bench), eaa05ff (CI time), 1d4ad61 (the B0 ECO try on R3's database) and 6b52abb (hold cells by cause), as each row of the table says.
+Figures in this file come from commits 8451a66 (run R13, the second round of the routed ECO stage, its `--record` sign-off run, the own measure, scan shift, four-state and views on its database), 610718b (B0 try 4 on R13's database), de56c4c (run R12, the first round on R11 and its `--record` sign-off run), 0b50824 (run R11, the complete route and its sign-off run), 6a4a5aa (run R10, the rebuild on a new machine), a92fb75 (run R8 and the routing row), faea792 (trial R9), 9cd2de6 (the stepped router trial), 080155c (run R4 and its partial sign-off run), 568c8a2 (run R3 and its full sign-off run), 51aec37 (run R6), 20d00d6 (both `--release` runs, and B0's coverage and mutants), 3077152 (bench, mutants and B0 bench), eaa05ff (CI time), 1d4ad61 (the B0 ECO try on R3's database) and 6b52abb (hold cells by cause), as each row of the table says.
