@@ -77,3 +77,28 @@ nets touched                               363                     377
 The worst hold and setup that remain lie on A0's own paths, which the second round of the routed ECO stage repairs before the final B0 is derived.
 A second run on the same database and thread count gave the same database before the route (``make b0-compare``, 0 differing DEF lines).
 The detailed route, the final report and the sign-off checks were not run on this try.
+
+After the script's review (rows F1 to F8, commit 610718b), the same database gave 185 cells added (9 hold delay cells), none moved and 24 removed, since the new registers now take their sites first and the hold fix also judges the new registers' D and SI pins.
+
+=====================================================
+B0 try 4: the ECO on R13's database, before its route
+=====================================================
+
+The script of commit 610718b ran on run R13's final database, A0's final database after the second round of the routed ECO stage, with ``B0_STOP_BEFORE_ROUTE=1`` on the route's 12 threads.
+
+=========================================  ==========================
+figure (placement estimates on new nets)   R13 start
+=========================================  ==========================
+cells added, moved, removed                185, 0, 24
+hold delay cells                           9
+nets touched                               373 (196 with wires)
+setup through the new cells, SS            +23.13 ps
+hold through the new cells, FF             +10.23 ps
+worst setup, SS                            +0.86 ps (A0's own)
+worst hold, SS / FF                        -7.21 / -12.92 ps (A0's own)
+B0 scan chains                             2412, 2411, 2410, 2422, 2416, 2411, 2410, 106
+=========================================  ==========================
+
+On that database, renamed as variant ``b0_groute``, ``signoff run --only frozen,equiv,rtl,structure`` passes all four checks.
+``make scan-shift-b0`` passes (8 chains, 0 mismatches) and ``make four-state-b0`` passes (1,038 core and 221 fabric samples, none unknown), both with ``B0_CHECK_DB`` on the repaired database.
+The detailed route (``make b0-route``) was started after R13's sign-off run, and this record has no routed B0, no final report and no full sign-off run.
