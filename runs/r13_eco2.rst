@@ -73,6 +73,20 @@ routing, DRC, LVS                      pass                           pass
 The worst setup path runs from ``bin3_addr[26]`` to lane 3's input-stage ``head[18]``, and the worst hold paths from ``bin3_addr[28]`` to lane 3's input-stage ``spare[195]``, both port inputs.
 The flow's own final report of the round reads setup +0.86 ps and hold -12.92 ps, so the round's hold misses show in the flow too: the nets that the round changed routed differently from their placement estimates, as in R12.
 
+The worst hold path at FF, from sign-off's report:
+
+::
+
+  0.3517 ^ g_lane[0].lane_unit.decision.decision_data[85]$_DFF_P_/CLK   (the ports' reference register)
+  0.3527 v bin3_addr[28] (in)
+  0.4098 v g_lane[3].lane_unit.input_stage.spare[195]$_DFF_P_/D
+  0.4136 ^ g_lane[3].lane_unit.input_stage.spare[195]$_DFF_P_/CLK
+  -0.0155   slack (VIOLATED)
+
+The input delays count from the reference register, which the constraints pick near the mean arrival at SS.
+At FF it is clocked at 351.7 ps against a mean of 378.3 ps, while lane 3's input-stage spare registers lie 62 ps after it, so an input path of 57 ps misses.
+The round's hold repair judged these paths at +2.0 ps before the route; what changed on them in the route was not traced.
+
 Not done
 ========
 
