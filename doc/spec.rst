@@ -626,6 +626,7 @@ The fill register, the fill spacing, the way choice, the sweep and every other u
 
 The ECO keeps macros, pins, the power grid and the clock tree, adds its flops to existing clock leaves and scan chains, and must disturb at most 400 instances.
 The bank channel keeps at least 25% free sites for the new cells (under 150 expected).
+The patch came to 176 cells, and hold delay cells on the new paths took it to 185 on run R13's database, none of A0's cells moved and 24 removed.
 The placed A0 does not keep each bank's arbiter in its channel, however: on run R3 bank 0's arbiter registers and the root of its write-data buffer tree sit at about x = 175 to 210 um, and its channel is at 69 to 86 um.
 The ECO therefore places each new cell on the free sites nearest the mean place of the cells it connects to, and the channel's free sites stay unused.
 The REVISION register reads 0xB0, so the testbench knows which rule to check.
