@@ -12,9 +12,11 @@ A0 is the routed database of the frozen RTL, and B0 is derived from it by a func
 Both have the same outline, pins, power grid and clock tree, so one floorplan at the top serves both.
 
 The design is not signed off yet.
-Every figure marked R3 below comes from the A0 database of run R3, whose open items are listed at the end.
-A0's latest database is that of run R13, after the second round of the routed ECO stage: setup misses by 0.4 ps on 2 endpoints and hold by 10.1 to 15.5 ps on lane 3's binning-port inputs, and every other sign-off check passes (README, section Targets and results).
-Its views build and read back, and the figures below have not yet been taken from it.
+Every figure below is marked with the run whose A0 database it comes from.
+Most come from run R13, A0's latest database, after the second round of the routed ECO stage.
+In R13 setup misses by 0.4 ps on 2 endpoints and hold by 10.1 to 15.5 ps on lane 3's binning-port inputs, and every other sign-off check passes (README, section Targets and results).
+R13's views build and pass their read-back check, and its open items are listed at the end.
+The few figures still marked R3 come from run R3's database and have not been measured again.
 
 Hand-off views
 ==============
@@ -82,24 +84,28 @@ fabric  ``fabric_clk``  5.0 ns, 10 ns in shift     AHB-Lite subordinate and ``fa
 The two clocks are asynchronous to each other, and both must run during reset.
 In scan shift both clock ports take the 100 MHz shift clock, and capture runs at the functional clocks.
 
-``core_clk`` enters at the west edge and runs through a trunk and a balanced binary tree to eight taps.
+``core_clk`` enters at the west edge and runs through a trunk and a balanced binary tree to the taps of each lane.
 Every port budget counts from the mean clock arrival at the block's registers, not from the ``core_clk`` pin.
 The top must therefore clock the tiler and fabric registers that face the block at that mean arrival, so ``core_clk`` must reach the block's pin earlier by the block's insertion delay.
 The timing models carry the insertion delay as clock tree path arcs, and a top whose tree builder reads them balances for it.
 
-===========================================  =============  =============  =============
-figure, R3                                   SS             TT             FF
-===========================================  =============  =============  =============
-core, mean arrival at the registers          687.1 ps       534.4 ps       447.7 ps
-core, clock tree path min / max (rise)       559.6 / 733.4  441.5 / 573.4  374.2 / 483.1
-core, spread of the port registers           77.0 ps        64.8 ps        58.1 ps
-fabric, mean arrival at the registers        80.8 ps        62.6 ps        52.2 ps
-fabric, clock tree path min / max (rise)     59.7 / 70.8    47.1 / 57.1    40.1 / 49.7
-===========================================  =============  =============  =============
+===============================================  ================  ================  ================
+figure, R13                                      SS                TT                FF
+===============================================  ================  ================  ================
+core, mean arrival at the registers              568.5 ps          447.2 ps          378.3 ps
+core, clock tree path min / max (rise)           451.3 / 622.0 ps  360.9 / 494.1 ps  308.8 / 421.0 ps
+core, largest offset of a port register          46.2 ps           37.2 ps           32.1 ps
+fabric, mean arrival at the registers            70.9 ps           54.3 ps           44.8 ps
+fabric, clock tree path min / max (rise)         56.0 / 62.8 ps    43.7 / 49.7 ps    36.8 / 42.4 ps
+===============================================  ================  ================  ================
 
-The mean arrivals and the spread are sign-off's figures, with extracted parasitics and 5% derates, and the clock tree paths are those of the models, without derates.
-The port registers spread over more than the allowed 5% of the period (53.6 ps) at every corner, and the plan expected about 350 ps of insertion delay at SS.
-Both are open, and the latency will change with the next clock tree, so the top must take it from the views of the database that it integrates.
+The mean arrivals and the offsets are sign-off's figures for R13, with extracted parasitics and 5% derates.
+The offset is the largest difference, over the 2,858 core port registers, between a register's clock arrival and the mean arrival in the first row.
+The 97 fabric port registers lie within 1.8 ps of their mean at every corner.
+The clock tree paths are the rise values of the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs in R13's timing models, in ps and without derates.
+In R13 every port register lies within the allowed 5% of the period (53.6 ps) at every corner, with 46.2, 37.2 and 32.1 ps at SS, TT and FF.
+The mean insertion delay of 568.5 ps at SS is still above the plan's 450 ps.
+That item is open, and the latency will change with the next clock tree, so the top must take it from the views of the database that it integrates.
 
 Ports
 =====
@@ -118,7 +124,7 @@ Its size is fixed at RTL freeze (Backstay-MMU Specification, section Floorplan),
 Each binning port keeps its 186 pins together in a fixed order, west to east on a 0.096 um pitch, so that the tiler can abut:
 ``binP_addr[0]`` to ``binP_addr[39]``, ``binP_data[0]`` to ``binP_data[127]``, ``binP_ready``, ``binP_strb[0]`` to ``binP_strb[15]`` and ``binP_valid``.
 The pin placer chooses the place of each group within its lane, and the LEF is the reference.
-In R3 the groups span x = 8.08 to 25.84 um (port 0), 108.49 to 126.25 um (port 1), 335.82 to 353.58 um (port 2) and 436.24 to 454.00 um (port 3).
+In R13's LEF the pin rectangles of the groups span x = 8.064 to 25.848 um (port 0), 108.480 to 126.264 um (port 1), 335.808 to 353.592 um (port 2) and 436.224 to 454.008 um (port 3).
 Pins are frozen from A0 on, so B0 has the same positions.
 
 Timing budgets
@@ -140,33 +146,38 @@ interface                  clock   input delay  output delay  driver and load as
 The specification gives no budget for the scan ports, so they take the binning ports' figure, and chain 7's ports are timed on the fabric clock.
 The resets are asynchronous at the pins and bounded by one core period to their synchronizers.
 
-The models, read back in OpenSTA with propagated clocks at the ports, no port delay, 10 fF on outputs and 4 fF on ``binP_ready``, give these arcs of R3.
+R13's models, read back in OpenSTA with propagated clocks at the ports, no port delay, 10 fF on outputs and 4 fF on ``binP_ready``, give these arcs (``check.txt`` of the views).
 They count from the block's clock pin, so they include the insertion delay.
 
-=========================================  ===============  ===============  ===============
-arc, R3 (ps)                               SS               TT               FF
-=========================================  ===============  ===============  ===============
-``core_clk`` to ``axi_wr0_awvalid``        889.3            672.5            549.1
-``core_clk`` to ``bin0_ready``             950.3            722.6            594.5
-``core_clk`` to an output, longest         1028.8           779.7            643.1
-``core_clk`` to an output, shortest        798.7            610.7            500.3
-setup / hold, ``bin0_addr[26]``            -107.6 / 561.6   -99.3 / 431.3    -86.5 / 357.1
-setup / hold, ``axi_wr0_awready``          -212.5 / 508.6   -184.1 / 414.4   -168.6 / 361.1
-widest hold of a core input (``bin0_*``)   614.4            472.2            395.2
-``fabric_clk`` to ``ahb_hrdata``           212.1 to 283.3   156.1 to 198.6   123.3 to 150.6
-=========================================  ===============  ===============  ===============
+================================================  ===============  ===============  ===============
+arc, R13 (ps)                                     SS               TT               FF
+================================================  ===============  ===============  ===============
+``core_clk`` to ``axi_wr0_awvalid``               800.1            603.8            492.4
+``core_clk`` to ``bin0_ready``                    790.8            604.4            499.0
+``core_clk`` to an output, longest                956.4            740.9            616.5
+``core_clk`` to an output, shortest               665.5            516.2            429.7
+setup / hold, ``bin0_addr[26]``                   -97.2 / 479.7    -105.3 / 369.7   -105.7 / 311.4
+setup / hold, ``axi_wr0_awready``                 -105.9 / 453.5   -110.4 / 370.5   -111.4 / 322.3
+widest hold of a core input (``bin3_addr[28]``)   489.3            387.8            333.5
+``fabric_clk`` to an output                       204.4 to 278.3   148.6 to 194.7   116.4 to 148.5
+================================================  ===============  ===============  ===============
+
+At every corner the longest core arc ends at ``axi_wr3_bready`` and the shortest at ``axi_wr3_wdata[45]``.
+The shortest fabric arc ends at ``ahb_hreadyout`` and the longest at ``scan_out[7]``.
 
 Power
 =====
 
 The block has one supply pair, VDD and VSS, with no other rail and no power switch.
-Both are pins on the block's M9 straps, 21 of each, 1.6 um wide at a 21.6 um pitch and running north to south, VDD and VSS side by side.
-The grid runs from the M9 and M8 mesh through M6 and M5 straps to the M1 rails, with M5 over the macros to reach their M4 pins.
+Both are pins on the block's M9 straps, which in R13's LEF number 62 of each, 2.0 um wide at a 7.2 um pitch and running north to south, VDD and VSS alternating.
+The grid runs from the M9 and M8 mesh through M7 strap pairs and M6 and M5 straps to the M1 rails, with M5 over the macros to reach their M4 pins.
 Signals use M2 to M7, and the LEF obstructs every metal layer, so the top routes around the block.
 
 No bump plan has been given for the block yet.
 The static IR drop is judged with bumps of our own choosing, which the top should reproduce or replace with its real plan.
-They sit in two rows on a 43.2 um grid with the rails alternating, 11 bumps a rail, and each bump feeds its rail's M9 strap under a 16 um pad at three points: at the row's y and 7 um above and below it.
+They sit in two rows on a 43.2 um grid with the rails alternating, 11 bumps a rail.
+We assume that a pad layer above M9 joins each bump to every M9 strap of its rail under its 16 um pad (three straps, two at the west end).
+Each of those straps is fed at the row's y and 7 um above and below it, which gives R13's sign-off 96 feed points a rail.
 
 ====  ==========  ==============================================
 rail  row y (um)  bump x (um)
@@ -179,7 +190,9 @@ VSS   75.06       8.16, 94.56, 180.96, 267.36, 353.76, 440.16
 
 The limit is 2.5% of static drop a rail, with 3 mW for each SRAM at full access.
 That limit is the block's share, because the drop in the top's grid adds to it.
-R3 reads 5.21% on VDD and 5.65% on VSS at the walk-cache macros with these bumps, which is open.
+R13 reads 1.61% (11.3 mV) on VDD and 1.72% (12.0 mV) on VSS at the walk-cache macros with these bumps, so both rails meet the limit.
+On the testbench's workload R13 draws 111.6 mW at TT, 90.2 mW of it in the SRAMs.
+The power and IR drop figures are estimates, because the SRAMs' power comes from their typical-only models.
 When the top gives its bump plan, the block's sign-off feed points will follow it.
 
 Resets
@@ -264,18 +277,16 @@ Driver sequence
 Open items
 ==========
 
-The block fails sign-off on these items in run R3, and every view built from R3 carries them.
+In run R13 the block fails sign-off on slack alone, and every view built from R13 carries these items.
 
-* The route is not clean. The detailed router stops after its first pass and leaves 29,045 violations, so the routing, LVS (1,548 shorted groups, VDD to VSS among them) and DRC checks fail. The GDS is not yet fit for a top's LVS or DRC.
-* Setup at SS is -81.4 ps on the binning inputs, and hold is -27.4 to -30.9 ps at every corner in both modes. The timing models come from this database, so they hold the same paths.
-* 239 pins are over the slew limit at SS, and six register clock pins reach 74.8 ps of slew at TT against 60 ps.
-* Static IR drop is 5.21% on VDD and 5.65% on VSS against 2.5%, with our own bumps, and no bump plan has been given.
-* The port registers spread over 77.0 ps at SS against 53.6 ps, the taps lie 75 ps apart against 5 ps, and the mean clock arrival at the registers is 687.1 ps at SS against the planned 350 ps. A shallower tree is the next step, and it will change the latency in the views.
-* The block holds 95,604 standard cells against the requirement's estimate of about 50,000, and 17,635 of them are hold buffers.
-* The flow's SDC times ``scan_en`` at the core period, and the shift-period bound is applied in the clock tree stage only.
+* Setup at SS misses by 0.4 ps on 2 endpoints (``bin3_addr[26]`` to lane 3's input-stage head register) in R13. Hold misses by 10.1 ps at SS, 11.7 ps at TT and 15.5 ps at FF (33 endpoints), all on lane 3's binning-port inputs, the worst from ``bin3_addr[28]`` to lane 3's input-stage spare register. The timing models come from this database, so they hold the same paths.
+* The mean clock arrival at the registers is 568.5 ps at SS against the planned 450 ps (R13). The tree builder still balances the taps with delay buffers on the lane nets, and a new tree will change the latency in the views.
+* The block holds 83,713 standard cells besides 5,704 tap cells in R13, against the specification's corrected plan of about 79,000 and the requirement's estimate of about 50,000. Of these, 4,842 are hold cells against the plan's 4,000, and those that the routed ECO stage added are not counted by cause.
+* The two rounds of the routed ECO stage that made R13 were run from the stage's recipe by hand, and A0 has not been rebuilt from a clean checkout with them.
+* The flow's constraints leave ``scan_en`` free, so the flow times its paths at the core clock, while sign-off holds it constant in both modes.
 * A write manager holds at most 16 writes awaiting B, so full throughput needs B within about 16 cycles.
-* Continuous integration takes 67 minutes against an aim of 20.
-* The ECO that derives B0 has not been run, so B0 has no database and its views have not been built or checked.
+* No bump plan has been given for the block, so the IR drop is judged with our own bumps.
+* The ECO that derives B0 has run on R13's database (185 cells added, 0 moved, 24 removed), but B0 has not been routed. B0 therefore has no final database or sign-off, and its views do not exist yet.
 
 The views themselves leave these out:
 
