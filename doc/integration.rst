@@ -264,7 +264,7 @@ A delayed fill never meets a second fill in its bank, and the walker reports an 
 The rule is given in Backstay-MMU Specification, section ECO B0.
 
 B0 awaits the customer's qualification of its driver, so both revisions are delivered.
-The testbench's ``revision_arbitration`` test checks the rule of the revision it runs on, and it has run only on A0.
+The testbench's ``revision_arbitration`` test checks the rule of the revision it runs on, and it passes on the RTL of both revisions (bench of commit 3077152); it has not run on a B0 netlist.
 
 Driver sequence
 ===============
