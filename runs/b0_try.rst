@@ -101,4 +101,5 @@ B0 scan chains                             2412, 2411, 2410, 2422, 2416, 2411, 2
 
 On that database, renamed as variant ``b0_groute``, ``signoff run --only frozen,equiv,rtl,structure`` passes all four checks.
 ``make scan-shift-b0`` passes (8 chains, 0 mismatches) and ``make four-state-b0`` passes (1,038 core and 221 fabric samples, none unknown), both with ``B0_CHECK_DB`` on the repaired database.
-The detailed route (``make b0-route``) was started after R13's sign-off run, and this record has no routed B0, no final report and no full sign-off run.
+The detailed route (``make b0-route``, 12 threads) was started after R13's sign-off run. Its marker pass over the die left 6,587 violations (R13's own route 4,308), and its first repair row had brought them to 2,366 at 90% of the die after 48 minutes when the session's end stopped it.
+This record therefore has no routed B0, no final report and no full sign-off run.

@@ -151,7 +151,7 @@ A `--release` run judges every check without the pending list. The pending list 
 - The flow's constraints leave `scan_en` free, so its paths are timed at the core clock, while sign-off holds it constant in both modes. At density 0.45 (R7) the placement repair met 7,200 failing endpoints at its start, the worst at every step a scan-enable pin, and ended at -12.0 ps on 103. A multicycle bound on `scan_en` in the flow needs a settling rule for the enable in the specification first (the tester's dead cycles around each change), with its proof; it is open, and the flow stays at 0.50.
 - Clock tree: mean insertion delay 581 ps (R4 after extraction; R6's tree stage 609 ps on its wider placement) against the 450 ps target, and tap arrivals 306 to 436 ps against 10 ps, because the tree builder still balances the taps with delay buffers on the lane nets (review row C1). Record T2 splits R4's 585 ps into 137 ps of trunk, 213 ps from the root to the taps and 235 ps below them, and none of three tree tries (best 516 ps) kept the port-register skew and clock-pin slew in bounds. The SRAM clock leads are 24 to 96 ps against the planned 50 (review row C3). The routed ECO stage mends the leaves after the route (R12: port registers within the bar at every corner, clock-pin slew 67.8 ps on 2 pins), but the causes stay in the tree stage: a gate clone's registers can span a lane's height, and the early gated leaves of lanes 0 and 3 are not traced.
 - Size: 83,584 standard cells in R12's routed database (82,343 in R11 before the ECO), against the specification's corrected plan of about 79,000 and the requirement's about 50,000 (pending row `size_against_specification`).
-- B0: the detailed route of the script's result on R13, B0's final report, GDS, views and full sign-off have not been made; the route was started at the end of the session and takes about 1 h 45 min (`make b0-route`). Through the new cells, setup reads +23.1 ps at SS and hold +10.2 ps at FF on placement estimates of the touched nets only. On B0's RTL, coverage (99.7% of lines, 98.9% of branches) and mutants (29 of 30 and 20 of 20, the survivor `context_idle[7]` as on A0) pass in its release run; gate-level simulation ran on its synthesized netlist only. A cut net's A0 driver that A0's repair cloned would keep A0's function on the clone's loads; only sign-off's equiv shows that (passing on R13's B0 before the route, review row F5).
+- B0: the detailed route of the script's result on R13, B0's final report, GDS, views and full sign-off have not been made; the route (`make b0-route`) was started at the end of the session and stopped by it in its first repair row (marker pass 6,587 violations, 2,366 at 90% of that row), so it needs about 1 h 45 min of its own. Through the new cells, setup reads +23.1 ps at SS and hold +10.2 ps at FF on placement estimates of the touched nets only. On B0's RTL, coverage (99.7% of lines, 98.9% of branches) and mutants (29 of 30 and 20 of 20, the survivor `context_idle[7]` as on A0) pass in its release run; gate-level simulation ran on its synthesized netlist only. A cut net's A0 driver that A0's repair cloned would keep A0's function on the clone's loads; only sign-off's equiv shows that (passing on R13's B0 before the route, review row F5).
 - B0's hand-off views have not been built, since no routed B0 exists.
 - A write manager holds at most 16 writes awaiting B, so full throughput needs B responses within about 16 cycles.
 - No bump plan is given for the block, so the feed points for the IR drop check are our own (specification, section Power).
