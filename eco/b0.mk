@@ -61,16 +61,16 @@ b0-synth: b0-rtl
 
 # B0 DATABASE
 # b0_patch.py compares the A0 and B0 netlists and writes the patch, and b0_eco.tcl applies it to the routed
-# A0 database, which is the final database of the eco2 variant (the second ECO round) unless B0_START names another. The result is
+# A0 database, which is A0's final database (the last round of the routed ECO stage) unless B0_START names another. The result is
 # 6_1_fill.odb of the b0 variant in the B0 flow folder, and the flow's final report and GDS steps run there.
-B0_START ?= $(FLOW_WORK)/results/asap7/backstay_mmu/eco2/6_final.odb
+B0_START ?= $(A0_FINAL)/6_final.odb
 B0_START_SDC ?= $(basename $(B0_START)).sdc
 B0_START_SPEF ?= $(basename $(B0_START)).spef
 # Hold margin in ps on the paths through the new cells, which the ECO judges on placement estimates.
 B0_HOLD_MARGIN = 10
 B0_A0_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
 # The router's report of A0's last route, the ECO's when it ran, bounds B0's violations.
-B0_BASE_DRC ?= $(FLOW_REPORTS)/eco2_route_drc.rpt
+B0_BASE_DRC ?= $(FLOW_REPORTS)/$(A0_ROUND)_route_drc.rpt
 B0_RESULTS = $(B0_FLOW)/results/asap7/backstay_mmu/b0
 B0_LIBERTY = $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_LVT_SS_*.lib.gz))
 # The router's marker pass covers the whole die, so B0 takes the route's thread count. The count is fixed,
@@ -82,7 +82,7 @@ B0_ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -C $(FLOW_ROOT
 # b0 rebuilds A0 up to its routed ECO stage first, where the stage keys say so. b0-eco alone takes the inputs
 # as they are, which also serves for a start database of another run.
 .PHONY: b0 b0-eco
-b0: eco2 b0-synth
+b0: $(A0_ROUND) b0-synth
 	$(MAKE) --no-print-directory b0-eco
 
 b0-eco:

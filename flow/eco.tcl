@@ -10,29 +10,31 @@ if {[info exists ::env(ECO_SOURCE_DIR)] && $::env(ECO_SOURCE_DIR) ne ""} {
   set ::env(RESULTS_DIR) $::env(ECO_SOURCE_DIR)
 }
 set ::eco_name [expr {[info exists ::env(ECO_NAME)] && $::env(ECO_NAME) ne "" ? $::env(ECO_NAME) : "eco"}]
-load_design 6_final.odb 6_final.sdc
+set eco_dir $::env(ECO_RESULTS_DIR)
+file mkdir $eco_dir
+# The SDC is the one that eco_sdc.tcl wrote for this round (see there). load_design takes its path relative to the
+# results folder.
+load_design 6_final.odb [file join .. [file tail $eco_dir] eco_start.sdc]
 set_propagated_clock [all_clocks]
 set_thread_count $::env(NUM_CORES)
 # The stock stages bar these cells each in their own script; a session of the flow's own must do it too. Without
 # it, the first try on run R11 placed 1,164 LVT delay cells (HB4xp67_ASAP7_75t_L) as hold buffers.
 set_dont_use $::env(DONT_USE_CELLS)
-set eco_dir $::env(ECO_RESULTS_DIR)
-file mkdir $eco_dir
 source [file join [file dirname [info script]] eco_clock.tcl]
 
-# PARASITICS
-# The final report extracts one SPEF from the platform's rules, and each corner reads it. The resizer needs a
-# source of its own for the nets that it changes: placement estimates, made first and then replaced by the SPEF on
-# every net that the SPEF holds. Without them it falls back to wire load models (run R11's ECO try). The router's
-# wires cannot serve as that source: a global route in this session takes the wires as its routes, and the design
-# repair then stops on a net whose route reaches one of five pins (RSZ-0074, trial on R11). With the placement
-# estimates and the SPEF, the flow's figures before any change equal the final report's (setup -41.59 ps, hold
-# -33.26 ps on R11).
-remove_fillers
-estimate_parasitics -placement
-foreach scene [sta::scenes] {
-  read_spef -corner $scene $::env(RESULTS_DIR)/6_final.spef
+# GUIDES
+# The database keeps the guides of the last global route, which a later round's start holds for the touched nets
+# of the round before alone. With them in place, the resizer took the database for globally routed, and its first
+# move on the second round's result stopped the session with a segmentation fault in the global router's callback
+# (grt::GlobalRouter::addDirtyNet, from swapMaster and from a pin swap). Every net with wires is routed, and the
+# nets that this round touches get new guides below, so the old guides are cleared first.
+foreach net [[ord::get_db_block] getNets] {
+  $net clearGuides
 }
+
+# PARASITICS (eco_parasitics.tcl)
+remove_fillers
+source [file join [file dirname [info script]] eco_parasitics.tcl]
 
 proc eco_report {title} {
   puts "ECO $title"
@@ -83,8 +85,27 @@ eco_clock_nets $::env(ECO_CLOCK_SLEW_TARGET) $::env(ECO_PORT_SKEW_TARGET) $::env
 eco_split_slow_loads $::env(ECO_SLEW_MARGIN) $::env(ECO_CLOCK_CLUSTER)
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 
+# FIRST HOLD CELL
+# On the second round's result, the session's first resizer move (a resize or a pin swap in the setup repair)
+# stopped it with a segmentation fault in the global router's callback (grt::GlobalRouter::addDirtyNet), also with
+# the guides cleared and the parasitics source set to placement; after one insert_buffer the same repair ran (trials
+# on run R13's database). Where hold is missed, that insert_buffer is the first hold fix: an RVT delay cell in front
+# of the worst hold endpoint. The setup and hold repairs below judge it with the rest.
+set worst_hold [lindex [find_timing_paths -path_delay min -group_path_count 1] 0]
+if {$worst_hold ne "" && [get_property $worst_hold slack] < $::env(ECO_HOLD_MARGIN)} {
+  set end_pin [get_property $worst_hold endpoint]
+  puts [format "ECO first hold cell: %s at %.2f ps" [get_full_name $end_pin] [get_property $worst_hold slack]]
+  set first_cell [get_lib_cells */HB1xp67_ASAP7_75t_R]
+  unset_dont_use $first_cell
+  insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $end_pin -buffer_name eco_${::eco_name}_first_hold \
+    -net_name eco_${::eco_name}_first_hold_net
+  set_dont_use $first_cell
+}
+
 # SETUP
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+# Without pin swaps: the third round's first try stopped with a segmentation fault in a pin swap
+# (SwapPinsMove, in the global router's callback on the pin's disconnection).
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
 
 # HOLD
 # Hold buffers are RVT buffers and delay cells, as in the tree stage. The hold repair keeps the setup margin too
@@ -161,5 +182,5 @@ check_guides
 eco_report "after repair, placement estimates on touched nets"
 
 orfs_write_db $eco_dir/7_1_eco_repaired.odb
-# The constraints are the final stage's: the slew split sets a design-wide transition limit for its report only.
-file copy -force $::env(RESULTS_DIR)/6_final.sdc $eco_dir/7_1_eco_repaired.sdc
+# The constraints are eco_sdc.tcl's: the slew split sets a design-wide transition limit for its report only.
+file copy -force $eco_dir/eco_start.sdc $eco_dir/7_1_eco_repaired.sdc

@@ -112,7 +112,10 @@ define eco_route_attempts
 endef
 
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/backstay_mmu/eco
-FLOW_ECO = run RUN_SCRIPT=$(FLOW_MK_DIR)/eco.tcl RUN_LOG_NAME_STEM=7_1_eco NUM_CORES=$(ROUTE_CORES) \
+# Each round writes its SDC in a session of its own (eco_sdc.tcl) before the repairs (eco.tcl).
+FLOW_ECO = run RUN_SCRIPT=$(FLOW_MK_DIR)/eco_sdc.tcl RUN_LOG_NAME_STEM=7_0_eco_sdc NUM_CORES=$(ROUTE_CORES) \
+  ECO_RESULTS_DIR=$(ECO_RESULTS) && \
+  $(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/eco.tcl RUN_LOG_NAME_STEM=7_1_eco NUM_CORES=$(ROUTE_CORES) \
   ECO_RESULTS_DIR=$(ECO_RESULTS) && \
   $(call eco_route_attempts,$(ORFS),$(ECO_RESULTS),eco,7_2_eco_route) && \
   $(ORFS) FLOW_VARIANT=eco SKIP_REPORT_METRICS=1 do-6_report && \
@@ -126,18 +129,44 @@ $(eval $(call flow_stage,eco,final,$(FLOW_ECO),7_))
 # result is 6_1_fill.odb of the eco2 variant, whose final report and GDS steps the flow runs, and which sign-off
 # and the B0 ECO read.
 ECO2_RESULTS = $(FLOW_WORK)/results/asap7/backstay_mmu/eco2
-FLOW_ECO2 = run RUN_SCRIPT=$(FLOW_MK_DIR)/eco.tcl RUN_LOG_NAME_STEM=7_3_eco2 NUM_CORES=$(ROUTE_CORES) \
+FLOW_ECO2 = run RUN_SCRIPT=$(FLOW_MK_DIR)/eco_sdc.tcl RUN_LOG_NAME_STEM=7_3_eco2_sdc NUM_CORES=$(ROUTE_CORES) \
+  ECO_SOURCE_DIR=$(ECO_RESULTS) ECO_RESULTS_DIR=$(ECO2_RESULTS) ECO_NAME=eco2 && \
+  $(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/eco.tcl RUN_LOG_NAME_STEM=7_3_eco2 NUM_CORES=$(ROUTE_CORES) \
   ECO_SOURCE_DIR=$(ECO_RESULTS) ECO_RESULTS_DIR=$(ECO2_RESULTS) ECO_NAME=eco2 && \
   $(call eco_route_attempts,$(ORFS),$(ECO2_RESULTS),eco2,7_4_eco2_route,ECO_BASE_DRC=$(FLOW_REPORTS)/5_route_drc.rpt) && \
   $(ORFS) FLOW_VARIANT=eco2 SKIP_REPORT_METRICS=1 do-6_report && \
   cp $(ECO2_RESULTS)/6_1_fill.sdc $(ECO2_RESULTS)/6_final.sdc
 $(eval $(call flow_stage,eco2,eco,$(FLOW_ECO2),7_))
-# A0's final database, SPEF, SDC and GDS: the second round's.
-A0_FINAL = $(ECO2_RESULTS)
+
+# THIRD ROUND
+# The same two scripts on the second round's final database, judged on sign-off's own extraction of it (sign-off's
+# parasitics check, which extracts with the cut resistances that sign-off sets), and with the port budgets counted
+# from the register that the SDC picks on that extraction. Run R13's sign-off found hold misses of up to 15.5 ps on
+# port inputs where the second round had left +2.00 ps: its SDC still named the register picked after the tree.
+ECO3_RESULTS = $(FLOW_WORK)/results/asap7/backstay_mmu/eco3
+ECO3_SPEF_RUN = $(FLOW_WORK)/results/asap7/backstay_mmu/eco3_parasitics
+ECO3_VARIABLES = ECO_SOURCE_DIR=$(ECO2_RESULTS) ECO_RESULTS_DIR=$(ECO3_RESULTS) ECO_NAME=eco3 \
+  ECO_SPEF_DIR=$(ECO3_SPEF_RUN)/parasitics ECO_SPEF_CORNERS="slow SS fast FF"
+FLOW_ECO3 = run RUN_SCRIPT=$(FLOW_MK_DIR)/eco_sdc.tcl RUN_LOG_NAME_STEM=7_5_eco3_sdc NUM_CORES=$(ROUTE_CORES) \
+  $(ECO3_VARIABLES) && \
+  $(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/eco.tcl RUN_LOG_NAME_STEM=7_5_eco3 NUM_CORES=$(ROUTE_CORES) $(ECO3_VARIABLES) && \
+  $(call eco_route_attempts,$(ORFS),$(ECO3_RESULTS),eco3,7_6_eco3_route,ECO_BASE_DRC=$(FLOW_REPORTS)/5_route_drc.rpt) && \
+  $(ORFS) FLOW_VARIANT=eco3 SKIP_REPORT_METRICS=1 do-6_report && \
+  cp $(ECO3_RESULTS)/6_1_fill.sdc $(ECO3_RESULTS)/6_final.sdc
+# Sign-off's extraction of the second round's database. Its GDS is not needed, so only the parasitics check runs.
+.PHONY: eco3-parasitics
+eco3-parasitics: eco2
+	@if $(STAGE) fresh eco3_parasitics; then true; else \
+	  signoff run $(FLOW_ROOT)/signoff/backstay_mmu.toml -D flow=$(FLOW_WORK) -D round=eco2 --only parasitics \
+	    --out $(ECO3_SPEF_RUN) -j 3 && $(STAGE) mark eco3_parasitics; fi
+$(eval $(call flow_stage,eco3,eco3-parasitics,$(FLOW_ECO3),7_))
+# A0's final database, SPEF, SDC and GDS: the third round's.
+A0_ROUND = eco3
+A0_FINAL = $(ECO3_RESULTS)
 
 .PHONY: gds
-gds: eco2
-	$(ORFS) FLOW_VARIANT=eco2 do-gds
+gds: eco3
+	$(ORFS) FLOW_VARIANT=eco3 do-gds
 
 # PICTURES
 FLOW_PICTURES_DB ?= $(PLACED_ODB)

@@ -8,7 +8,7 @@ CHECK_LIBS = $(shell $(MAKE) --no-print-directory -s -C $(FLOW_ROOT) -f $(FLOW_H
 CHECK_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(filter %_1x_220121a.lef,$(FLOW_LEFS))
 
 .PHONY: scan-shift scan-shift-placed four-state four-state-netlist measure measure-cts measure-placed
-scan-shift: eco2
+scan-shift: $(A0_ROUND)
 	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/scan_shift.py --odb $(CHECK_DB) --chains $(FLOW_RESULTS)/scan_chains.json \
 	  --work $(CHECK_WORK)/scan_shift
 
@@ -21,12 +21,12 @@ four-state:
 
 # The same simulation on the netlist of the database, with the kit's cell models. On the netlist, scan_out follows
 # the last flop of its chain rather than a tie.
-four-state-netlist: eco2
+four-state-netlist: $(A0_ROUND)
 	FLOW_HOME=$(FLOW_HOME) $(FLOW_PYTHON) $(FLOW_ROOT)/scripts/four_state.py --odb $(CHECK_DB) \
 	  --work $(CHECK_WORK)/four_state_netlist --timeout 1800
 
 # The final database lies in the ECO's variant, and the floorplan in the base flow's results.
-measure: eco2
+measure: $(A0_ROUND)
 	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/measure.py $(CHECK_DB) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --lib $(CHECK_LIBS) \
 	  --floorplan $(FLOW_RESULTS)/2_floorplan.odb
 
