@@ -605,9 +605,14 @@ On R11 these are 47 leaf nets, most of them below the write managers' and input 
 The margins below the sign-off bars (5 ps of slew, 8.6 ps of skew) cover what R11's flow figures and sign-off's differed by (2.2 ps and 5.8 ps).
 The causes lie in the tree stage and are not removed there yet: a gate clone groups its registers by place, but one group can still span a lane's height, and why the edge lanes' gated leaves come out early has not been traced.
 
-The stage runs twice.
+The stage runs three times.
 The first round judges its new nets on placement estimates, and on R11 its new clock buffers' nets routed faster than estimated, so that registers behind them launched early and sign-off read up to 23.3 ps of hold misses that the round had repaired on its own figures (run R12).
-The second round repeats the same steps on the first round's result, where every net is extracted, and its result is A0's final database.
+The second round repeats the same steps on the first round's result, where every net is extracted.
+The third round runs on sign-off's own extraction of the second round's result, and its result is A0's final database.
+
+Each round reads the SDC again once the parasitics are loaded, so that the port budgets count from the register nearest the mean arrival of the routed tree, as at sign-off.
+The flow's own SDC keeps the register picked after the tree stage, and on run R13 it read the port inputs' hold 2.6 ps better than sign-off did at FF, while the round had left +2.0 ps where sign-off found -15.5 ps.
+The flow holds two corners in one session and picks one register for both, where sign-off picks one a corner, so a few picoseconds can still differ between them.
 
 Vt mix
 ------

@@ -4,8 +4,8 @@
 # session of its own, without the timing data. The fixes follow the order of the reference document on timing ECO
 # fixes (section on the recommended order): design rules with the clock nets first, then setup, then hold.
 source $::env(SCRIPTS_DIR)/load.tcl
-# ECO_SOURCE_DIR names the results folder whose final database, SPEF and SDC the round starts from: the base flow's
-# for the first round, the first round's for the second. ECO_NAME prefixes the round's reports.
+# ECO_SOURCE_DIR names the results folder whose final database and SPEF the round starts from: the base flow's for
+# the first round, the round before's for the others. ECO_NAME prefixes the round's reports.
 if {[info exists ::env(ECO_SOURCE_DIR)] && $::env(ECO_SOURCE_DIR) ne ""} {
   set ::env(RESULTS_DIR) $::env(ECO_SOURCE_DIR)
 }
@@ -88,18 +88,28 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_M
 # FIRST HOLD CELL
 # On the second round's result, the session's first resizer move (a resize or a pin swap in the setup repair)
 # stopped it with a segmentation fault in the global router's callback (grt::GlobalRouter::addDirtyNet), also with
-# the guides cleared and the parasitics source set to placement; after one insert_buffer the same repair ran (trials
-# on run R13's database). Where hold is missed, that insert_buffer is the first hold fix: an RVT delay cell in front
-# of the worst hold endpoint. The setup and hold repairs below judge it with the rest.
-set worst_hold [lindex [find_timing_paths -path_delay min -group_path_count 1] 0]
-if {$worst_hold ne "" && [get_property $worst_hold slack] < $::env(ECO_HOLD_MARGIN)} {
-  set end_pin [get_property $worst_hold endpoint]
-  puts [format "ECO first hold cell: %s at %.2f ps" [get_full_name $end_pin] [get_property $worst_hold slack]]
+# the guides cleared and the parasitics source set to placement. After one insert_buffer the same repair ran
+# (trials on run R13's database), so the worst register input that misses hold gets its RVT delay cell that way,
+# where its setup slack allows. Without one, the session goes on, and a crash in the repairs stops the stage.
+set first_hold ""
+foreach path [find_timing_paths -path_delay min -sort_by_slack -to [all_registers -data_pins] -group_path_count 20 \
+  -endpoint_path_count 1 -slack_max [expr {$::env(ECO_HOLD_MARGIN) - 0.001}]] {
+  set end_pin [get_property $path endpoint]
+  set setup_paths [find_timing_paths -path_delay max -to $end_pin]
+  if {[llength $setup_paths] && [get_property [lindex $setup_paths 0] slack] > $::env(ECO_SETUP_MARGIN) + 40.0} {
+    set first_hold $end_pin
+    puts [format "ECO first hold cell: %s at %.2f ps" [get_full_name $end_pin] [get_property $path slack]]
+    break
+  }
+}
+if {$first_hold ne ""} {
   set first_cell [get_lib_cells */HB1xp67_ASAP7_75t_R]
   unset_dont_use $first_cell
-  insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $end_pin -buffer_name eco_${::eco_name}_first_hold \
+  insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $first_hold -buffer_name eco_${::eco_name}_first_hold \
     -net_name eco_${::eco_name}_first_hold_net
   set_dont_use $first_cell
+} else {
+  puts "ECO first hold cell: none, no register input misses hold with setup slack to spare"
 }
 
 # SETUP

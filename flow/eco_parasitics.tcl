@@ -8,8 +8,8 @@
 # -33.26 ps on R11).
 #
 # ECO_SPEF_DIR, where set, names a folder of sign-off's extractions, one SPEF a corner, and ECO_SPEF_CORNERS pairs
-# each of the flow's corners with one of them ("slow SS fast FF"). The round then judges every untouched net as
-# sign-off does; on run R13 the flow's one SPEF read hold 2.6 ps better than sign-off at the fast corner.
+# each of the flow's corners with one of them ("slow SS fast FF"). The round then judges every untouched net on
+# sign-off's extraction, which sets the cut resistances. On run R13's database both gave the same worst slacks.
 estimate_parasitics -placement
 if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
   set spef_corners [dict create {*}$::env(ECO_SPEF_CORNERS)]

@@ -1,18 +1,12 @@
-# ROUTED ECO, CONSTRAINTS
-# Runs before eco.tcl in each round, in a session of its own, and writes eco_start.sdc into the round's results
-# folder: the SDC that the round's repairs, its route and its final report read.
+# Port budgets count from the register nearest the mean clock arrival, which the SDC picks when it is read. The
+# SDC that the flow carries from stage to stage keeps the register picked after the tree (on run R13 the register
+# block's discard_events[2] for core), while sign-off picks one on the final layout at each corner (R13: lane 3's
+# micro-TLB ppn[22] at SS, lane 0's decision_data[19] at TT and decision_data[85] at FF). So each round reads the
+# SDC again here, after the parasitics, and its repairs, route and final report read the SDC written here. On R13's
+# database this read hold -15.53 ps, against -12.92 ps in the flow's final report and -15.5 ps at sign-off.
 #
-# The port budgets count from the register nearest the mean clock arrival (the specification's section on port
-# timing), which the SDC picks when it is read. The final SDC that the flow writes names the register picked after
-# the tree, and the tree's later changes and the route move its arrival: on run R13 the flow's SDC named lane 3's
-# micro-TLB register ppn[22], while sign-off picked lane 0's decision_data[19] at SS and decision_data[85] at FF.
-# So the specification's SDC is read here after the parasitics, as sign-off reads it. On R13's database, with
-# sign-off's extraction, this read setup -0.74 ps and hold -15.53 ps (sign-off: -0.4 ps at SS, -15.5 ps at FF);
-# the SDC read before the parasitics read +6.37 ps and -20.23 ps.
-#
-# The repairs run in a session of their own (eco.tcl), since in this one the first resizer move stopped the session
-# with a segmentation fault in the global router's callback (grt::GlobalRouter::addDirtyNet from swapMaster,
-# trials on R13's database), with the parasitics read again after the SDC as well.
+# The repairs run in a session of their own (eco.tcl): in this one the first resizer move stopped the session with
+# a segmentation fault in the global router's callback (grt::GlobalRouter::addDirtyNet, trials on R13's database).
 source $::env(SCRIPTS_DIR)/load.tcl
 if {[info exists ::env(ECO_SOURCE_DIR)] && $::env(ECO_SOURCE_DIR) ne ""} {
   set ::env(RESULTS_DIR) $::env(ECO_SOURCE_DIR)

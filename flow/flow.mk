@@ -120,14 +120,14 @@ FLOW_ECO = run RUN_SCRIPT=$(FLOW_MK_DIR)/eco_sdc.tcl RUN_LOG_NAME_STEM=7_0_eco_s
   $(call eco_route_attempts,$(ORFS),$(ECO_RESULTS),eco,7_2_eco_route) && \
   $(ORFS) FLOW_VARIANT=eco SKIP_REPORT_METRICS=1 do-6_report && \
   cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-$(eval $(call flow_stage,eco,final,$(FLOW_ECO),7_))
+$(eval $(call flow_stage,eco,final,$$(FLOW_ECO),7_))
 
 # SECOND ROUND
 # The same two scripts on the first round's final database, where every net has extracted parasitics: the first
 # round judges its new nets on placement estimates, and run R12's new clock buffers routed faster than estimated,
 # which left hold misses of up to 23 ps at sign-off. The base route's violation count bounds this round too. The
-# result is 6_1_fill.odb of the eco2 variant, whose final report and GDS steps the flow runs, and which sign-off
-# and the B0 ECO read.
+# result is 6_1_fill.odb of the eco2 variant, whose final report the flow runs, and from which the third round
+# starts.
 ECO2_RESULTS = $(FLOW_WORK)/results/asap7/backstay_mmu/eco2
 FLOW_ECO2 = run RUN_SCRIPT=$(FLOW_MK_DIR)/eco_sdc.tcl RUN_LOG_NAME_STEM=7_3_eco2_sdc NUM_CORES=$(ROUTE_CORES) \
   ECO_SOURCE_DIR=$(ECO_RESULTS) ECO_RESULTS_DIR=$(ECO2_RESULTS) ECO_NAME=eco2 && \
@@ -136,7 +136,7 @@ FLOW_ECO2 = run RUN_SCRIPT=$(FLOW_MK_DIR)/eco_sdc.tcl RUN_LOG_NAME_STEM=7_3_eco2
   $(call eco_route_attempts,$(ORFS),$(ECO2_RESULTS),eco2,7_4_eco2_route,ECO_BASE_DRC=$(FLOW_REPORTS)/5_route_drc.rpt) && \
   $(ORFS) FLOW_VARIANT=eco2 SKIP_REPORT_METRICS=1 do-6_report && \
   cp $(ECO2_RESULTS)/6_1_fill.sdc $(ECO2_RESULTS)/6_final.sdc
-$(eval $(call flow_stage,eco2,eco,$(FLOW_ECO2),7_))
+$(eval $(call flow_stage,eco2,eco,$$(FLOW_ECO2),7_))
 
 # THIRD ROUND
 # The same two scripts on the second round's final database, judged on sign-off's own extraction of it (sign-off's
@@ -159,7 +159,7 @@ eco3-parasitics: eco2
 	@if $(STAGE) fresh eco3_parasitics; then true; else \
 	  signoff run $(FLOW_ROOT)/signoff/backstay_mmu.toml -D flow=$(FLOW_WORK) -D round=eco2 --only parasitics \
 	    --out $(ECO3_SPEF_RUN) -j 3 && $(STAGE) mark eco3_parasitics; fi
-$(eval $(call flow_stage,eco3,eco3-parasitics,$(FLOW_ECO3),7_))
+$(eval $(call flow_stage,eco3,eco3-parasitics,$$(FLOW_ECO3),7_))
 # A0's final database, SPEF, SDC and GDS: the third round's.
 A0_ROUND = eco3
 A0_FINAL = $(ECO3_RESULTS)

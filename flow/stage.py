@@ -40,7 +40,7 @@ STAGES = {
     "eco2": {"after": "eco", "sections": ["ROUTED ECO"],
              "files": ["flow/eco_sdc.tcl", "flow/eco_parasitics.tcl", "flow/eco.tcl", "flow/eco_clock.tcl", "flow/eco_route.tcl", "flow/route_steps.tcl", "flow/grt_layers.tcl", "flow/layer_rc.tcl", "flow/final_timing.tcl", "flow/clock_taps.tcl", "flow/clock_report.tcl"],
              "result": "../eco2/6_final.odb"},
-    "eco3_parasitics": {"after": "eco2", "sections": [], "files": ["signoff/backstay_mmu.toml"],
+    "eco3_parasitics": {"after": "eco2", "sections": [], "files": ["signoff/backstay_mmu.toml", "signoff/backstay_mmu.limits.toml"],
                         "result": "../eco3_parasitics/parasitics/SS.spef"},
     "eco3": {"after": "eco3_parasitics", "sections": ["ROUTED ECO"],
              "files": ["flow/eco_sdc.tcl", "flow/eco_parasitics.tcl", "flow/eco.tcl", "flow/eco_clock.tcl", "flow/eco_route.tcl", "flow/route_steps.tcl", "flow/grt_layers.tcl", "flow/layer_rc.tcl", "flow/final_timing.tcl", "flow/clock_taps.tcl", "flow/clock_report.tcl"],
