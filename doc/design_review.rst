@@ -192,3 +192,40 @@ F8     unused code and stale comments; the route bound      minor     removed an
 =====  ===================================================  ========  ===============================================  ==============================
 
 The reviewer also checked and found sound the marking of touched nets in every edit, the disturbance count (ties and hold cells counted, removed cells included, the limit judged before the database is written), the filler names, the scan stitching and its length check, the legalizer's site grid and orientation, the failure paths of the make recipes, the route's retry and the order of the Tcl lists.
+
+Third round of the routed ECO stage
+-----------------------------------
+
+The third round and the SDC read after the parasitics (``flow/eco_sdc.tcl``, ``flow/eco_parasitics.tcl``, the first hold cell in ``flow/eco.tcl``, ``make eco3``) went to a reviewer who had no part in them, with the requirements.
+The reviewer read the change, its logs and the SDCs, and ran ``make -n`` only.
+Rows G1 to G8 are its findings.
+
+=====  ===================================================  ========  ===============================================  ==============================
+row    failing case                                         severity  fix                                              covered by
+=====  ===================================================  ========  ===============================================  ==============================
+G1     the route attempts' loop is empty under the flow     serious   the stages pass their commands unexpanded;       make -n eco3
+       stages (shell variables expanded twice), so make               ``make -n eco3`` prints the loop whole
+       eco and eco2 have not routed since the restart
+       was added; R13 and R14 ran the recipe by hand
+G2     the flow's SDC alone does not explain R13's loss:    serious   open: R14's sign-off shows whether the third     R14 sign-off
+       the round read +2.0 ps and its own final report                round, which changes no clock net, keeps its
+       -12.9 ps with the same SDC, so most of it came                 figures after the route
+       from the route against the estimates
+G3     a comment named the wrong register for the flow's    minor     corrected: the register block's                  reasoning only
+       SDC                                                            discard_events[2]
+G4     the first hold cell takes the first path group's     moderate  the worst register input over both clocks that   R14 (same endpoint)
+       worst path, not the design's, may sit on an output             misses hold and has 40 ps of setup over the
+       port, and is not judged against setup                          margin; none, and the session goes on
+G5     the flow picks one reference register for its two    moderate  open: the offsets are not logged; R14's before   R14
+       corners, sign-off one a corner, and TT is not                  figures equal sign-off's on R13 within 0.4 ps
+       timed in the flow
+G6     the extraction's stage key leaves out the locked     minor     the limits join the key; the key still hashes    reasoning only
+       limits, and it checks only SS.spef                             the whole sign-off configuration
+G7     comments overstate: the SS and FF SPEFs are the      minor     reworded                                         reasoning only
+       same file, and sign-off reads func.sdc and
+       shift.sdc, not the flow's mode
+G8     stale text calls eco2 A0's final database            minor     corrected in the flow, the B0 notes and the      reasoning only
+                                                                      README
+=====  ===================================================  ========  ===============================================  ==============================
+
+The reviewer also found that the rewritten SDC keeps every constraint of the flow's (no difference once the reference registers are set aside) and that the SDC path given to the loader resolves.
