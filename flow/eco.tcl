@@ -22,16 +22,6 @@ set_thread_count $::env(NUM_CORES)
 set_dont_use $::env(DONT_USE_CELLS)
 source [file join [file dirname [info script]] eco_clock.tcl]
 
-# GUIDES
-# The database keeps the guides of the last global route, which a later round's start holds for the touched nets
-# of the round before alone. With them in place, the resizer took the database for globally routed, and its first
-# move on the second round's result stopped the session with a segmentation fault in the global router's callback
-# (grt::GlobalRouter::addDirtyNet, from swapMaster and from a pin swap). Every net with wires is routed, and the
-# nets that this round touches get new guides below, so the old guides are cleared first.
-foreach net [[ord::get_db_block] getNets] {
-  $net clearGuides
-}
-
 # PARASITICS (eco_parasitics.tcl)
 remove_fillers
 source [file join [file dirname [info script]] eco_parasitics.tcl]
@@ -88,7 +78,7 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_M
 # FIRST HOLD CELL
 # On the second round's result, the session's first resizer move (a resize or a pin swap in the setup repair)
 # stopped it with a segmentation fault in the global router's callback (grt::GlobalRouter::addDirtyNet), also with
-# the guides cleared and the parasitics source set to placement. After one insert_buffer the same repair ran
+# every guide cleared or the parasitics source set to placement. After one insert_buffer the same repair ran
 # (trials on run R13's database), so the worst register input that misses hold gets its RVT delay cell that way,
 # where its setup slack allows. Without one, the session goes on, and a crash in the repairs stops the stage.
 set first_hold ""
@@ -176,7 +166,10 @@ proc destroy_wires {names} {
   return $count
 }
 puts "ECO touched nets: [llength $touched], wires removed: [destroy_wires $touched]"
-# Their old guides go too, so that check_guides below sees only what this global route wrote.
+# Their old guides go too, so that check_guides below sees only what this global route wrote. The other nets keep
+# theirs. A try of the third round on run R13's result cleared every net's guides, and its route's first repair row
+# then removed 110 of the marker pass's 4,007 violations (R13's removed 4,163 of 4,308), most of those left being
+# M1 and M2 spacing (run R14).
 foreach name $touched {
   set net [$block findNet $name]
   $net clearGuides
