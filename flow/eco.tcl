@@ -81,14 +81,18 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_M
 # every guide cleared or the parasitics source set to placement. After one insert_buffer the same repair ran
 # (trials on run R13's database), so the worst register input that misses hold gets its RVT delay cell that way,
 # where its setup slack allows. Without one, the session goes on, and a crash in the repairs stops the stage.
+# A search leaves the path objects of the one before stale, so the candidates are read out first.
+set candidates [lmap path [find_timing_paths -path_delay min -sort_by_slack -to [all_registers -data_pins] \
+  -group_path_count 20 -endpoint_path_count 1 -slack_max [expr {$::env(ECO_HOLD_MARGIN) - 0.001}]] {
+  list [get_property $path endpoint] [get_property $path slack]
+}]
 set first_hold ""
-foreach path [find_timing_paths -path_delay min -sort_by_slack -to [all_registers -data_pins] -group_path_count 20 \
-  -endpoint_path_count 1 -slack_max [expr {$::env(ECO_HOLD_MARGIN) - 0.001}]] {
-  set end_pin [get_property $path endpoint]
+foreach candidate $candidates {
+  lassign $candidate end_pin hold_slack
   set setup_paths [find_timing_paths -path_delay max -to $end_pin]
   if {[llength $setup_paths] && [get_property [lindex $setup_paths 0] slack] > $::env(ECO_SETUP_MARGIN) + 40.0} {
     set first_hold $end_pin
-    puts [format "ECO first hold cell: %s at %.2f ps" [get_full_name $end_pin] [get_property $path slack]]
+    puts [format "ECO first hold cell: %s at %.2f ps" [get_full_name $end_pin] $hold_slack]
     break
   }
 }
