@@ -71,6 +71,9 @@ The route was stopped there by hand, since a second attempt could not end within
 We take the cleared guides for the cause, since the router's repair rows reroute a ripped-up net along its guides, but this has not been tested.
 The clearing did not stop the resizer's crash, and it is taken out (commit ae786a5), so that the untouched nets keep their guides as in R13.
 
+The repair session ran again after that change (commit d317b01, in which the first hold cell's candidates are read out before the setup search, since the search inside the loop had left the hold paths stale and stopped the session).
+It gave the same figures (setup +5.12 ps, hold +2.01 ps, 216 touched nets, the first hold cell on ``spare[195]``), with the untouched nets' guides kept; its route has not run.
+
 Not done
 ========
 

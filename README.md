@@ -19,6 +19,7 @@ R13 ran the stage's recipe by hand, because the route stage's key no longer matc
 Run R14 (commits 87ac54f and 73b9a05, record `runs/r14_eco3.rst`) tried a third round on R13's result (`make eco3`), on sign-off's own extraction and with the SDC read again after the parasitics, so that the port budgets count from the register that the routed tree puts nearest the mean arrival, as at sign-off.
 Its repairs took setup from -0.74 to +5.12 ps and hold from -15.53 to +2.01 ps on placement estimates of the 216 touched nets, with no clock net changed.
 Its route did not finish: the try cleared every net's guides, its first repair row then removed only 110 of 4,007 violations, and the next row met a pin without access point, so it was stopped.
+The repairs ran again with the guides kept (commit d317b01) and gave the same figures; that database's route is the next step.
 The flow now takes the third round as A0's final database (`round = "eco3"` in `signoff/backstay_mmu.toml`), so sign-off, the own checks, the views and B0 wait for it; R13's database stays the best at hand (`signoff run signoff/backstay_mmu.toml -D round=eco2`).
 
 B0 has been derived from R13 up to its detailed route (`make b0-eco B0_STOP_BEFORE_ROUTE=1`): 185 cells added, none moved, 24 removed, so the disturbance is 185 against 400.
@@ -185,4 +186,4 @@ A `--release` run judges every check without the pending list. The pending list 
 - A snapshot between router steps set the repair back in the trial (row 4 left 200 violations after a restart and 2 without), so a continued route that is stopped again loses the steps since its last snapshot.
 - CI does not run the flow's own timing- and routability-driven global placement, so a fault that only that mode shows (an SDC object lost to a removed buffer, an open supply on a repair buffer) is found only by `make place` or `make signoff`.
 
-Figures in this file come from commits 73b9a05 (run R14, the third round's repairs and its stopped route), 8451a66 (run R13, the second round of the routed ECO stage, its `--record` sign-off run, the own measure, scan shift, four-state and views on its database), 610718b (B0 try 4 on R13's database), de56c4c (run R12, the first round on R11 and its `--record` sign-off run), 0b50824 (run R11, the complete route and its sign-off run), 6a4a5aa (run R10, the rebuild on a new machine), a92fb75 (run R8 and the routing row), faea792 (trial R9), 9cd2de6 (the stepped router trial), 080155c (run R4 and its partial sign-off run), 568c8a2 (run R3 and its full sign-off run), 51aec37 (run R6), 20d00d6 (both `--release` runs, and B0's coverage and mutants), 3077152 (bench, mutants and B0 bench), eaa05ff (CI time), 1d4ad61 (the B0 ECO try on R3's database) and 6b52abb (hold cells by cause), as each row of the table says.
+Figures in this file come from commits 73b9a05 (run R14, the third round's repairs and its stopped route) and d317b01 (the repairs again with the guides kept), 8451a66 (run R13, the second round of the routed ECO stage, its `--record` sign-off run, the own measure, scan shift, four-state and views on its database), 610718b (B0 try 4 on R13's database), de56c4c (run R12, the first round on R11 and its `--record` sign-off run), 0b50824 (run R11, the complete route and its sign-off run), 6a4a5aa (run R10, the rebuild on a new machine), a92fb75 (run R8 and the routing row), faea792 (trial R9), 9cd2de6 (the stepped router trial), 080155c (run R4 and its partial sign-off run), 568c8a2 (run R3 and its full sign-off run), 51aec37 (run R6), 20d00d6 (both `--release` runs, and B0's coverage and mutants), 3077152 (bench, mutants and B0 bench), eaa05ff (CI time), 1d4ad61 (the B0 ECO try on R3's database) and 6b52abb (hold cells by cause), as each row of the table says.
