@@ -122,10 +122,11 @@ Release 1.0 is not declared: neither revision passes `signoff run --release`. Th
 
 | revision, database | verdict | open rows and reasons |
 |---|---|---|
+| A0, run R13 (the best routed database), configuration of commit 6ba5bd2 with `-D round=eco2` | SIGNOFF FAIL, 28 checks pass, 5 not applicable | slack alone: setup -0.4 ps on 2 endpoints at SS and hold down to -15.5 ps at FF, all on lane 3's binning-port inputs (pending rows `slack:setup/func/SS` and `slack:hold/*`) |
 | A0, run R3 (the last taken to GDS), configuration of commit 20d00d6 | SIGNOFF FAIL, 22 checks pass | routing, drc and lvs: R3's router stopped after its first iteration (29,045 violations, 1,548 shorted net groups). slack: setup -81.4 ps and hold -27.4 to -30.9 ps, before any routed ECO. clocks: port registers 77.0 ps from the mean at SS, clock-pin slew 74.8 ps at TT. electrical: 239 pins over the slew limit at SS, fixed in the flow since R4. ir: error, the bump feed points lie on the mesh of R4 and later, not on R3's |
 | B0 (RTL patch of commit 20d00d6), derived from R3 and stopped before its detailed route | SIGNOFF FAIL, 6 checks pass | lock, size, design, bench (14 of 14), coverage and mutants pass. Every check of the database stops with an error, since B0's final database is derived from a routed A0 and none exists yet |
 
-The latest `--record` run, on R13's database (A0 after the second round of the routed ECO stage, record `runs/r13_eco2.rst`), gives SIGNOFF FAIL with 25 checks passing; failed: clocks and electrical, each only on its stale pending row (removed since); open: slack (setup -0.4 ps on 2 endpoints, hold -10.1 to -15.5 ps). `--release` has not been run on R13 or on any B0 database derived from it.
+The latest `--record` run, on R13's database (A0 after the second round of the routed ECO stage, record `runs/r13_eco2.rst`), gives SIGNOFF FAIL with 25 checks passing; failed: clocks and electrical, each only on its stale pending row (removed since); open: slack (setup -0.4 ps on 2 endpoints, hold -10.1 to -15.5 ps). `--release` on R13's database (37 min) gives the same verdict with slack the only failed check; it has not run on any B0 database derived from R13.
 A `--release` run judges every check without the pending list. The pending list (`signoff/pending`) gives each open item's latest figure for the plain run.
 
 ## Closed
@@ -186,4 +187,4 @@ A `--release` run judges every check without the pending list. The pending list 
 - A snapshot between router steps set the repair back in the trial (row 4 left 200 violations after a restart and 2 without), so a continued route that is stopped again loses the steps since its last snapshot.
 - CI does not run the flow's own timing- and routability-driven global placement, so a fault that only that mode shows (an SDC object lost to a removed buffer, an open supply on a repair buffer) is found only by `make place` or `make signoff`.
 
-Figures in this file come from commits 73b9a05 (run R14, the third round's repairs and its stopped route) and d317b01 (the repairs again with the guides kept), 8451a66 (run R13, the second round of the routed ECO stage, its `--record` sign-off run, the own measure, scan shift, four-state and views on its database), 610718b (B0 try 4 on R13's database), de56c4c (run R12, the first round on R11 and its `--record` sign-off run), 0b50824 (run R11, the complete route and its sign-off run), 6a4a5aa (run R10, the rebuild on a new machine), a92fb75 (run R8 and the routing row), faea792 (trial R9), 9cd2de6 (the stepped router trial), 080155c (run R4 and its partial sign-off run), 568c8a2 (run R3 and its full sign-off run), 51aec37 (run R6), 20d00d6 (both `--release` runs, and B0's coverage and mutants), 3077152 (bench, mutants and B0 bench), eaa05ff (CI time), 1d4ad61 (the B0 ECO try on R3's database) and 6b52abb (hold cells by cause), as each row of the table says.
+Figures in this file come from commits 6ba5bd2 (the `--release` run on R13's database), 73b9a05 (run R14, the third round's repairs and its stopped route) and d317b01 (the repairs again with the guides kept), 8451a66 (run R13, the second round of the routed ECO stage, its `--record` sign-off run, the own measure, scan shift, four-state and views on its database), 610718b (B0 try 4 on R13's database), de56c4c (run R12, the first round on R11 and its `--record` sign-off run), 0b50824 (run R11, the complete route and its sign-off run), 6a4a5aa (run R10, the rebuild on a new machine), a92fb75 (run R8 and the routing row), faea792 (trial R9), 9cd2de6 (the stepped router trial), 080155c (run R4 and its partial sign-off run), 568c8a2 (run R3 and its full sign-off run), 51aec37 (run R6), 20d00d6 (both `--release` runs, and B0's coverage and mutants), 3077152 (bench, mutants and B0 bench), eaa05ff (CI time), 1d4ad61 (the B0 ECO try on R3's database) and 6b52abb (hold cells by cause), as each row of the table says.
