@@ -10,17 +10,15 @@ It comes in two revisions: A0, the frozen design, and B0, whose L2 bank arbiters
 
 Neither revision is signed off.
 
-Run R13 (commit 8451a66, record `runs/r13_eco2.rst`) runs the routed ECO stage a second time, on run R12's result, where every net is extracted (`make eco2`); its result is A0's final database.
-`signoff run --record` on it gives SIGNOFF FAIL with 25 checks passing: routing, DRC, LVS, IR (VDD 1.61%, VSS 1.72%), clock-pin slew (50.0 ps at TT), port-register skew (46.2 ps at SS) and the slew limits all pass.
-Open is slack alone: setup -0.4 ps on 2 endpoints at SS and hold -10.1 ps (SS), -11.7 ps (TT) and -15.5 ps (FF, 33 endpoints), all on lane 3's binning-port inputs.
-The checks clocks and electrical failed only on their stale pending rows, which are removed.
-R13 ran the stage's recipe by hand, because the route stage's key no longer matches R11's database, and `make signoff` has not yet rebuilt A0 from a clean checkout with the stage.
+The machine was replaced before the latest session, and every database of the earlier runs went with it.
+Run R16 (commit b8e2e49, record `runs/r16_rebuild.rst`) rebuilt A0 with `make` from an empty build folder through the final stage in 3 h 44 min: it equals R11 exactly (global route, router iteration counts, vias, and the final report's setup -41.59 ps and hold -33.26 ps).
+The three rounds of the routed ECO stage and the new Vt swap step have not run on it yet; they need about 6 h 30 min of routing and repair in all, so `make signoff` from a clean checkout spans more than one session.
 
-Run R14 (commits 87ac54f and 73b9a05, record `runs/r14_eco3.rst`) tried a third round on R13's result (`make eco3`), on sign-off's own extraction and with the SDC read again after the parasitics, so that the port budgets count from the register that the routed tree puts nearest the mean arrival, as at sign-off.
-Its repairs took setup from -0.74 to +5.12 ps and hold from -15.53 to +2.01 ps on placement estimates of the 216 touched nets, with no clock net changed.
-Its route did not finish: the try cleared every net's guides, its first repair row then removed only 110 of 4,007 violations, and the next row met a pin without access point, so it was stopped.
-The repairs ran again with the guides kept (commit d317b01) and gave the same figures; that database's route is the next step.
-The flow now takes the third round as A0's final database (`round = "eco3"` in `signoff/backstay_mmu.toml`), so sign-off, the own checks, the views and B0 wait for it; R13's database stays the best at hand (`signoff run signoff/backstay_mmu.toml -D round=eco2`).
+The best A0 figures on record come from databases that no longer exist.
+Run R13 (commit 8451a66, record `runs/r13_eco2.rst`), the second round of the routed ECO stage, was judged by `signoff run --record`: SIGNOFF FAIL with 25 checks passing and slack alone open (setup -0.4 ps on 2 endpoints at SS, hold -10.1 ps SS, -11.7 ps TT and -15.5 ps FF, all on lane 3's binning-port inputs).
+Run R15 (commit b8e2e49, record `runs/r15_eco3_route.rst`) routed the third round to zero violations; the flow's final report read setup +4.88 ps and hold -8.28 ps at FF (sign-off did not run on it).
+The route took back about 10 ps of the hold that the round had repaired on placement estimates, as in R13 (review row G2), so the stage now ends with a Vt swap step (`make hold_vt`, `flow/eco_vt.tcl`): cells on the worst hold paths go to a slower Vt of the same footprint, which changes no wire (specification, section After the route).
+On R15's database one such swap moved the worst endpoint from -8.28 to -6.20 ps. The step's review (rows H1 to H7) ran it on the flow's example design, and on R16's route-stage database it ran as a trial (record `runs/r16_rebuild.rst`).
 
 B0 has been derived from R13 up to its detailed route (`make b0-eco B0_STOP_BEFORE_ROUTE=1`): 185 cells added, none moved, 24 removed, so the disturbance is 185 against 400.
 On that database the sign-off checks frozen, equiv, rtl and structure pass, and the B0 scan shift simulation passes; B0's detailed route, final report and full sign-off have not run (record `runs/b0_try.rst`, try 4).
@@ -131,6 +129,7 @@ A `--release` run judges every check without the pending list. The pending list 
 
 ## Closed
 
+- A0 rebuilds exactly from an empty build folder on a new machine through the final stage (R16 equals R11: global route, router iteration counts, vias and final report), and the route stage's script now runs to its own end and is marked by make (R11's had stopped after writing its database).
 - A complete route of A0 (R11): the router ends its own schedule at zero violations after nine iterations (2 h 42 min on 12 threads), and sign-off's routing, DRC, LVS and IR items pass on it. Before the router reads the grid, `flow/split_rail_vias.tcl` splits the rail via arrays into arrays of at most 64 cuts and checks that every cut stays in place (`make split-rail-vias` and its failing case); R11's first router iteration took 36 min 26 s against R10's 45 min 32 s without the split.
 - Specification, interface, integration notes and review table (R01 to R17, S1 to S5, C1 to C9), reference model, Murphi models with seeded faults, including the B0 arbitration rule.
 - Full-size RTL with MQ_DEPTH 24, lint clean, frozen as of commit 08083d5. The outline that 54% utilization and 4.5:1 give for that netlist is derived in the specification, section Floorplan: core 451.93 x 100.44 um, die 456.25 x 104.76 um (47,796 um2).
@@ -149,18 +148,17 @@ A `--release` run judges every check without the pending list. The pending list 
 
 ## Open
 
-- Timing after the second round of the routed ECO stage (R13, sign-off): setup -0.4 ps on 2 endpoints at SS, hold -10.1 ps SS, -11.7 ps TT and -15.5 ps FF (33 endpoints), all on lane 3's binning-port inputs. The round judges the nets it changes on placement estimates, and they routed differently, as in R12 (the flow's own final report reads hold -12.9 ps, 2.6 ps of it from the flow's stale reference register). The third round (R14) repaired both on estimates but has not been routed (record `runs/r14_eco3.rst`). Whether its figures hold after the route is open (review row G2), and so is the flow's one reference register for two corners (row G5). The stage does not stop when its own after-repair figures miss (review row E1), and its data slew split puts the buffer at the far end of a long wire (row E3).
+- Timing: slack is open. After the second round of the routed ECO stage (R13, sign-off) setup missed by 0.4 ps on 2 endpoints at SS and hold by 10.1 ps SS, 11.7 ps TT and 15.5 ps FF (33 endpoints), all on lane 3's binning-port inputs. The third round, routed in R15, read setup +4.88 ps and hold -8.28 ps at FF in the flow's final report, after +2.01 ps on its repair's estimates (review row G2, confirmed). The Vt swap step that follows it has run only on the flow's example design and as a trial on R16's route-stage database, and the flow's one reference register for two corners stays open (row G5). The stage does not stop when its own after-repair figures miss (review row E1), and its data slew split puts the buffer at the far end of a long wire (row E3).
 - The resizer's first move in a round's repair session stops the session with a segmentation fault in the global router's callback on R13's database. The round places its first hold cell by `insert_buffer` first, after which the repair runs (R14); the cause is not known, and a round with no hold miss would meet the crash again.
-- `make eco` and `make eco2` ran no route from commit 6ed2f6d to 73b9a05, because the route attempts' loop came out empty in the flow stages (review row G1); R13 and R14 ran the recipe by hand.
-- The routed ECO stage's route costs about 50 minutes for its whole-die marker pass and 47 minutes for its first repair row, whatever the change (R13). A scan-enable pin without access point (DRT-1231) met every run so far: R13's first attempt ran its marker pass, and its in-process retry then left 63 nets with unreached pins and crashed the router. An attempt now stops on DRT-1231 and the next one starts from the repaired database without that net's wires (commit 6ed2f6d), which served R13's second attempt; each restart still costs a marker pass.
-- The route stage's key no longer matches R11's database, so R12 to R14 ran the ECO stage's recipe by hand, and A0 has not been rebuilt from a clean checkout with the three-round stage (`make signoff`).
+- `make eco` and `make eco2` ran no route from commit 6ed2f6d to 73b9a05, because the route attempts' loop came out empty in the flow stages (review row G1); R13 to R15 ran the recipe by hand, and no round has run under make since the fix.
+- The routed ECO stage's route costs about 50 minutes for its whole-die marker pass and 47 minutes for its first repair row, whatever the change (R13). A scan-enable pin without access point (DRT-1231) met every run so far: R13's first attempt ran its marker pass, and its in-process retry then left 63 nets with unreached pins and crashed the router. An attempt now stops on DRT-1231 and the next one starts from the repaired database without that net's wires (commit 6ed2f6d), which served R13's second attempt; each restart still costs a marker pass. On R16's route-stage database with no change at all, a new router session met DRT-1231 on the same scan-enable pin as R11's and R12's ECO routes, and without that net's wires its marker pass read 3,743 violations at 60% of the die (record `runs/r16_rebuild.rst`): the cost comes from the new session, not from the round's changes, and which shapes it reads as violations is not known yet.
+- A0 has not been rebuilt from a clean checkout to its final database (`make signoff`). R16 rebuilt it with make through the final stage in 3 h 43 min; the three rounds and the Vt swap step take about 6 h 30 min more, which no session has had room for.
 - Hold cells: 4,842 in R13's database (3,545 from the tree stage, 1,297 from the two ECO rounds) against the plan's 4,000; the ECO's are not counted by cause.
-- The route stage's script stopped after writing R11's routed database ("invalid command name", cause not found), and the stage's remaining steps were run by hand from its recipe. Its tail is rewritten (the count comes from the router, the database is written first), but the new tail has not run on a full route.
 - The route stage takes about 2 h 45 min and 38 GB on 12 threads, after about 37 minutes to the global route; profiling of the router's first iteration shows most worker time entering the fixed shapes of each window (`FlexDRWorker::initMazeCost_fixedObj`), and the grid's 3.16 million V1 rail cuts are the most numerous of them. A sparser M1 to M2 cut pitch is the next lead, to be judged with sign-off's IR check.
 - The flow's constraints leave `scan_en` free, so its paths are timed at the core clock, while sign-off holds it constant in both modes. At density 0.45 (R7) the placement repair met 7,200 failing endpoints at its start, the worst at every step a scan-enable pin, and ended at -12.0 ps on 103. A multicycle bound on `scan_en` in the flow needs a settling rule for the enable in the specification first (the tester's dead cycles around each change), with its proof; it is open, and the flow stays at 0.50.
 - Clock tree: mean insertion delay 581 ps (R4 after extraction; R6's tree stage 609 ps on its wider placement) against the 450 ps target, and tap arrivals 306 to 436 ps against 10 ps, because the tree builder still balances the taps with delay buffers on the lane nets (review row C1). Record T2 splits R4's 585 ps into 137 ps of trunk, 213 ps from the root to the taps and 235 ps below them, and none of three tree tries (best 516 ps) kept the port-register skew and clock-pin slew in bounds. The SRAM clock leads are 24 to 96 ps against the planned 50 (review row C3). The routed ECO stage mends the leaves after the route (R12: port registers within the bar at every corner, clock-pin slew 67.8 ps on 2 pins), but the causes stay in the tree stage: a gate clone's registers can span a lane's height, and the early gated leaves of lanes 0 and 3 are not traced.
-- Size: 83,584 standard cells in R12's routed database (82,343 in R11 before the ECO), against the specification's corrected plan of about 79,000 and the requirement's about 50,000 (pending row `size_against_specification`).
-- B0: B0 now starts from the third round's result, which does not exist yet. The detailed route of the script's result on R13, B0's final report, GDS, views and full sign-off have not been made; the route (`make b0-route`) was started at the end of the session and stopped by it in its first repair row (marker pass 6,587 violations, 2,366 at 90% of that row), so it needs about 1 h 45 min of its own. Through the new cells, setup reads +23.1 ps at SS and hold +10.2 ps at FF on placement estimates of the touched nets only. On B0's RTL, coverage (99.7% of lines, 98.9% of branches) and mutants (29 of 30 and 20 of 20, the survivor `context_idle[7]` as on A0) pass in its release run; gate-level simulation ran on its synthesized netlist only. A cut net's A0 driver that A0's repair cloned would keep A0's function on the clone's loads; only sign-off's equiv shows that (passing on R13's B0 before the route, review row F5).
+- Size: 83,713 standard cells in R13's routed database (83,584 in R12's, 82,343 in R11's before the ECO), against the specification's corrected plan of about 79,000 and the requirement's about 50,000 (pending row `size_against_specification`).
+- B0: B0 now starts from the Vt swap step's result, which does not exist yet. The detailed route of the script's result on R13, B0's final report, GDS, views and full sign-off have not been made; the route (`make b0-route`) was started at the end of the session and stopped by it in its first repair row (marker pass 6,587 violations, 2,366 at 90% of that row), so it needs about 1 h 45 min of its own. Through the new cells, setup reads +23.1 ps at SS and hold +10.2 ps at FF on placement estimates of the touched nets only. On B0's RTL, coverage (99.7% of lines, 98.9% of branches) and mutants (29 of 30 and 20 of 20, the survivor `context_idle[7]` as on A0) pass in its release run; gate-level simulation ran on its synthesized netlist only. A cut net's A0 driver that A0's repair cloned would keep A0's function on the clone's loads; only sign-off's equiv shows that (passing on R13's B0 before the route, review row F5).
 - B0's hand-off views have not been built, since no routed B0 exists.
 - A write manager holds at most 16 writes awaiting B, so full throughput needs B responses within about 16 cycles.
 - No bump plan is given for the block, so the feed points for the IR drop check are our own (specification, section Power).
@@ -187,4 +185,4 @@ A `--release` run judges every check without the pending list. The pending list 
 - A snapshot between router steps set the repair back in the trial (row 4 left 200 violations after a restart and 2 without), so a continued route that is stopped again loses the steps since its last snapshot.
 - CI does not run the flow's own timing- and routability-driven global placement, so a fault that only that mode shows (an SDC object lost to a removed buffer, an open supply on a repair buffer) is found only by `make place` or `make signoff`.
 
-Figures in this file come from commits 6ba5bd2 (the `--release` run on R13's database), 73b9a05 (run R14, the third round's repairs and its stopped route) and d317b01 (the repairs again with the guides kept), 8451a66 (run R13, the second round of the routed ECO stage, its `--record` sign-off run, the own measure, scan shift, four-state and views on its database), 610718b (B0 try 4 on R13's database), de56c4c (run R12, the first round on R11 and its `--record` sign-off run), 0b50824 (run R11, the complete route and its sign-off run), 6a4a5aa (run R10, the rebuild on a new machine), a92fb75 (run R8 and the routing row), faea792 (trial R9), 9cd2de6 (the stepped router trial), 080155c (run R4 and its partial sign-off run), 568c8a2 (run R3 and its full sign-off run), 51aec37 (run R6), 20d00d6 (both `--release` runs, and B0's coverage and mutants), 3077152 (bench, mutants and B0 bench), eaa05ff (CI time), 1d4ad61 (the B0 ECO try on R3's database) and 6b52abb (hold cells by cause), as each row of the table says.
+Figures in this file come from commits b8e2e49 (runs R15 and R16, the third round's route, the rebuild and the Vt swap step's trial), 6ba5bd2 (the `--release` run on R13's database), 73b9a05 (run R14, the third round's repairs and its stopped route) and d317b01 (the repairs again with the guides kept), 8451a66 (run R13, the second round of the routed ECO stage, its `--record` sign-off run, the own measure, scan shift, four-state and views on its database), 610718b (B0 try 4 on R13's database), de56c4c (run R12, the first round on R11 and its `--record` sign-off run), 0b50824 (run R11, the complete route and its sign-off run), 6a4a5aa (run R10, the rebuild on a new machine), a92fb75 (run R8 and the routing row), faea792 (trial R9), 9cd2de6 (the stepped router trial), 080155c (run R4 and its partial sign-off run), 568c8a2 (run R3 and its full sign-off run), 51aec37 (run R6), 20d00d6 (both `--release` runs, and B0's coverage and mutants), 3077152 (bench, mutants and B0 bench), eaa05ff (CI time), 1d4ad61 (the B0 ECO try on R3's database) and 6b52abb (hold cells by cause), as each row of the table says.
