@@ -60,7 +60,7 @@ ci-placed: early check-floorplan measure-placed scan-shift-placed
 
 ci-cases: four-state check-floorplan-bad four-state-bad four-state-netlist-bad measure-bad scan-shift-bad drc-summary-bad \
   split-rail-vias split-rail-vias-bad check-guides check-guides-bad spef-filter spef-filter-bad b0-compare-bad \
-  hold-causes-bad
+  hold-causes-bad restore-ndrs restore-ndrs-bad
 
 # FULL SIGN-OFF
 # A0 is rebuilt to GDS first, and B0 is then derived from it by the ECO. Every later step runs even when an
@@ -72,7 +72,7 @@ B0_SIGNOFF_LOG = build/signoff/$(TOP)_b0.log
 B0_DERIVE_LOG = build/signoff/$(TOP)_b0_derive.log
 OWN_CHECKS = scan-shift four-state four-state-netlist measure hold-causes check-floorplan scan-shift-bad four-state-bad \
   four-state-netlist-bad measure-bad hold-causes-bad split-rail-vias split-rail-vias-bad check-guides check-guides-bad \
-  spef-filter spef-filter-bad b0-compare-bad
+  spef-filter spef-filter-bad b0-compare-bad restore-ndrs restore-ndrs-bad
 B0_OWN_CHECKS = scan-shift-b0 four-state-b0
 STEP = $(MAKE) --no-print-directory
 

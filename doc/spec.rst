@@ -610,6 +610,11 @@ The first round judges its new nets on placement estimates, and on R11 its new c
 The second round repeats the same steps on the first round's result, where every net is extracted.
 The third round runs on sign-off's own extraction of the second round's result.
 
+Each round routes the nets that it changed in a router session of its own, which starts with a marker pass over the whole die.
+A new router session reads a routed net that has a non-default rule (the tree builder's double spacing on the roots of the trees below the taps, and the trunk's wide spacing on M6 and M7) under that rule at every shape, its pin shapes too, where the session that routed the net let them stand at the default spacing.
+On the flow's example design such a marker pass on an unchanged route found four M1 spacing violations, all between the tree root's pin shapes and the cells that it drives, and none once the rule was taken off.
+The route session therefore takes the rule off each net that keeps its wires, whose shapes it does not change, and puts every rule back before the database is written; a net that it routes keeps its rule.
+
 Each round reads the SDC again once the parasitics are loaded, so that the port budgets count from the register nearest the mean arrival of the routed tree, as at sign-off.
 The flow's own SDC keeps the register picked after the tree stage, and on run R13 it read the port inputs' hold 2.6 ps better than sign-off did at FF, while the round had left +2.0 ps where sign-off found -15.5 ps.
 The flow holds two corners in one session and picks one register for both, where sign-off picks one a corner, so a few picoseconds can still differ between them.

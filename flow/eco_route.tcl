@@ -26,6 +26,7 @@ if {[file exists $::route_restart_file]} {
   puts "ECO route: restart, wires of [remove_net_wires $names] nets removed: [join $names]"
 }
 check_guides
+release_routed_ndrs
 
 # INCREMENTAL DETAILED ROUTE
 # The router runs in steps on the repaired database. Its marker pass routes the nets without wires, and repair
@@ -64,6 +65,7 @@ for {set row 3} {$row < [llength $schedule] && [detailed_route_num_drvs] > 0} {i
   }
 }
 drt::step_end
+restore_ndrs
 set violations [detailed_route_num_drvs]
 puts "ECO route: $violations violations, $violations_before in the base route"
 if {$violations > $violations_before} {

@@ -146,6 +146,24 @@ check-guides:
 check-guides-bad:
 	$(call check_fails,check_guides_bad,CASE_GUIDE=0 $(GUIDE_CASE),$(CHECK_GUIDES_BAD_FAULT))
 
+# NON-DEFAULT RULES IN A ROUTE SESSION
+# release_routed_ndrs and restore_ndrs (route_steps.tcl) on a case of two nets under one rule, one with a wire: the
+# rule must come off the wired net alone and back on, and with the restore left out the check must stop.
+NDR_CASE = CASE_FLOW=$(FLOW_MK_DIR) CASE_TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  CASE_CELL_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  openroad -no_init -no_splash -exit $(FLOW_ROOT)/tests/cases/net_ndr_release.tcl
+RESTORE_NDRS_BAD_FAULT = non-default rules not restored: case_wired
+
+.PHONY: restore-ndrs restore-ndrs-bad
+restore-ndrs:
+	@mkdir -p $(CHECK_WORK)
+	@CASE_RESTORE=1 $(NDR_CASE) > $(CHECK_WORK)/restore_ndrs.log 2>&1; status=$$?; cat $(CHECK_WORK)/restore_ndrs.log; \
+	if [ $$status -ne 0 ] || ! grep -qF "restore_ndrs passed" $(CHECK_WORK)/restore_ndrs.log; then \
+	  echo "restore_ndrs: the case did not pass"; exit 1; fi
+
+restore-ndrs-bad:
+	$(call check_fails,restore_ndrs_bad,CASE_RESTORE=0 $(NDR_CASE),$(RESTORE_NDRS_BAD_FAULT))
+
 # spef_without_nets.py (the B0 ECO's copy of A0's SPEF without the touched nets) on a two-net case: it must keep
 # one net and leave out the other, whose name has escaped brackets, and stop on a net without its *END.
 SPEF_FILTER = $(FLOW_PYTHON) $(FLOW_ROOT)/eco/spef_without_nets.py --nets $(FLOW_ROOT)/tests/cases/spef_drop_list.txt

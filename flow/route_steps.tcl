@@ -87,8 +87,59 @@ proc remove_net_wires {names} {
       odb::dbWire_destroy [$net getWire]
       incr count
     }
+    # A net that is routed again gets back the rule that release_routed_ndrs took off it.
+    if {$net ne "NULL" && [info exists ::released_ndrs] && [dict exists $::released_ndrs $name]} {
+      $net setNonDefaultRule [dict get $::released_ndrs $name]
+      set ::released_ndrs [dict remove $::released_ndrs $name]
+    }
   }
   return $count
+}
+
+# NON-DEFAULT RULES IN A NEW SESSION
+# A new router session on a routed database reads the wires of a net with a non-default rule under that rule's
+# spacing at every shape, at its pins too, where the session that routed the net let its pin access shapes stand
+# at the default spacing. On the flow's example design (gcd, whose tree root has the tree builder's double-spacing
+# rule), a marker pass in a new session on a route that its own session had ended at zero found 4 M1 spacing
+# violations, all between the root net's pin shapes and the cells that it drives, and none with the rule taken off.
+# So the route session takes the rule off each net that keeps its wires, whose shapes it does not change, and
+# restore_ndrs puts every rule back before the database is written. A net without wires keeps its rule and is
+# routed under it.
+set ::released_ndrs [dict create]
+proc release_routed_ndrs {} {
+  set ::released_ndrs [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    dict set ::released_ndrs [$net getName] $rule
+    $net setNonDefaultRule NULL
+  }
+  puts "Route: non-default rules taken off [dict size $::released_ndrs] nets that keep their wires"
+  return [dict size $::released_ndrs]
+}
+
+# Puts the rules back and checks that every net released has its rule again. Stops the flow otherwise.
+proc restore_ndrs {{restore 1}} {
+  set block [ord::get_db_block]
+  if {$restore} {
+    dict for {name rule} $::released_ndrs {
+      [$block findNet $name] setNonDefaultRule $rule
+    }
+  }
+  set missing {}
+  dict for {name rule} $::released_ndrs {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getNonDefaultRule] eq "NULL" ||
+        [[$net getNonDefaultRule] getName] ne [$rule getName]} {
+      lappend missing $name
+    }
+  }
+  if {[llength $missing]} {
+    error "non-default rules not restored: [lrange $missing 0 9]"
+  }
+  puts "Route: non-default rules restored on [dict size $::released_ndrs] nets"
 }
 
 # Runs one step, and after a DRT-1231 ends the session, takes up the nets named and opens a new session with
