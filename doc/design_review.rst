@@ -148,8 +148,12 @@ E13    the ECO's global route sees no other net's wires     minor     said in th
                                                                       not follow guides
 E14    the route's end check tests wires, not opens or      minor     open: left to sign-off's routing and LVS checks  sign-off run of R12
        antennas
-E15    the stage key does not cover flow.mk's recipe and    minor     open                                             reasoning only
-       thread count; the log check globs a stale log
+E15    the stage key does not cover flow.mk's recipe and    minor     the recipe as make expands it, thread counts     stage.py run by hand on a stale
+       thread count; the log check globs a stale log                  included, is written beside the results and      log with an unmatched object
+                                                                      joins the key; the SDC check reads only the      (passes, not read), no new log
+                                                                      logs written since the stage's start, and        (fails), and a new log with one
+                                                                      fails when there is none                         (fails); make -n of every stage
+                                                                                                                       writes its recipe
 E16    the new buffer's name check is a prefix match        minor     an exact match of the name and its number        R12
 =====  ===================================================  ========  ===============================================  ==============================
 

@@ -44,13 +44,17 @@ FLOW_UNMATCHED = ls $(1) > /dev/null && \
 
 # STAGES
 # $(1) stage, $(2) stage before it, $(3) ORFS targets, $(4) log prefix
-# STAGE is expanded when the recipe runs, so that a stage's own STAGE_VARIABLES reach its key.
+# STAGE is expanded when the recipe runs, so that a stage's own STAGE_VARIABLES reach its key. The recipe as make
+# expands it (thread counts and variables included) is written beside the results and joins the key, and the SDC
+# check reads only the logs that the stage wrote since its start.
 define flow_stage
 .PHONY: $(1)
 $(1): $(if $(2),$(2))
 	@mkdir -p $(FLOW_RESULTS)
-	@if $$(STAGE) fresh $(1); then true; else \
-	  $(ORFS) $(3) && $(call FLOW_UNMATCHED,$(FLOW_LOGS)/$(4)*.log) && $$(STAGE) mark $(1); fi
+	$$(shell mkdir -p $(FLOW_RESULTS))$$(file >$(FLOW_RESULTS)/.$(1).recipe,$(3))
+	@if $$(STAGE) --recipe $(FLOW_RESULTS)/.$(1).recipe fresh $(1); then true; else \
+	  $$(STAGE) start $(1) && $(ORFS) $(3) && $$(STAGE) --logs $(FLOW_LOGS) --log-prefix $(4) logs $(1) && \
+	  $$(STAGE) --recipe $(FLOW_RESULTS)/.$(1).recipe mark $(1); fi
 endef
 
 $(eval $(call flow_stage,synth,,DONT_USE_CELLS="$(FLOW_SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth,1_))
@@ -83,13 +87,14 @@ $(eval $(call flow_stage,final,route,SKIP_REPORT_METRICS=1 do-finish,6_))
 # A router call stopped by the end of a session leaves its iterations' databases in route_iterations/. This target
 # takes up the newest of them (or ROUTE_CONTINUE_DB) with route_continue.tcl and then finishes the route stage as
 # the stage itself would. The database differs from what one uninterrupted call gives, so a run that used it says so.
+# It marks the route stage with the recipe that the stopped route stage wrote, and stops if there is none.
 FLOW_ROUTE_CONTINUE = run RUN_SCRIPT=$(FLOW_MK_DIR)/route_continue.tcl RUN_LOG_NAME_STEM=5_2_route_continue \
   NUM_CORES=$(ROUTE_CORES) ROUTE_END_ITERATION=$(shell sed -n 's/^export ROUTE_END_ITERATION = //p' $(FLOW_CONFIG)) \
   $(foreach name,ROUTE_CONTINUE_DB ROUTE_CONTINUE_PATIENCE ROUTE_CONTINUE_SNAPSHOT_STEPS,$(if $($(name)),$(name)=$($(name))))
 .PHONY: route-continue
 route-continue: global_route
 	$(ORFS) $(FLOW_ROUTE_CONTINUE) && $(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_3_fillcell do-5_route do-5_route.sdc && \
-	  $(call FLOW_UNMATCHED,$(FLOW_LOGS)/5_2_route_continue.log) && $(STAGE) mark route
+	  $(call FLOW_UNMATCHED,$(FLOW_LOGS)/5_2_route_continue.log) && $(STAGE) --recipe $(FLOW_RESULTS)/.route.recipe mark route
 
 # ROUTED ECO
 # eco.tcl repairs the final database and eco_route.tcl routes what changed, in a session of its own. The result is

@@ -80,7 +80,7 @@ def stored_key(results, stage):
     return open(path).read().strip() if os.path.exists(path) else ""
 
 
-def stage_key(stage, results, extra_files, variables):
+def stage_key(stage, results, extra_files, variables, recipe=None):
     spec = STAGES[stage]
     digest = hashlib.sha256()
     if spec["after"]:
@@ -99,19 +99,61 @@ def stage_key(stage, results, extra_files, variables):
             text = b"\n".join(line for line in text.split(b"\n") if not pattern.match(line))
         digest.update(text)
     digest.update(variables.encode())
+    # The stage's recipe as make expanded it, thread counts and variables included (flow.mk writes it).
+    if recipe is not None:
+        if not os.path.exists(recipe):
+            sys.exit(f"stage.py: missing recipe {recipe}")
+        digest.update(open(recipe, "rb").read())
     return digest.hexdigest()
+
+
+# A warning of an SDC object that matches nothing stops the flow. Only the logs that the stage wrote since its
+# start count, so that an earlier stage's log with the same prefix is not read again.
+UNMATCHED = re.compile(r"(\[WARNING STA-[0-9]+\]|^Warning [0-9]+:).* '[^']*' not found")
+
+
+def check_logs(results, stage, logs, prefix):
+    stamp = os.path.join(results, f".{stage}.start")
+    if not os.path.exists(stamp):
+        sys.exit(f"stage.py: {stage} has no start stamp")
+    since = os.path.getmtime(stamp)
+    names = sorted(name for name in os.listdir(logs) if name.startswith(prefix) and name.endswith(".log")
+                   and os.path.getmtime(os.path.join(logs, name)) >= since)
+    if not names:
+        sys.exit(f"stage.py: no log {prefix}*.log written by {stage} since its start")
+    found = []
+    for name in names:
+        for line in open(os.path.join(logs, name), errors="replace"):
+            if UNMATCHED.search(line):
+                found.append(f"{name}: {line.rstrip()}")
+    for line in found:
+        print(line)
+    if found:
+        sys.exit("SDC names an object that does not exist")
+    print(f"{stage}: {len(names)} logs read, no SDC object unmatched")
+    return 0
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("action", choices=["fresh", "mark"])
+    parser.add_argument("action", choices=["fresh", "mark", "start", "logs"])
     parser.add_argument("stage", choices=list(STAGES))
     parser.add_argument("--results", required=True)
     parser.add_argument("--sources", default="", help="RTL files, for synthesis")
     parser.add_argument("--variables", default="", help="make variables given to the stage")
+    parser.add_argument("--recipe", help="file with the stage's expanded recipe, for the key")
+    parser.add_argument("--logs", help="log folder, for the action logs")
+    parser.add_argument("--log-prefix", help="the stage's log prefix, for the action logs")
     args = parser.parse_args()
 
-    key = stage_key(args.stage, args.results, args.sources.split(), args.variables)
+    if args.action == "start":
+        open(os.path.join(args.results, f".{args.stage}.start"), "w").close()
+        return 0
+    if args.action == "logs":
+        if not args.logs or not args.log_prefix:
+            sys.exit("stage.py: logs needs --logs and --log-prefix")
+        return check_logs(args.results, args.stage, args.logs, args.log_prefix)
+    key = stage_key(args.stage, args.results, args.sources.split(), args.variables, args.recipe)
     if args.action == "mark":
         with open(key_file(args.results, args.stage), "w") as stream:
             stream.write(key + "\n")
