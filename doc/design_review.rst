@@ -132,7 +132,9 @@ E5     each DRT-1231 retry costs a new router session and   moderate  a DRT-1231
        marker pass, and the pin met is the same each run              starts from the repaired database without that
                                                                       net's wires (the in-session retry left 63 nets
                                                                       with unreached pins in R13); open: each attempt
-                                                                      still costs a marker pass
+                                                                      still costs a marker pass, now about 8.5 min
+                                                                      (R17, rules off for the session); the pin's
+                                                                      cause is not known
 E6     hold repair may spend the setup margin               minor     hold repair gets -setup_margin                   R12
 E7     hold cells not counted against the 4,000 target      minor     the stage prints the hold repair's cell count    R12 (1,175 cells; 4,720 in all)
 E8     the slew split leaves a design-wide transition       minor     the constraints stay the final stage's (copied)  R12
@@ -215,7 +217,13 @@ G2     the flow's SDC alone does not explain R13's loss:    serious   confirmed 
        the round read +2.0 ps and its own final report                clock net and read +2.01 ps on estimates and
        -12.9 ps with the same SDC, so most of it came                 -8.28 ps after its route; the new last step
        from the route against the estimates                           (hold_vt) swaps Vt and routes nothing; it has
-                                                                      not run on a routed database yet
+                                                                      not run on a routed database yet. A cause
+                                                                      found after: the route's repair rows rerouted    R17a, R17b (flow's final
+                                                                      clock nets whose non-default rules a new         report): round 2 +2.01 to
+                                                                      session flags at their pins; with the rules      -3.67 ps, round 1 +2.01 to
+                                                                      off for the session (commit fbc611f) the loss    -18.15 ps (R12: to -23.25)
+                                                                      is smaller, and round 1 still loses hold to its
+                                                                      new clock buffers' routes
 G3     a comment named the wrong register for the flow's    minor     corrected: the register block's                  reasoning only
        SDC                                                            discard_events[2]
 G4     the first hold cell takes the first path group's     moderate  the worst register input over both clocks that   R14 (same endpoint)

@@ -32,6 +32,8 @@ R13    8451a66     2nd routed ECO  83,713           -0.4        -0.7         -15
 R14    73b9a05     3rd ECO, row 3  not counted      +5.1 est.   0            +2.0 est.   0          3,897 row 3   456.25 x 104.76 = 47,796
 R15    b8e2e49     3rd routed ECO  not counted      +4.9 flow   0            -8.3 flow   0          0 (ECO)       456.25 x 104.76 = 47,796
 R16    b8e2e49     final stage     not counted      -41.6 flow  -277.8 flow  -33.3 flow  0          0 (9th)       456.25 x 104.76 = 47,796
+R17a   9044cd1     routed ECO      not counted      +4.5 flow   0            -18.2 flow  0          0 (ECO)       456.25 x 104.76 = 47,796
+R17b   9044cd1     2nd routed ECO  not counted      -7.2 flow   -7.2 flow    -3.7 flow   0          0 (ECO)       456.25 x 104.76 = 47,796
 =====  ==========  ==============  ===============  ==========  ===========  ==========  =========  ============  ============================
 
 P1 is the trial netlist at MQ_DEPTH 32, between commits 3dad46b and a17c29d, before the first bench fixes (record ``p1_trial_place.rst``).
@@ -59,3 +61,4 @@ R13 runs the routed ECO stage a second time (commit 8451a66, make eco2) on R12's
 R14 tries a third round of the routed ECO stage on R13's result (commits 87ac54f and 73b9a05, make eco3), on sign-off's extraction and with the SDC read after the parasitics, by the stage's recipe run by hand. Its timing is the repair's own on placement estimates of the touched nets. With every net's guides cleared, its route's first repair row removed 110 of 4,007 violations, and the route was stopped at a DRT-1231 in the next row (record ``r14_eco3.rst``).
 R15 routes R14's repairs, made again with the untouched nets' guides kept (commit b8e2e49, the round's recipe by hand): zero violations after the marker pass (3,934) and two repair rows, in about 1 h 43 min on 12 threads. Its timing is the flow's final report on its own extraction (hold at FF; total hold -38.8 ps). The machine was replaced afterwards and its databases are lost, so no sign-off run was made on it (record ``r15_eco3_route.rst``).
 R16 rebuilds A0 with make from an empty build folder on a new machine (commit b8e2e49) through the final stage in 3 h 43 min: its global route, router iteration counts, vias and final report equal R11's, and the route stage's script ran to its end. Its timing is the flow's final report. The routed ECO stage did not run on it; an unchanged copy of its database met DRT-1231 and thousands of marker-pass violations in a new router session, and the Vt swap step ran on it as a trial (record ``r16_rebuild.rst``).
+R17 rebuilds A0 once more (equal to R16 through the final stage) and runs the first two rounds of the routed ECO stage under make (commit 9044cd1), with the clock nets' non-default rules taken off for each route session: R17a is the first round (marker pass 2,247 violations in 8 min 24 s, round 44 min), R17b the second (138 violations, round 36 min). Their timing is the flow's final report; R17b was also judged by ``signoff run --record`` (record ``r17_ndr.rst``).

@@ -10,9 +10,13 @@ It comes in two revisions: A0, the frozen design, and B0, whose L2 bank arbiters
 
 Neither revision is signed off.
 
-The machine was replaced before the latest session, and every database of the earlier runs went with it.
-Run R16 (commit b8e2e49, record `runs/r16_rebuild.rst`) rebuilt A0 with `make` from an empty build folder through the final stage in 3 h 44 min: it equals R11 exactly (global route, router iteration counts, vias, and the final report's setup -41.59 ps and hold -33.26 ps).
-The three rounds of the routed ECO stage and the new Vt swap step have not run on it yet; they need about 6 h 30 min of routing and repair in all, so `make signoff` from a clean checkout spans more than one session.
+The machine was replaced before each of the last three sessions, and every database of the earlier runs went with it.
+Run R17 (commits 1524ddd to 9044cd1, record `runs/r17_ndr.rst`) rebuilt A0 with `make gds` from an empty build folder, equal to R16 and R11 through the final stage (3 h 45 min), and ran the first two rounds of the routed ECO stage under make in 80 minutes, where R12's and R13's had taken close to three hours each.
+The cause was found on the flow's example design: a new router session reads a clock net's non-default spacing rule at its pin shapes, where the session that routed it had let them stand, so every round's marker pass flagged thousands of spacing violations at the pins of A0's 2,619 clock nets with such rules, and its repair rows rerouted those clock nets.
+The route session now takes the rules off the nets that keep their wires and puts them back before writing: R17's marker pass found 2,247 and then 138 violations, in 8.5 minutes each.
+The route also took less of the rounds' repairs back: after the second round the flow's final report reads setup -7.18 ps on one endpoint and hold -3.67 ps (R13: -0.74 and -12.9 ps).
+`signoff run --record` on the second round's database (`-D round=eco2`, 26 min) gives SIGNOFF FAIL with 25 checks passing: clocks, electrical, IR, routing and the rest pass; slack is open with setup -10.1 ps on 1 of 36,560 endpoints at SS (`bin0_addr[24]` to lane 0's input-stage `head[21]`) and hold -4.8 ps at FF on 7 endpoints (`axi_wr0_awready` to lane 0's write manager `b_write_pointer[1]`), none at SS or TT; drc and lvs could not run, because the flow writes GDS only for the final round's database.
+The third round and the Vt swap step did not run before the session had to land, so A0's final database (the Vt swap step's) and `make signoff` from a clean checkout are still not made; at R17's pace the whole flow would take about 6 h from an empty build folder.
 
 The best A0 figures on record come from databases that no longer exist.
 Run R13 (commit 8451a66, record `runs/r13_eco2.rst`), the second round of the routed ECO stage, was judged by `signoff run --record`: SIGNOFF FAIL with 25 checks passing and slack alone open (setup -0.4 ps on 2 endpoints at SS, hold -10.1 ps SS, -11.7 ps TT and -15.5 ps FF, all on lane 3's binning-port inputs).
@@ -129,6 +133,8 @@ A `--release` run judges every check without the pending list. The pending list 
 
 ## Closed
 
+- The routed ECO stage's route session takes the non-default rules off the nets that keep their wires and restores them before writing (`make restore-ndrs` and its failing case): a new router session had read the rules at the clock nets' pin shapes, and the marker pass then flagged thousands of violations there. R17's first two rounds took 44 and 36 minutes with their routes (R12's round alone 2 h 50 min), and their marker passes found 2,247 and 138 violations in about 8.5 minutes each.
+- Each flow stage's key covers its recipe as make expands it, thread counts included, and the SDC check reads only the logs that the stage wrote since its start (review row E15).
 - A0 rebuilds exactly from an empty build folder on a new machine through the final stage (R16 equals R11: global route, router iteration counts, vias and final report), and the route stage's script now runs to its own end and is marked by make (R11's had stopped after writing its database).
 - A complete route of A0 (R11): the router ends its own schedule at zero violations after nine iterations (2 h 42 min on 12 threads), and sign-off's routing, DRC, LVS and IR items pass on it. Before the router reads the grid, `flow/split_rail_vias.tcl` splits the rail via arrays into arrays of at most 64 cuts and checks that every cut stays in place (`make split-rail-vias` and its failing case); R11's first router iteration took 36 min 26 s against R10's 45 min 32 s without the split.
 - Specification, interface, integration notes and review table (R01 to R17, S1 to S5, C1 to C9), reference model, Murphi models with seeded faults, including the B0 arbitration rule.
@@ -148,11 +154,11 @@ A `--release` run judges every check without the pending list. The pending list 
 
 ## Open
 
-- Timing: slack is open. After the second round of the routed ECO stage (R13, sign-off) setup missed by 0.4 ps on 2 endpoints at SS and hold by 10.1 ps SS, 11.7 ps TT and 15.5 ps FF (33 endpoints), all on lane 3's binning-port inputs. The third round, routed in R15, read setup +4.88 ps and hold -8.28 ps at FF in the flow's final report, after +2.01 ps on its repair's estimates (review row G2, confirmed). The Vt swap step that follows it has run only on the flow's example design and as a trial on R16's route-stage database, and the flow's one reference register for two corners stays open (row G5). The stage does not stop when its own after-repair figures miss (review row E1), and its data slew split puts the buffer at the far end of a long wire (row E3).
+- Timing: slack is open. After the second round of the routed ECO stage with the rules change (R17), the flow's final report reads setup -7.18 ps on one endpoint and hold -3.67 ps (TNS -6.83 ps); sign-off on it reads setup -10.1 ps on 1 endpoint at SS and hold -4.8 ps at FF on 7 endpoints, none at SS or TT (drc and lvs not run: no GDS for that round). Before the change, R13's second round had setup -0.4 ps on 2 endpoints at SS and hold -10.1 ps SS, -11.7 ps TT and -15.5 ps FF at sign-off, and R15's third round read setup +4.88 ps and hold -8.28 ps at FF in the flow's report. The third round and the Vt swap step have not run on R17's database, and the Vt swap step has run only on the flow's example design and as a trial on R16's route-stage database. Review row G2 (the route takes back hold repaired on estimates) is smaller with the change, but round 1 still lost about 20 ps of hold to its new clock buffers' routes and round 2 lost 7 ps of setup on one endpoint. The flow's one reference register for two corners stays open (row G5). The stage does not stop when its own after-repair figures miss (review row E1), and its data slew split puts the buffer at the far end of a long wire (row E3).
 - The resizer's first move in a round's repair session stops the session with a segmentation fault in the global router's callback on R13's database. The round places its first hold cell by `insert_buffer` first, after which the repair runs (R14); the cause is not known, and a round with no hold miss would meet the crash again.
-- `make eco` and `make eco2` ran no route from commit 6ed2f6d to 73b9a05, because the route attempts' loop came out empty in the flow stages (review row G1); R13 to R15 ran the recipe by hand, and no round has run under make since the fix.
-- The routed ECO stage's route costs about 50 minutes for its whole-die marker pass and 47 minutes for its first repair row, whatever the change (R13). A scan-enable pin without access point (DRT-1231) met every run so far: R13's first attempt ran its marker pass, and its in-process retry then left 63 nets with unreached pins and crashed the router. An attempt now stops on DRT-1231 and the next one starts from the repaired database without that net's wires (commit 6ed2f6d), which served R13's second attempt; each restart still costs a marker pass. On R16's route-stage database with no change at all, a new router session met DRT-1231 on the same scan-enable pin as R11's and R12's ECO routes, and without that net's wires its marker pass read 3,743 violations at 60% of the die (record `runs/r16_rebuild.rst`): the cost comes from the new session, not from the round's changes, and which shapes it reads as violations is not known yet.
-- A0 has not been rebuilt from a clean checkout to its final database (`make signoff`). R16 rebuilt it with make through the final stage in 3 h 43 min; the three rounds and the Vt swap step take about 6 h 30 min more, which no session has had room for.
+- `make eco` and `make eco2` ran no route from commit 6ed2f6d to 73b9a05, because the route attempts' loop came out empty in the flow stages (review row G1); R13 to R15 ran the recipe by hand. R17 ran both rounds under make, each with two route attempts; the third round has not run under make.
+- The routed ECO stage's route: with the clock nets' non-default rules taken off for the session (R17), each round's marker pass takes about 8.5 minutes and the round 36 to 44 minutes, where R13's marker pass took about 50 minutes and its first repair row 47. A pin without access point (DRT-1231) still meets each round's first attempt on a net that the round did not touch (round 1: lane 1's write manager `g_slot[10].address[8]/SE`, as in every run since R11; round 2: lane 3's micro-TLB `g_entry[2].ppn[15]/SE`), and the next attempt starts without that net's wires, for about 6 minutes an attempt. Its cause is not the rules and is not known.
+- A0 has not been rebuilt from a clean checkout to its final database (`make signoff`). R17 rebuilt it with make through the final stage in 3 h 45 min and through the second round of the routed ECO stage in 5 h 20 min; the third round, its extraction and the Vt swap step remain, and no session has yet had room for all of them with sign-off.
 - Hold cells: 4,842 in R13's database (3,545 from the tree stage, 1,297 from the two ECO rounds) against the plan's 4,000; the ECO's are not counted by cause.
 - The route stage takes about 2 h 45 min and 38 GB on 12 threads, after about 37 minutes to the global route; profiling of the router's first iteration shows most worker time entering the fixed shapes of each window (`FlexDRWorker::initMazeCost_fixedObj`), and the grid's 3.16 million V1 rail cuts are the most numerous of them. A sparser M1 to M2 cut pitch is the next lead, to be judged with sign-off's IR check.
 - The flow's constraints leave `scan_en` free, so its paths are timed at the core clock, while sign-off holds it constant in both modes. At density 0.45 (R7) the placement repair met 7,200 failing endpoints at its start, the worst at every step a scan-enable pin, and ended at -12.0 ps on 103. A multicycle bound on `scan_en` in the flow needs a settling rule for the enable in the specification first (the tester's dead cycles around each change), with its proof; it is open, and the flow stays at 0.50.
@@ -185,4 +191,4 @@ A `--release` run judges every check without the pending list. The pending list 
 - A snapshot between router steps set the repair back in the trial (row 4 left 200 violations after a restart and 2 without), so a continued route that is stopped again loses the steps since its last snapshot.
 - CI does not run the flow's own timing- and routability-driven global placement, so a fault that only that mode shows (an SDC object lost to a removed buffer, an open supply on a repair buffer) is found only by `make place` or `make signoff`.
 
-Figures in this file come from commits b8e2e49 (runs R15 and R16, the third round's route, the rebuild and the Vt swap step's trial), 6ba5bd2 (the `--release` run on R13's database), 73b9a05 (run R14, the third round's repairs and its stopped route) and d317b01 (the repairs again with the guides kept), 8451a66 (run R13, the second round of the routed ECO stage, its `--record` sign-off run, the own measure, scan shift, four-state and views on its database), 610718b (B0 try 4 on R13's database), de56c4c (run R12, the first round on R11 and its `--record` sign-off run), 0b50824 (run R11, the complete route and its sign-off run), 6a4a5aa (run R10, the rebuild on a new machine), a92fb75 (run R8 and the routing row), faea792 (trial R9), 9cd2de6 (the stepped router trial), 080155c (run R4 and its partial sign-off run), 568c8a2 (run R3 and its full sign-off run), 51aec37 (run R6), 20d00d6 (both `--release` runs, and B0's coverage and mutants), 3077152 (bench, mutants and B0 bench), eaa05ff (CI time), 1d4ad61 (the B0 ECO try on R3's database) and 6b52abb (hold cells by cause), as each row of the table says.
+Figures in this file come from commits 9044cd1 (run R17, the rebuild, the first two rounds with the rules change and the sign-off run on the second), b8e2e49 (runs R15 and R16, the third round's route, the rebuild and the Vt swap step's trial), 6ba5bd2 (the `--release` run on R13's database), 73b9a05 (run R14, the third round's repairs and its stopped route) and d317b01 (the repairs again with the guides kept), 8451a66 (run R13, the second round of the routed ECO stage, its `--record` sign-off run, the own measure, scan shift, four-state and views on its database), 610718b (B0 try 4 on R13's database), de56c4c (run R12, the first round on R11 and its `--record` sign-off run), 0b50824 (run R11, the complete route and its sign-off run), 6a4a5aa (run R10, the rebuild on a new machine), a92fb75 (run R8 and the routing row), faea792 (trial R9), 9cd2de6 (the stepped router trial), 080155c (run R4 and its partial sign-off run), 568c8a2 (run R3 and its full sign-off run), 51aec37 (run R6), 20d00d6 (both `--release` runs, and B0's coverage and mutants), 3077152 (bench, mutants and B0 bench), eaa05ff (CI time), 1d4ad61 (the B0 ECO try on R3's database) and 6b52abb (hold cells by cause), as each row of the table says.
