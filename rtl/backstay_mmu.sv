@@ -395,6 +395,7 @@ module backstay_mmu
   logic [19:0]           pool_producer;
   logic [19:0]           pool_consumer;
   logic                  pool_error_stop;
+  logic                  pool_stopped;
   logic                  pool_empty;
   logic                  fault_event;
   logic [2:0]            fault_cause;
@@ -446,6 +447,7 @@ module backstay_mmu
     .pool_producer   (pool_producer),
     .pool_consumer   (pool_consumer),
     .pool_error_stop (pool_error_stop),
+    .pool_stopped    (pool_stopped),
     .pool_empty      (pool_empty),
     .fault_event     (fault_event),
     .fault_cause     (fault_cause),
@@ -560,6 +562,7 @@ module backstay_mmu
     .pool_producer        (pool_producer),
     .pool_consumer        (pool_consumer),
     .pool_error_stop      (pool_error_stop),
+    .pool_stopped         (pool_stopped),
     .pool_empty           (pool_empty),
     .free_count           (free_count),
     .fault_event          (fault_event),

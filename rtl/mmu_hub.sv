@@ -50,6 +50,7 @@ module mmu_hub
   logic [MQ_DEPTH-1:0][PPN_BITS-1:0]   entry_ppn;
   logic [MQ_DEPTH-1:0][AGE_BITS-1:0]   entry_age;
   logic [MQ_DEPTH-1:0]                 referenced;
+  logic [MQ_DEPTH-1:0]                 entry_matchable;
   logic [MQ_DEPTH-1:0]                 leave;
   logic [MQ_DEPTH-1:0]                 allocate_entry;
   logic [MQ_DEPTH-1:0]                 complete_entry;
@@ -72,13 +73,22 @@ module mmu_hub
   logic [HEAPS-1:0]                    heap_any;
 
   // PENDING CHECK
+  // A faulted entry stops matching once it has been done for LEAVE_DELAY edges, so a write
+  // checked after that misses and walks again, while a lane's reference may keep the entry
+  // live for its replays. Writes checked before then are discarded with the fault.
+  always_comb begin
+    for (int entry = 0; entry < MQ_DEPTH; entry++) begin
+      entry_matchable[entry] = entry_live[entry] & ~(entry_fault[entry] & (entry_age[entry] == AGE_BITS'(LEAVE_DELAY)));
+    end
+  end
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_pending
     mmu_hub_pending_check pending_check (
       .clock       (clock),
       .reset_n     (reset_n),
       .key_valid   (key_valid[lane]),
       .key         (key[lane]),
-      .entry_live  (entry_live),
+      .entry_matchable (entry_matchable),
       .entry_done  (entry_done),
       .entry_fault (entry_fault),
       .entry_key   (entry_key),

@@ -8,7 +8,7 @@ module mmu_hub_pending_check
   input  logic                                key_valid,
   input  logic [KEY_BITS-1:0]                 key,
 
-  input  logic [MQ_DEPTH-1:0]                 entry_live,
+  input  logic [MQ_DEPTH-1:0]                 entry_matchable, // live, and not a faulted entry past LEAVE_DELAY
   input  logic [MQ_DEPTH-1:0]                 entry_done,
   input  logic [MQ_DEPTH-1:0]                 entry_fault,
   input  logic [MQ_DEPTH-1:0][KEY_BITS-1:0]   entry_key,
@@ -26,11 +26,11 @@ module mmu_hub_pending_check
   logic [PPN_BITS-1:0]  match_ppn;
 
   // COMPARE
-  // Live entries never share a key, so the match vector is one-hot or empty and plain
-  // AND-OR trees encode it.
+  // Entries that the check can match never share a key, so the match vector is one-hot or
+  // empty and plain AND-OR trees encode it.
   always_comb begin
     for (int entry = 0; entry < MQ_DEPTH; entry++) begin
-      match[entry] = entry_live[entry] & (entry_key[entry] == key);
+      match[entry] = entry_matchable[entry] & (entry_key[entry] == key);
     end
   end
 

@@ -46,6 +46,7 @@ module mmu_registers
   output logic [19:0]                  pool_producer,
   input  logic [19:0]                  pool_consumer,
   input  logic                         pool_error_stop,
+  input  logic                         pool_stopped,   // run is 0 and no refill read is in flight
   input  logic                         pool_empty,
   input  logic [9:0]                   free_count,
 
@@ -288,13 +289,13 @@ module mmu_registers
           pool_error <= 1'b0;
         end
       end
-      if (write_misc && !pool_run && word == WORD_POOL_BASE_LO) begin
+      if (write_misc && pool_stopped && word == WORD_POOL_BASE_LO) begin
         pool_base[31:3] <= access_write_data[31:3];
       end
-      if (write_misc && !pool_run && word == WORD_POOL_BASE_HI) begin
+      if (write_misc && pool_stopped && word == WORD_POOL_BASE_HI) begin
         pool_base[39:32] <= access_write_data[7:0];
       end
-      if (write_misc && !pool_run && word == WORD_POOL_SIZE) begin
+      if (write_misc && pool_stopped && word == WORD_POOL_SIZE) begin
         pool_size <= access_write_data[19:0];
       end
       if (write_misc && word == WORD_POOL_PRODUCER) begin
@@ -478,7 +479,7 @@ module mmu_registers
     misc_data = '0;
     case (word)
       WORD_REVISION: misc_data[7:0] = REVISION;
-      WORD_STATUS: misc_data[4:0] = {pool_error, !pool_run, pool_empty, sweep_state != SWEEP_IDLE, status_idle};
+      WORD_STATUS: misc_data[4:0] = {pool_error, pool_stopped, pool_empty, sweep_state != SWEEP_IDLE, status_idle};
       WORD_IRQ_STATUS: misc_data[3:0] = irq_status;
       WORD_IRQ_ENABLE: misc_data[3:0] = irq_enable;
       WORD_FAULT_INFO: misc_data = {fault_valid, 11'd0, fault_info_address[39:36], 13'd0, fault_info_cause};

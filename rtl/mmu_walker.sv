@@ -38,6 +38,7 @@ module mmu_walker
   input  logic [19:0]                   pool_producer,
   output logic [19:0]                   pool_consumer,
   output logic                          pool_error_stop,
+  output logic                          pool_stopped,
   output logic                          pool_empty,
 
   // faults to the registers
@@ -378,7 +379,8 @@ module mmu_walker
     .push_ppn_first  (refill_ppn_first),
     .push_ppn_second (refill_ppn_second),
     .push_accept     (refill_accept),
-    .busy            (refill_busy)
+    .busy            (refill_busy),
+    .stopped         (pool_stopped)
   );
 
   assign free_count = stack_count;

@@ -32,7 +32,8 @@ module mmu_walker_pool_refill
   output logic [PPN_BITS-1:0] push_ppn_second,
   input  logic                push_accept,
 
-  output logic                busy                  // a read in flight or a word held
+  output logic                busy,                 // a read in flight or a word held
+  output logic                stopped               // stopped, with no read in flight and no word held
 );
 
   localparam int STACK_SLOTS = 512;
@@ -56,6 +57,11 @@ module mmu_walker_pool_refill
   // error pushes nothing, stops the pool and leaves the consumer on the failed word.
   assign push_done = push_request && push_accept;
   assign busy = in_flight || push_request;
+
+  // STOP
+  // A stop takes effect once the read in flight has been pushed or has failed, so the consumer
+  // and the ring registers never change under a read.
+  assign stopped = !pool_run && !busy;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -83,7 +89,7 @@ module mmu_walker_pool_refill
       end
       if (push_done) begin
         pool_consumer <= consumer_next;
-      end else if (!pool_run && !in_flight && pool_consumer >= pool_size) begin
+      end else if (stopped && pool_consumer >= pool_size) begin
         pool_consumer <= '0;
       end
     end
