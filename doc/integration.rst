@@ -272,7 +272,8 @@ Driver sequence
 1. Write POOL_BASE_LO, POOL_BASE_HI and POOL_SIZE while the pool is stopped, write POOL_PRODUCER, then write 1 to POOL_CONTROL.
 2. For each heap, build its level-1 table and every level-2 table it needs, write HEAP_ROOT and HEAP_LIMIT, then write 1 to HEAP_CONTROL and wait until bit 0 reads 1.
 3. On a pool-empty interrupt, add words to the ring and advance POOL_PRODUCER, or disable the heap.
-4. To retire a heap, write 0 to HEAP_CONTROL, then wait until LIVE_HEAPS clears for it and STATUS shows idle before the heap's pages are reused.
+4. To move the ring, write 0 to POOL_CONTROL and wait until STATUS shows the pool stopped, which follows the refill read in flight. The old ring's words from POOL_CONSUMER to POOL_PRODUCER have not been read and may be reused. Then write POOL_BASE_LO, POOL_BASE_HI and POOL_SIZE, read POOL_CONSUMER again (a size at or below it sets it to 0), fill the new ring from that word on, write POOL_PRODUCER and write 1 to POOL_CONTROL.
+5. To retire a heap, write 0 to HEAP_CONTROL, then wait until LIVE_HEAPS clears for it and STATUS shows idle before the heap's pages are reused.
 
 Open items
 ==========

@@ -205,7 +205,8 @@ two data-write errors in one cycle, record free      the lowest manager's addres
 counter increment and counter clear, one cycle       the counter holds that cycle's increments
 POOL_PRODUCER write against a refill                 a refill never reads past the producer value it last saw; whether the new
                                                      words are granted before or after a given grant is free
-POOL_CONTROL stop against a refill read              the read in flight is pushed when it returns; no new read is issued
+POOL_CONTROL stop against a refill read              no new read is issued; the stop takes effect (STATUS pool stopped, the
+                                                     RW-stopped writes) once the read in flight has been pushed or has failed
 register read against an event                       the value before or after the event (free)
 ===================================================  =========================================================================
 
@@ -229,7 +230,7 @@ cause  event                              address recorded              write
 * When a miss meets both, the heap error state (cause 5) wins over the limit (cause 2).
 * Cause 4 returns the granted page to the free stack and puts the heap into its error state. Later misses in that heap fault with cause 5 without a walk, and hits of pages translated before still issue.
 * Entries faulted by a disable are not recorded and raise no interrupt. Their writes are discarded and counted.
-* A fault of a given page is not deduplicated: every later miss to it walks again and records again if the record is free.
+* A fault of a given page is not deduplicated: every later miss to it walks again and records again if the record is free. Only the writes that were waiting on the failed walk and those whose pending check comes within 4 core cycles of the fault are discarded with it, however long another port keeps the faulted entry live.
 
 Register map
 ============
@@ -254,7 +255,7 @@ offset  name                 access       fields
 0x024   POOL_BASE_HI         RW stopped   [7:0] ring base [39:32]
 0x028   POOL_SIZE            RW stopped   [19:0] ring size in words
 0x02C   POOL_PRODUCER        RW           [19:0] driver-owned producer index, kept below POOL_SIZE
-0x030   POOL_CONSUMER        RO           [19:0] next word to read, kept while the pool is stopped
+0x030   POOL_CONSUMER        RO           [19:0] next word to read, kept while STATUS shows the pool stopped
 0x034   POOL_CONTROL         RW           [0] run: 1 starts the pool and clears STATUS pool error, 0 stops it
 0x038   FREE_COUNT           RO           [9:0] pages in the free stack
 0x040   DISCARD_COUNT        RO, W clr    [31:0] discarded writes, wraps
@@ -276,12 +277,13 @@ Access rules:
 * RW1C: writing 1 clears a bit, writing 0 leaves it. An event in the same cycle as the clear wins.
 * W clr: any write clears the register. A write to FAULT_INFO also clears both fault address words, so all three read 0.
 * RW stopped: the write takes effect only while STATUS shows the pool stopped, otherwise it is ignored.
+* STATUS pool stopped is 1 while POOL_CONTROL run is 0 and no refill read is in flight, so after a stop it rises once the read in flight has been pushed or has failed.
 * RW disabled: the write takes effect only while the heap's enable and enable pending are both 0.
 * HEAP_CONTROL enable: writing 1 to a disabled heap sets enable pending, and the enable takes effect once the heap has no live entry and the sweep has ended. Writing 1 to an enabled heap does nothing. Writing 0 disables the heap at once and cancels a pending enable. Bit 0 reads 1 only once the enable has taken effect.
 * STATUS idle is 1 when no miss-queue entry is live, no lane holds a write or a replay, no write awaits B, no walk-manager transaction is outstanding, no enable is pending and no sweep runs.
 * STATUS sweep busy is 1 from reset release, and from the cycle in which a pending enable finds its heap without a live entry, until the sweep ends.
 * STATUS pool empty is 1 while an entry waits in GRANT with the free stack empty.
-* POOL_CONSUMER advances when a word has been pushed and wraps at POOL_SIZE. It keeps its value while the pool is stopped, so a restart after a refill error reads the failed word again, and a value at or beyond POOL_SIZE is set to 0 while the pool is stopped. A driver that moves the ring fills it from POOL_CONSUMER on.
+* POOL_CONSUMER advances when a word has been pushed and wraps at POOL_SIZE. It keeps its value while STATUS shows the pool stopped, except that a POOL_SIZE write at or below it sets it to 0. A restart, at the old base or a new one, reads from that value, so a restart after a refill error reads the failed word again. A driver that moves the ring waits for STATUS pool stopped, writes POOL_BASE and POOL_SIZE, and fills the ring from POOL_CONSUMER on.
 * The pool error bit in STATUS is set by an error on a refill read and cleared by a write of 1 to POOL_CONTROL.
 
 Interrupt

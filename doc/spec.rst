@@ -124,12 +124,14 @@ An entry that turns done at edge t may leave at edge t + N + 1 at the earliest, 
 A write whose pending check saw the entry in its last cycle before done sets its reference flag one edge after the done edge, and the hub sees that flag one edge later.
 The lane that allocated the entry holds a reference until its own replay leaves the FIFO, at least five edges after done, so that late reference always arrives while the entry is still held.
 We keep N = 4 (``LEAVE_DELAY``) as margin against a shorter drain, and the pipeline model passes with any N down to 0 (Backstay-MMU Models).
-No two live entries ever hold the same key.
+An entry in FAULT that has been done for N edges is no longer matched by the pending check, although a lane's reference may keep it live for the replays that matched it before.
+A later miss of its page therefore allocates a new entry and walks again.
+No two entries that the pending check matches ever hold the same key, while a FAULT entry past N edges may share its key with one new entry or more.
 
 Pending check and decision
 --------------------------
 
-The hub compares every lane's held key with every live entry in every cycle and registers the result (match, index, done, fault, PPN).
+The hub compares every lane's held key with every live entry, except a FAULT entry done for N edges or more, in every cycle and registers the result (match, index, done, fault, PPN).
 The key is that of the lane's head write, so the result at an edge belongs to the write that was at the head in the cycle before.
 The lane decides from that result as follows.
 
@@ -137,7 +139,7 @@ The lane decides from that result as follows.
 pending result                                      decision
 ==================================================  ===================================
 heap disabled (enable vector read at the decision)  discard, count, record cause 6
-match, entry in FAULT                               discard and count, also a micro-TLB hit
+match, FAULT entry done for fewer than N edges      discard and count, also a micro-TLB hit
 match, entry not done                               append to the replay FIFO
 match, entry in DRAIN, own lane holds a reference   append to the replay FIFO
 match, entry in DRAIN, no own reference             issue directly with the entry's PPN
@@ -213,7 +215,8 @@ Only one refill read is outstanding at a time, because the refill has one read I
 A beat pushes bits [25:0] and then bits [57:32], so the upper PPN of the newest word is granted first.
 The consumer advances when a word is pushed and wraps at the pool size.
 A refill beat with an error response pushes nothing, leaves the consumer on the failed word, stops the pool and is recorded, so a restart reads that word again.
-The consumer keeps its value while the pool is stopped, and one at or beyond the pool size is set to 0 then.
+A stop takes effect once the refill read in flight has been pushed or has failed. Only then does STATUS show the pool stopped and are the ring's base and size writable, so the consumer never moves under a driver that moves the ring.
+The consumer keeps its value while the pool is stopped, except that one at or beyond a newly written pool size is set to 0, and a restart reads from it.
 
 Running out of pages is not a fault.
 The entry waits in GRANT and the walk resumes when the driver extends the pool or disables the heap.
