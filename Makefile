@@ -60,7 +60,18 @@ ci-placed: early check-floorplan measure-placed scan-shift-placed
 
 ci-cases: four-state check-floorplan-bad four-state-bad four-state-netlist-bad measure-bad scan-shift-bad drc-summary-bad \
   split-rail-vias split-rail-vias-bad check-guides check-guides-bad spef-filter spef-filter-bad b0-compare-bad \
-  hold-causes-bad restore-ndrs restore-ndrs-bad
+  hold-causes-bad restore-ndrs restore-ndrs-bad bump-feed bump-feed-bad b0-macros-bad
+
+# SIGN-OFF CONFIGURATIONS
+# Both revisions take their IR drop sources from the bump plan, through scripts/bump_feed.py.
+.PHONY: bump-feed bump-feed-bad
+bump-feed:
+	python3 scripts/bump_feed.py $(CONFIG) --check
+	python3 scripts/bump_feed.py $(B0_CONFIG) --check
+
+# The case holds the feed of one strap a bump, from before the supply mesh was widened.
+bump-feed-bad:
+	$(call check_fails,bump_feed_bad,python3 scripts/bump_feed.py tests/cases/bump_feed_one_strap.toml --check,sources differ from the bump plan)
 
 # FULL SIGN-OFF
 # A0 is rebuilt to GDS first, and B0 is then derived from it by the ECO. Every later step runs even when an
@@ -72,8 +83,8 @@ B0_SIGNOFF_LOG = build/signoff/$(TOP)_b0.log
 B0_DERIVE_LOG = build/signoff/$(TOP)_b0_derive.log
 OWN_CHECKS = scan-shift four-state four-state-netlist measure hold-causes check-floorplan scan-shift-bad four-state-bad \
   four-state-netlist-bad measure-bad hold-causes-bad split-rail-vias split-rail-vias-bad check-guides check-guides-bad \
-  spef-filter spef-filter-bad b0-compare-bad restore-ndrs restore-ndrs-bad
-B0_OWN_CHECKS = scan-shift-b0 four-state-b0
+  spef-filter spef-filter-bad b0-compare-bad restore-ndrs restore-ndrs-bad bump-feed bump-feed-bad b0-macros-bad
+B0_OWN_CHECKS = scan-shift-b0 four-state-b0 b0-macros
 STEP = $(MAKE) --no-print-directory
 
 # $(1) configuration, $(2) log, $(3) result name, then the variables of the configuration

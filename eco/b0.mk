@@ -155,3 +155,22 @@ b0-compare:
 # Two different placements must not compare equal.
 b0-compare-bad:
 	$(call check_fails,b0_compare_bad,$(call B0_COMPARE,$(CURDIR)/tests/cases/macro_r180.def,$(CURDIR)/tests/cases/measure_square.def),differing DEF lines)
+
+# FROZEN MACROS
+# The sign-off frozen check cannot compare placement, because B0 removes cells, so the macros' places are
+# compared here: B0's final database (or B0_CHECK_DB) against its start, by their DEF.
+B0_MACRO_WORK = $(B0_FLOW)/checks/macros
+
+.PHONY: b0-macros b0-macros-bad
+b0-macros:
+	@mkdir -p $(B0_MACRO_WORK)
+	test -f $(B0_START) && test -f $(B0_CHECK_DB)
+	printf 'read_db %s\nwrite_def %s\n' $(B0_START) $(B0_MACRO_WORK)/start.def > $(B0_MACRO_WORK)/start.tcl
+	printf 'read_db %s\nwrite_def %s\n' $(B0_CHECK_DB) $(B0_MACRO_WORK)/final.def > $(B0_MACRO_WORK)/final.tcl
+	openroad -no_init -no_splash -threads 1 -exit $(B0_MACRO_WORK)/start.tcl > $(B0_MACRO_WORK)/start.log 2>&1
+	openroad -no_init -no_splash -threads 1 -exit $(B0_MACRO_WORK)/final.tcl > $(B0_MACRO_WORK)/final.log 2>&1
+	python3 scripts/macro_places.py $(B0_MACRO_WORK)/start.def $(B0_MACRO_WORK)/final.def
+
+# One macro of the case is moved by one row.
+b0-macros-bad:
+	$(call check_fails,b0_macros_bad,python3 scripts/macro_places.py tests/cases/macro_r180.def tests/cases/macro_moved.def,FAIL lane0.replay.memory.macro)
