@@ -211,7 +211,8 @@ reset             effect
 ================  ========================================================================================
 ``core_rst_n``    clears every translation, miss, replay, heap-table field, counter and the fault record,
                   and stops the pool; ``binP_ready`` and the AXI VALIDs stay low until the caches are swept,
-                  about 16 + 256 core cycles after the pin rises; the AHB side answers ERROR meanwhile
+                  about 16 + 256 core cycles after the pin rises; the AHB side answers ERROR until core-ready
+                  has crossed to the fabric clock, at most 13 fabric cycles after the pin rises
 ``fabric_rst_n``  resets the AHB subordinate and ``fault_irq`` only; translation goes on, and an access
                   abandoned by the reset never completes a later one
 ================  ========================================================================================
@@ -224,6 +225,7 @@ AXI4 links
 * The write managers issue single-beat INCR writes of 16 bytes with one ID, so the fabric must keep their order on each link. The walk manager relies on no order between its reads.
 * A write manager holds at most 16 writes awaiting B, so full throughput needs B within about 16 cycles.
 * The fabric must not make progress on the walk manager depend on progress on the write managers, because a write manager's replays wait for walks.
+* A target that answers an entry write with an error must leave the entry unwritten, because the block returns the page to its free stack.
 * Signals that would only be tied are left out and take their AXI4 defaults: AWID and ARID 0 where absent, LEN 0, SIZE the bus width (8 bytes on the walk manager), BURST INCR, LOCK, CACHE, PROT, QOS and REGION 0. RLAST is not an input.
 * The constant outputs are ``axi_wrP_wlast`` (1), ``axi_pt_wlast`` (1) and ``axi_pt_wstrb`` (8'hFF). They stay as ports because the fabric routers expect them.
 * Page-table reads, entry writes and pool reads need an ordinary memory target. An error response on them is handled as a fault, not a hang.

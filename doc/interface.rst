@@ -27,6 +27,7 @@ signal          dir  width  meaning
 * A write is accepted at an edge at which valid and ready are both high.
 * Ready may fall at any edge without a handshake. Valid, once high, must stay high with its payload stable until accepted.
 * A write whose page misses the micro-TLB drops ready at the same edge at which it is accepted. Ready stays low until that write has issued, been appended or been discarded.
+* A lane keeps ready low while its replay FIFO holds more than 59 writes, which leaves room for the writes in its pipeline. A port that writes only to pages whose walks wait therefore has 60 or 61 writes accepted before ready stays low, also for a write that would issue directly.
 * A write with ``binP_strb`` all zero is translated and issued like any other.
 
 AXI4 write managers
@@ -227,6 +228,7 @@ cause  event                              address recorded              write
 =====  =================================  ============================  =========
 
 * Every write that matched a faulted entry is discarded and counted in DISCARD_COUNT, a micro-TLB hit too, and so is every write to a disabled heap.
+* A write whose heap is disabled at its decision is cause 6, whatever else applies. A disable that meets a live entry wins over the entry's other causes and is not recorded.
 * When a miss meets both, the heap error state (cause 5) wins over the limit (cause 2).
 * Cause 4 returns the granted page to the free stack and puts the heap into its error state. Later misses in that heap fault with cause 5 without a walk, and hits of pages translated before still issue.
 * Entries faulted by a disable are not recorded and raise no interrupt. Their writes are discarded and counted.
@@ -256,14 +258,17 @@ offset  name                 access       fields
 0x028   POOL_SIZE            RW stopped   [19:0] ring size in words
 0x02C   POOL_PRODUCER        RW           [19:0] driver-owned producer index, kept below POOL_SIZE
 0x030   POOL_CONSUMER        RO           [19:0] next word to read, kept while STATUS shows the pool stopped
-0x034   POOL_CONTROL         RW           [0] run: 1 starts the pool and clears STATUS pool error, 0 stops it
+0x034   POOL_CONTROL         RW           [0] run: 1 starts the pool and clears STATUS pool error, 0 stops it;
+                                          reads 0 once a refill error has stopped the pool
 0x038   FREE_COUNT           RO           [9:0] pages in the free stack
 0x040   DISCARD_COUNT        RO, W clr    [31:0] discarded writes, wraps
 0x044   DATA_ERROR_COUNT     RO, W clr    [31:0] error responses on the four write managers, wraps; a write also
-                                          frees the address record
+                                          frees the address record, whose words keep their value until the next
+                                          error
 0x048   DATA_ERROR_ADDR_LO   RO           [31:0] first error address [31:0]
 0x04C   DATA_ERROR_ADDR_HI   RO           [7:0] first error address [39:32]
-0x050   AWAITING_B_0         RO           [6:0] writes of manager 0 past AW awaiting B
+0x050   AWAITING_B_0         RO           [6:0] writes of manager 0 whose AW handshake is done and whose B has
+                                          not arrived
 0x054   AWAITING_B_1         RO           as above, manager 1
 0x058   AWAITING_B_2         RO           as above, manager 2
 0x05C   AWAITING_B_3         RO           as above, manager 3
@@ -279,7 +284,7 @@ Access rules:
 * RW stopped: the write takes effect only while STATUS shows the pool stopped, otherwise it is ignored.
 * STATUS pool stopped is 1 while POOL_CONTROL run is 0 and no refill read is in flight, so after a stop it rises once the read in flight has been pushed or has failed.
 * RW disabled: the write takes effect only while the heap's enable and enable pending are both 0.
-* HEAP_CONTROL enable: writing 1 to a disabled heap sets enable pending, and the enable takes effect once the heap has no live entry and the sweep has ended. Writing 1 to an enabled heap does nothing. Writing 0 disables the heap at once and cancels a pending enable. Bit 0 reads 1 only once the enable has taken effect.
+* HEAP_CONTROL enable: writing 1 to a disabled heap sets enable pending, and the enable takes effect at the end of the first sweep that starts while the enable is pending and the heap has no live entry; an enable cancelled and written again during that sweep keeps its place. Writing 1 to an enabled heap does nothing. Writing 0 disables the heap at once and cancels a pending enable. Bit 0 reads 1 only once the enable has taken effect.
 * STATUS idle is 1 when no miss-queue entry is live, no lane holds a write or a replay, no write awaits B, no walk-manager transaction is outstanding, no enable is pending and no sweep runs.
 * STATUS sweep busy is 1 from reset release, and from the cycle in which a pending enable finds its heap without a live entry, until the sweep ends.
 * STATUS pool empty is 1 while an entry waits in GRANT with the free stack empty.
@@ -345,8 +350,10 @@ port           during a core reset, and after it
 ``axi_wrP_``   AWVALID, WVALID and BREADY low; writes awaiting B are forgotten, because the fabric end
                shares ``core_rst_n``
 ``axi_pt_``    ARVALID, AWVALID, WVALID, RREADY and BREADY low; outstanding walks and refills are forgotten
-``ahb_``       the subordinate keeps running and answers ERROR to every transfer while it sees the core in
-               reset; a transfer in flight when the core enters reset ends with ERROR
+``ahb_``       the subordinate keeps running and answers ERROR to every transfer until core-ready, which
+               rises at the 25th core edge after the internal reset ends, has crossed its synchronizer (at
+               most 13 fabric cycles after the pin rises); a transfer in flight when the core enters reset
+               ends with ERROR
 ``fault_irq``  falls within 4 fabric cycles after the core's interrupt status clears
 =============  ============================================================================================
 

@@ -173,6 +173,7 @@ Replay FIFO and drain
 ---------------------
 
 Each lane keeps its replays in one 64-word FIFO (one ``fakeram7_64x256``).
+A lane keeps ready low while its replay FIFO holds more than 59 writes, which leaves room for the writes in its pipeline.
 A word holds ``addr[39:4]``, data, byte enables and the entry index (190 bits).
 
 When the entry of the head word is done, the lane lowers ready and lets every accepted write reach its AW register or its decision.
@@ -210,7 +211,7 @@ The free stack holds 512 PPNs in two ``fakeram7_256x32`` (even and odd slots), s
 The pool is a ring of 64-bit words in memory, each holding two PPNs (bits [25:0] and [57:32]).
 The driver owns the producer index and the block owns the consumer index.
 
-The walker reads the word at ``pool_base + 8 * consumer`` when the pool runs, the consumer differs from the producer, no refill read is outstanding, no walk waits to read, and two slots would still be free if every page popped but not yet written came back.
+The walker reads the word at ``pool_base + 8 * consumer`` when the pool runs, the consumer differs from the producer, no refill read is outstanding, no walk waits to read, and two slots would still be free if every page came back that was popped but whose entry write has not yet been answered OKAY.
 Only one refill read is outstanding at a time, because the refill has one read ID.
 A beat pushes bits [25:0] and then bits [57:32], so the upper PPN of the newest word is granted first.
 The consumer advances when a word is pushed and wraps at the pool size.
@@ -254,7 +255,9 @@ miss in a heap in its error state  5      no walk
 write to a disabled heap           6      discarded in the lane, no entry
 =================================  =====  ===============================================
 
-When a miss meets more than one cause, a disable wins (a disable fault, not recorded), then the heap error state (5), then the limit (2).
+A write whose heap is disabled at its decision is cause 6, whatever else applies.
+A disable that meets a live entry wins over the entry's other causes and is not recorded.
+Otherwise, when a miss meets more than one cause, the heap error state (5) wins over the limit (2).
 The first fault since the last clear keeps its heap, cause and address.
 A walker fault wins over a lane's in the same cycle, and among lanes the lowest port wins.
 For causes 1 to 5 the address is the page address ``{key, 14'h0}``, and for cause 6 it is the write's own address.
@@ -365,7 +368,8 @@ Core reset alone
 * ``binP_ready`` and every AXI VALID are low from the third edge until the sweep after reset has ended (16 + 256 cycles and the synchronizer edges). BREADY and RREADY are low from the third edge until the internal reset ends, and high from the next edge on.
 * The fabric end of every AXI4 link shares this reset, so outstanding AXI transactions are dropped on both sides.
 * The AHB side keeps running. It raises a request only while it sees core-ready and answers ERROR to every access otherwise. An access whose request is in flight when core-ready falls ends with ERROR.
-* After its reset the core takes a request only once it has seen the request line low, so a request raised before the reset is never performed. Core-ready rises no earlier than 24 core cycles after the internal reset ends, which is longer than the fabric side takes to see it low.
+* After its reset the core takes a request only once it has seen the request line low, so a request raised before the reset is never performed. Core-ready rises at the 25th core edge after the internal reset ends (24 edges of its delay counter and one to set it), which is longer than the fabric side takes to see it low.
+* Counted from the pin, core-ready rises at the 42nd core edge after the first one that samples the pin high (1 more synchronizer edge, 16 of the stretch and 25), at most 43 core periods or 46.1 ns after the pin rises at the 1.0718 ns period. Its fabric synchronizer passes it within three fabric edges, one of them for a metastable first stage, so the AHB side stops answering ERROR at most 61.1 ns, or 13 fabric cycles, after the pin rises.
 * ``fault_irq`` falls once the cleared interrupt status has crossed its synchronizer.
 
 Fabric reset alone

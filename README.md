@@ -35,9 +35,9 @@ Earlier runs: R12 (de56c4c) was the first round of the routed ECO stage, on R11'
 |---|---|---|---|---|
 | core clock, SS, func | 1.0718 ns, WNS >= 0 after routing | sign-off: setup -0.4 ps, 2 of 36,560 endpoints, `bin3_addr[26]` to lane 3's input-stage head register, after the second round of the routed ECO stage (R12 after one round: -10.5 ps on 3; R11 before the stage: -42.1 ps on 25; R3: -81.4 ps) | R13 (R12, R11, R3) | 8451a66 (de56c4c, 0b50824, 568c8a2) |
 | hold, every corner | >= 0 | sign-off: -10.1 ps SS (1 endpoint), -11.7 ps TT (1), -15.5 ps FF (33), `bin3_addr[28]` to lane 3's input-stage spare register, after the second round (R12: -23.3, -18.9, -15.7 ps, 90 at FF; R11: -33.3, -25.6, -22.0 ps, 724 at FF) | R13 (R12, R11) | 8451a66 (de56c4c, 0b50824) |
-| throughput on micro-TLB hits | 59.7 GB/s | 59.71 GB/s (B0 59.71) | bench | 3077152 |
-| micro-TLB hit latency | <= 4 cycles | 3 (B0 3) | bench | 3077152 |
-| L2 hit latency | <= 8 cycles | 7 (B0 7) | bench | 3077152 |
+| throughput on micro-TLB hits | 59.7 GB/s | 59.71 GB/s (B0 59.71) | bench | 9e146f1 |
+| micro-TLB hit latency | <= 4 cycles | 3 (B0 3) | bench | 9e146f1 |
+| L2 hit latency | <= 8 cycles | worst case 8 (B0 8), in the contention test `r05_fill_contention` (three other ports and a fill in the same bank); the workload's longest 7 (B0 7) | bench | 9e146f1 |
 | size | about 50,000 instances; planned about 79,000 routed (specification, section Units) | 83,713 standard cells and 5,704 tap cells in R13's routed database (R12: 83,584; R11 before the ECO: 82,343; R3: 95,604); 69,284 after synthesis. Each 128-bit lane holds about 2,800 flops and a miss-queue entry about 890 cells, so the requirement's 50,000 is not reachable at MQ_DEPTH 24 | R13, R4 | 8451a66, 080155c |
 | hold buffers | at most 4,000, by cause | R13: 4,842 in the routed database (own measure), 3,545 from the tree stage and 1,297 from the two rounds of the routed ECO stage (1,175 and 122, not counted by cause). R6: 3,545 at the tree stage. R4: 3,729 (3,727 HB4xp67), 786 port inputs, 147 SRAM inputs, 422 register to register, 2,374 scan (`make hold-causes`); R3 17,635 BUFx2 | R13, R6, R4 | 8451a66, 51aec37, 080155c |
 | utilization at the start | 54% | 54.0% at the floorplan | R3, R4 | 568c8a2 |
