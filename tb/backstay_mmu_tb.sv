@@ -2047,6 +2047,211 @@ module backstay_mmu_tb;
     $display("r08_oom_disable_enable: grant waited, disable aborted it without a record, heap reprogrammed and enabled");
   endtask
 
+  // STOP AGAINST A HELD REFILL READ
+  bit          log_refills = 0;
+  logic [63:0] refill_words [$];          // good refill beats, in arrival order
+  logic [63:0] expected_refills [$];
+
+  always @(posedge core_clk) begin
+    if (log_refills && pt_rvalid && pt_rready && pt_rid == 6'h20 && pt_rresp == 2'b00) begin
+      refill_words.push_back(pt_rdata);
+    end
+  end
+
+  function automatic void expect_ring_words(input int from, input int to);
+    for (int index = from; index != to; index = (index + 1 == ring_size) ? 0 : index + 1) begin
+      expected_refills.push_back(memory_image::read_word(ring_base + 40'(8 * index)));
+    end
+  endfunction
+
+  // Every expected word is pushed exactly once and in ring order, and no other word is pushed.
+  function automatic void check_refills(input string label);
+    bit in_order;
+    foreach (expected_refills[i]) begin
+      int count;
+      count = 0;
+      foreach (refill_words[j]) begin
+        count += (refill_words[j] == expected_refills[i]) ? 1 : 0;
+      end
+      check(count == 1, $sformatf("%s: ring word with pages %h and %h pushed %0d times, expected once", label,
+                                  expected_refills[i][25:0], expected_refills[i][57:32], count));
+    end
+    foreach (refill_words[j]) begin
+      bit known;
+      known = 0;
+      foreach (expected_refills[i]) begin
+        known |= (refill_words[j] == expected_refills[i]);
+      end
+      check(known, $sformatf("%s: word with pages %h and %h pushed, but it lies before the consumer shown while stopped",
+                             label, refill_words[j][25:0], refill_words[j][57:32]));
+    end
+    in_order = (refill_words.size() == expected_refills.size());
+    foreach (refill_words[j]) begin
+      in_order &= (j < expected_refills.size()) && (refill_words[j] == expected_refills[j]);
+    end
+    check(in_order, $sformatf("%s: %0d words pushed, %0d expected in ring order", label, refill_words.size(), expected_refills.size()));
+  endfunction
+
+  task automatic wait_held_refill(input int index, input string label);
+    int waited;
+    waited = 0;
+    while (!memory.held_read(ring_base + 40'(8 * index)) && waited < 400) begin
+      cycles(1);
+      waited++;
+    end
+    check(memory.held_read(ring_base + 40'(8 * index)), $sformatf("%s: no refill read of ring word %0d reached the fabric", label, index));
+  endtask
+
+  task automatic expect_stopped_consumer(input int value, input string label);
+    reg_expect(STATUS, 32'h1 << STATUS_POOL_STOPPED, 32'h1 << STATUS_POOL_STOPPED, $sformatf("%s: pool stopped", label));
+    reg_expect(POOL_CONSUMER, 32'hFFFFF, 32'(value), $sformatf("%s: POOL_CONSUMER changed while STATUS showed the pool stopped", label));
+  endtask
+
+  task automatic expect_running_while_held(input int index, input string label, output bit stopped);
+    logic [31:0] status;
+    reg_read(STATUS, status);
+    stopped = status[STATUS_POOL_STOPPED];
+    check(!stopped, $sformatf("%s: STATUS shows the pool stopped while the refill read of word %0d is held", label, index));
+    sb.pool_stopped = stopped;
+  endtask
+
+  task automatic pool_stop_held_refill();
+    logic [31:0] free_start;
+    logic [31:0] free_end;
+    logic [31:0] consumer;
+    logic [39:0] old_base;
+    logic [39:0] new_base;
+    logic [25:0] old_page;
+    longint      grants_before;
+    int          first;
+    int          held;
+    int          stopped_at;
+    int          next_word;
+    int          waited;
+    bit          stopped;
+    pool_start(16, 0);
+    reg_read(FREE_COUNT, free_start);
+    grants_before = sb.grants;
+    refill_words.delete();
+    expected_refills.delete();
+    log_refills = 1;
+
+    // RUNNING WITH WORDS
+    first = producer;
+    pool_add(3);
+    reg_poll(POOL_CONSUMER, 32'hFFFFF, 32'(producer), 60, "pool stop: first words pushed");
+    old_base = ring_base;
+    old_page = ring_base[39:14];
+    held = producer;
+    memory.hold_page[old_page] = 1;
+    pool_add(3);
+    wait_held_refill(held, "pool stop with a move");
+
+    // STOP WITH THE READ HELD
+    // Base and size written before STATUS shows the stop must be ignored.
+    new_base = {RING_BASE + 26'(ring_generation), 14'd0};
+    ring_generation++;
+    reg_write(POOL_CONTROL, 32'd0);
+    expect_running_while_held(held, "pool stop with a move", stopped);
+    if (!stopped) begin
+      reg_write(POOL_BASE_LO, new_base[31:0]);
+      reg_write(POOL_BASE_HI, {24'd0, new_base[39:32]});
+      reg_write(POOL_SIZE, 32'd32);
+      reg_expect(POOL_BASE_LO, 32'hFFFF_FFF8, old_base[31:0], "pool stop: POOL_BASE_LO written before the stop took effect");
+      reg_expect(POOL_BASE_HI, 32'hFF, {24'd0, old_base[39:32]}, "pool stop: POOL_BASE_HI written before the stop took effect");
+      reg_expect(POOL_SIZE, 32'hFFFFF, 32'd16, "pool stop: POOL_SIZE written before the stop took effect");
+      reg_expect(POOL_CONSUMER, 32'hFFFFF, 32'(held), "pool stop: POOL_CONSUMER with the refill read held");
+      memory.release_page(old_page);
+    end
+
+    // DRIVER SEQUENCE: POLL, THEN MOVE
+    reg_poll(STATUS, 32'h1 << STATUS_POOL_STOPPED, 32'h1 << STATUS_POOL_STOPPED, 40, "pool stop with a move");
+    sb.pool_stopped = 1;
+    reg_read(POOL_CONSUMER, consumer);
+    stopped_at = int'(consumer[19:0]);
+    expect_ring_words(first, stopped_at);
+    reg_write(POOL_BASE_LO, new_base[31:0]);
+    reg_write(POOL_BASE_HI, {24'd0, new_base[39:32]});
+    reg_write(POOL_SIZE, 32'd32);
+    reg_expect(POOL_BASE_LO, 32'hFFFF_FFF8, new_base[31:0], "pool stop: POOL_BASE_LO written while stopped");
+    reg_expect(POOL_BASE_HI, 32'hFF, {24'd0, new_base[39:32]}, "pool stop: POOL_BASE_HI written while stopped");
+    reg_expect(POOL_SIZE, 32'hFFFFF, 32'd32, "pool stop: POOL_SIZE written while stopped");
+    expect_stopped_consumer(stopped_at, "pool stop after the move");
+    ring_base = new_base;
+    ring_size = 32;
+    producer = stopped_at;
+    sb.set_pool(ring_base, ring_size, producer);
+    pool_add(4);
+    expect_ring_words(stopped_at, producer);
+    expect_stopped_consumer(stopped_at, "pool stop after the new ring was filled");
+
+    // A read still held here was seen stopped too early; it returns before the restart.
+    if (memory.held_read(old_base + 40'(8 * held))) begin
+      memory.release_page(old_page);
+      waited = 0;
+      while (sb.refill_outstanding > 0 && waited < 200) begin
+        cycles(1);
+        waited++;
+      end
+      cycles(20);
+      expect_stopped_consumer(stopped_at, "pool stop after the held read returned");
+    end
+
+    // RESTART ON THE NEW RING
+    sb.pool_stopped = 0;
+    reg_write(POOL_CONTROL, 32'd1);
+    reg_poll(POOL_CONSUMER, 32'hFFFFF, 32'(producer), 60, "pool restart on the new ring");
+    check_refills("pool stop with a move");
+
+    // STOP CANCELLED WITH THE READ HELD
+    held = producer;
+    memory.hold_page[ring_base[39:14]] = 1;
+    pool_add(3);
+    wait_held_refill(held, "pool stop cancelled");
+    reg_write(POOL_CONTROL, 32'd0);
+    expect_running_while_held(held, "pool stop cancelled", stopped);
+    sb.pool_stopped = 0;
+    reg_write(POOL_CONTROL, 32'd1);
+    memory.release_page(ring_base[39:14]);
+    reg_poll(POOL_CONSUMER, 32'hFFFFF, 32'(producer), 60, "pool stop cancelled");
+    expect_ring_words(held, producer);
+    check_refills("pool stop cancelled");
+
+    // STOP AND RESTART WITHOUT A MOVE
+    held = producer;
+    memory.hold_page[ring_base[39:14]] = 1;
+    pool_add(3);
+    wait_held_refill(held, "pool restart without a move");
+    reg_write(POOL_CONTROL, 32'd0);
+    expect_running_while_held(held, "pool restart without a move", stopped);
+    memory.release_page(ring_base[39:14]);
+    reg_poll(STATUS, 32'h1 << STATUS_POOL_STOPPED, 32'h1 << STATUS_POOL_STOPPED, 40, "pool restart without a move");
+    sb.pool_stopped = 1;
+    next_word = (held + 1 == ring_size) ? 0 : held + 1;
+    expect_stopped_consumer(next_word, "pool restart without a move, held word pushed");
+    cycles(50);
+    expect_stopped_consumer(next_word, "pool restart without a move, later");
+    sb.pool_stopped = 0;
+    reg_write(POOL_CONTROL, 32'd1);
+    reg_poll(POOL_CONSUMER, 32'hFFFFF, 32'(producer), 60, "pool restart without a move");
+    expect_ring_words(held, producer);
+    check_refills("pool restart without a move");
+    log_refills = 0;
+
+    // GRANTS AND PAGE COUNT
+    for (int port = 0; port < 4; port++) begin
+      void'(put(port, new_page(port, FRESH), 0, HINT_NONE));
+    end
+    settle("pool stop grants");
+    check(sb.grants - grants_before == 4, $sformatf("pool stop: %0d grants, expected 4", sb.grants - grants_before));
+    reg_read(FREE_COUNT, free_end);
+    check(int'(free_end[9:0]) == int'(free_start[9:0]) + 2 * expected_refills.size() - 4,
+          $sformatf("pool stop: FREE_COUNT %0d, expected %0d from %0d pages, %0d words pushed and 4 grants",
+                    free_end[9:0], int'(free_start[9:0]) + 2 * expected_refills.size() - 4, free_start[9:0], expected_refills.size()));
+    $display("pool_stop_held_refill: new ring resumed at word %0d, %0d of %0d expected words pushed, FREE_COUNT %0d",
+             stopped_at, refill_words.size(), expected_refills.size(), free_end[9:0]);
+  endtask
+
   // HEAP CONTROL AND INTERRUPT TESTS
   task automatic r08_disable_in_flight();
     logic [25:0] key [$];
@@ -3304,7 +3509,7 @@ module backstay_mmu_tb;
         heaps = 16'h00EF;
         pool_words = 0;
         tests = '{"r11_refill_error", "r11_odd_pool", "r12_entry_write_error", "r12_data_write_error", "data_error_slots",
-                  "counter_clear_same_cycle", "r08_oom_disable_enable", "stack_full"};
+                  "counter_clear_same_cycle", "r08_oom_disable_enable", "pool_stop_held_refill", "stack_full"};
       end
       "heaps": begin
         heaps = 16'h0D4F;
@@ -3371,6 +3576,7 @@ module backstay_mmu_tb;
       "data_error_slots": data_error_slots();
       "counter_clear_same_cycle": counter_clear_same_cycle();
       "r08_oom_disable_enable": r08_oom_disable_enable();
+      "pool_stop_held_refill": pool_stop_held_refill();
       "stack_full": stack_full();
       "s1_disable_per_state": s1_disable_per_state();
       "s1_disable_level2_present": s1_disable_level2_present();
