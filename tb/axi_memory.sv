@@ -66,6 +66,7 @@ module axi_memory
   logic [1:0] data_error [logic [39:0]];    // by 16-byte beat address
   int  data_error_beat [4] = '{-1, -1, -1, -1};
   logic [1:0] read_error [logic [39:0]];    // by 8-byte address
+  logic [1:0] read_error_once [logic [39:0]]; // the next read of the address only
   logic [1:0] write_error [logic [39:0]];   // walk-manager writes, by 8-byte address
   logic [1:0] write_error_page [logic [25:0]];
   bit  hold_page [logic [25:0]];            // walk-manager reads and writes to these pages wait
@@ -319,6 +320,10 @@ module axi_memory
         pt_rid_next = reads[chosen].id;
         pt_rdata_next = memory_image::read_word(reads[chosen].address);
         pt_rresp_next = read_error.exists(reads[chosen].address) ? read_error[reads[chosen].address] : OKAY;
+        if (read_error_once.exists(reads[chosen].address)) begin
+          pt_rresp_next = read_error_once[reads[chosen].address];
+          read_error_once.delete(reads[chosen].address);
+        end
       end else begin
         pt_rvalid_next = 1'b0;
       end

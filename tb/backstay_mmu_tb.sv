@@ -2567,6 +2567,184 @@ module backstay_mmu_tb;
     $display("fault_causes: causes 2 and 3 recorded with their page address, no walk beyond the limit, faulted page walked again");
   endtask
 
+  // A write offered this soon after the failing R handshake may still meet the faulted entry and be
+  // discarded with it, so the bench allows it either outcome.
+  localparam int FAULT_WINDOW = 16;
+
+  // One port writes the page every 20 to 60 cycles until the end edge. Writes offered within the window
+  // after the last fault may be discarded, and every later one must issue.
+  task automatic fault_traffic(input int port, input logic [25:0] key, input longint fault_edge, input longint end_edge,
+                               output int window_writes, output int writes);
+    int gap;
+    window_writes = 0;
+    writes = 0;
+
+    // Port 3's first write lands in the window.
+    gap = (port == 3) ? $urandom_range(8, 1) : $urandom_range(60, 20);
+    while (core_edge + gap < end_edge) begin
+      cycles(gap);
+      while (source.left(port) > 0) begin
+        cycles(1);
+      end
+      if (core_edge <= fault_edge + FAULT_WINDOW - 2) begin
+        void'(put(port, key, 0, HINT_MAY_DISCARD));
+        window_writes++;
+      end else begin
+        void'(put(port, key, 0, HINT_NONE));
+        writes++;
+      end
+      gap = $urandom_range(60, 20);
+    end
+  endtask
+
+  // A page whose walk read failed is written again by the other ports while port 0's replay of the
+  // failed write still waits behind a held walk of another page. Writes accepted after a short window
+  // must walk again: a second failing walk records again, and the walk after it issues every write.
+  task automatic fault_walks_again();
+    logic [25:0] q_keys [$];
+    logic [25:0] q_table;
+    logic [25:0] p_key;
+    logic [39:0] p_entry;
+    logic [39:0] q_entry;
+    logic [31:0] irq_enable;
+    logic [31:0] discards_before;
+    logic [31:0] discards_after;
+    longint      issued_before [4];
+    longint      response_before;
+    longint      first_fault;
+    longint      second_fault;
+    longint      traffic_end;
+    int          must_issue;
+    int          window_writes;
+    int          discards;
+    int          issued_total;
+    int          window_by_port [4];
+    int          issue_by_port [4];
+    int          high;
+    int          waited;
+
+    // SETUP
+    reg_read(IRQ_ENABLE, irq_enable);
+    reg_write(IRQ_ENABLE, 32'h1);
+    reg_write(FAULT_INFO, 32'd0);
+    reg_write(IRQ_STATUS, 32'hF);
+    reg_read(DISCARD_COUNT, discards_before);
+    p_key = new_page(10, MAPPED);
+    p_entry = level2_entry_address(p_key);
+    q_table = held_table(10, 1, MAPPED, -1, q_keys);
+    q_entry = level2_entry_address(q_keys[0]);
+    for (int p = 0; p < 4; p++) begin
+      issued_before[p] = sb.issued[p];
+    end
+    must_issue = 0;
+    window_writes = 0;
+
+    // Q HELD ON PORT 0, THEN P FAILS
+    memory.hold_page[q_table] = 1;
+    void'(put(0, q_keys[0], 0, HINT_NONE));
+    waited = 0;
+    while (!memory.held_read(q_entry) && waited < 400) begin
+      cycles(1);
+      waited++;
+    end
+    check(memory.held_read(q_entry), "fault walks again: the walk of Q never read its level-2 entry");
+    memory.read_error_once[p_entry] = 2'b10;
+    void'(put(0, p_key, 0, HINT_DISCARD));
+    waited = 0;
+    while (!memory.response_cycle.exists(p_entry) && waited < 400) begin
+      cycles(1);
+      waited++;
+    end
+    first_fault = core_edge;
+    traffic_end = first_fault + longint'($urandom_range(3000, 1500));
+    check(memory.response_cycle.exists(p_entry) && memory.reads_of[p_entry] == 1,
+          "fault walks again: P's level-2 entry was not read once and answered");
+    cycles(8);
+    reg_expect(FAULT_INFO, 32'h800F_0007, 32'h800A_0003, "fault walks again: first record");
+    reg_expect(FAULT_ADDR_LO, 32'hFFFF_FFFF, {p_key[17:0], 14'd0}, "fault walks again: first record address low");
+    reg_expect(FAULT_ADDR_HI, 32'hFF, {24'd0, p_key[25:18]}, "fault walks again: first record address high");
+    irq_high_count(4, high);
+    check(high == 4, $sformatf("fault walks again: fault_irq high in %0d of 4 fabric cycles after the first fault", high));
+    reg_write(FAULT_INFO, 32'd0);
+    reg_write(IRQ_STATUS, 32'h1);
+    fabric_cycles(5);
+    irq_high_count(4, high);
+    check(high == 0, "fault walks again: fault_irq still high after the first record was cleared");
+
+    // SECOND FAILING WALK FROM PORT 1
+    // The clears above take longer than the window, so this write must miss and walk.
+    check(core_edge > first_fault + FAULT_WINDOW, "fault walks again: second write offered inside the window");
+    response_before = memory.response_cycle[p_entry];
+    memory.read_error_once[p_entry] = 2'b10;
+    void'(put(1, p_key, 0, HINT_DISCARD));
+    waited = 0;
+    while (memory.response_cycle[p_entry] == response_before && waited < 300) begin
+      cycles(1);
+      waited++;
+    end
+    second_fault = core_edge;
+    check(memory.reads_of[p_entry] == 2,
+          $sformatf("fault walks again: %0d reads of P's level-2 entry after the first fault, expected one walk for port 1's write",
+                    memory.reads_of[p_entry] - 1));
+    memory.read_error_once.delete(p_entry);
+
+    // TRAFFIC FROM PORTS 1 TO 3, AND THE SECOND RECORD
+    fork
+      begin
+        cycles(8);
+        reg_expect(FAULT_INFO, 32'h800F_0007, 32'h800A_0003, "fault walks again: second failing walk recorded again");
+        reg_expect(FAULT_ADDR_LO, 32'hFFFF_FFFF, {p_key[17:0], 14'd0}, "fault walks again: second record address low");
+        reg_expect(FAULT_ADDR_HI, 32'hFF, {24'd0, p_key[25:18]}, "fault walks again: second record address high");
+        reg_expect(IRQ_STATUS, 32'h1, 32'h1, "fault walks again: fault bit set by the second fault");
+        irq_high_count(4, high);
+        check(high == 4, $sformatf("fault walks again: fault_irq high in %0d of 4 fabric cycles after the second fault", high));
+        reg_write(FAULT_INFO, 32'd0);
+        reg_write(IRQ_STATUS, 32'h1);
+      end
+      fault_traffic(1, p_key, second_fault, traffic_end, window_by_port[1], issue_by_port[1]);
+      fault_traffic(2, p_key, second_fault, traffic_end, window_by_port[2], issue_by_port[2]);
+      fault_traffic(3, p_key, second_fault, traffic_end, window_by_port[3], issue_by_port[3]);
+    join
+
+    for (int p = 1; p < 4; p++) begin
+      window_writes += window_by_port[p];
+      must_issue += issue_by_port[p];
+    end
+
+    // EVERY WRITE AFTER THE WINDOW ISSUED WHILE Q IS STILL HELD
+    for (int p = 1; p < 4; p++) begin
+      wait_issued(p, 600, "fault walks again, traffic");
+    end
+    issued_total = 0;
+    for (int p = 1; p < 4; p++) begin
+      issued_total += int'(sb.issued[p] - issued_before[p]);
+    end
+    check(issued_total >= must_issue && issued_total <= must_issue + window_writes,
+          $sformatf("fault walks again: ports 1 to 3 issued %0d writes, expected the %0d offered after the window and at most %0d more",
+                    issued_total, must_issue, window_writes));
+    check(memory.reads_of[p_entry] >= 3,
+          $sformatf("fault walks again: P's level-2 entry read %0d times, expected a walk after the second fault", memory.reads_of[p_entry]));
+    check(sb.issued[0] == issued_before[0], "fault walks again: port 0 issued while its walk of Q was held");
+    reg_expect(FAULT_INFO, 32'h8000_0000, 32'h0, "fault walks again: a record after the walk that succeeded");
+    irq_high_count(4, high);
+    check(high == 0, "fault walks again: fault_irq high after the walk that succeeded");
+
+    // Q ANSWERED
+    memory.release_page(q_table);
+    wait_issued(0, 600, "fault walks again, port 0 after Q");
+    check(sb.issued[0] - issued_before[0] == 1, $sformatf("fault walks again: port 0 issued %0d writes, expected Q's alone", sb.issued[0] - issued_before[0]));
+    settle("fault walks again");
+    reg_read(DISCARD_COUNT, discards_after);
+    discards = int'(discards_after - discards_before);
+    check(discards >= 2 && discards <= 2 + window_writes,
+          $sformatf("fault walks again: DISCARD_COUNT rose by %0d, expected the two faulted writes and at most %0d window writes",
+                    discards, window_writes));
+    reg_write(IRQ_STATUS, 32'hF);
+    reg_write(IRQ_ENABLE, irq_enable);
+    $display("fault_walks_again: %0d writes of P over %0d cycles, %0d issued, %0d discarded with %0d in the window, %0d walks of P",
+             must_issue + window_writes + 2, traffic_end - first_fault, issued_total, discards, window_writes, memory.reads_of[p_entry]);
+  endtask
+
   task automatic register_access_rules();
     logic [11:0] unmapped [6] = '{12'h03C, 12'h060, 12'h0FC, 12'h10C, 12'h200, 12'hFFC};
     logic [31:0] data;
@@ -3516,7 +3694,8 @@ module backstay_mmu_tb;
         pool_words = 0;
         tests = '{"register_access_rules", "s1_disable_per_state", "s1_disable_level2_present", "r08_disable_in_flight",
                   "enable_sweep_traffic",
-                  "r15_one_cycle_fault", "r15_fault_clear_same_cycle", "fault_causes", "enable_pending", "same_cycle_faults",
+                  "r15_one_cycle_fault", "r15_fault_clear_same_cycle", "fault_causes", "fault_walks_again", "enable_pending",
+                  "same_cycle_faults",
                   "disable_present_no_fill", "enable_cancel_race"};
       end
       "core_reset": begin
@@ -3587,6 +3766,7 @@ module backstay_mmu_tb;
       "r15_one_cycle_fault": r15_one_cycle_fault();
       "r15_fault_clear_same_cycle": r15_fault_clear_same_cycle();
       "fault_causes": fault_causes();
+      "fault_walks_again": fault_walks_again();
       "enable_pending": enable_pending();
       "same_cycle_faults": same_cycle_faults();
       "register_access_rules": register_access_rules();
