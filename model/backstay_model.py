@@ -76,6 +76,7 @@ class Entry:
         self.order = order
         self.state = "GRANT"
         self.ppn = None
+        self.matchable = True
 
     @property
     def heap(self):
@@ -98,18 +99,18 @@ class Write:
 class BackstayModel:
     """Transaction-level reference of one Backstay-MMU instance, without timing.
 
-    Every walk, grant and entry write completes before the next call, except a
-    grant that finds the pool empty: that entry waits in GRANT, and the writes
-    that meet it wait in their port's replay FIFO until the driver adds pages
-    or disables the heap. Translations made since the last sweep are taken as
-    cached, which is exact while a test touches no more pages of one L2 set
-    than the set has ways.
+    Every walk, grant, entry write and pool refill read completes before the
+    next call, except a grant that finds the pool empty: that entry waits in
+    GRANT, and the writes that meet it wait in their port's replay FIFO until
+    the driver adds pages or disables the heap. Translations made since the
+    last sweep are taken as cached, which is exact while a test touches no more
+    pages of one L2 set than the set has ways.
     """
 
     def __init__(self, memory=None):
         self.memory = memory if memory is not None else Memory()
         self.heaps = [Heap() for _ in range(HEAPS)]
-        self.entries = {}
+        self.entries = []
         self.entry_order = 0
         self.replay = [deque() for _ in range(LANES)]
         self.backlog = [deque() for _ in range(LANES)]
@@ -138,6 +139,7 @@ class BackstayModel:
 
     # PORT WRITES
     def write(self, port, address, data, strobe=0xFFFF):
+        self._close_faults()
         write = Write(port, address, data, strobe)
         if self.backlog[port]:
             self.backlog[port].append(write)
@@ -156,7 +158,7 @@ class BackstayModel:
             self._record_fault(key >> 22, CAUSE_HEAP_DISABLED, write.address & ~0xF)
             return True
 
-        entry = self.entries.get(key)
+        entry = self._match(key)
         if entry is not None:
             if entry.state == "FAULT":
                 self._discard(write, "fault")
@@ -175,6 +177,20 @@ class BackstayModel:
         if len(self.entries) >= MQ_DEPTH:
             return False
         return self._miss(write, heap)
+
+    def _match(self, key):
+        for entry in self.entries:
+            if entry.matchable and entry.key == key:
+                return entry
+        return None
+
+    # A faulted entry matches only for the rest of the call in which it faulted, which stands
+    # for the hub's leave delay. Later writes to its page miss and walk again, while the entry
+    # stays live for the replays that reference it.
+    def _close_faults(self):
+        for entry in self.entries:
+            if entry.state == "FAULT":
+                entry.matchable = False
 
     def _references(self, port, entry):
         return any(item[1] is entry for item in self.replay[port])
@@ -218,7 +234,7 @@ class BackstayModel:
         entry = Entry(key, self.entry_order)
         entry.level2_address = level2_address
         self.entry_order += 1
-        self.entries[key] = entry
+        self.entries.append(entry)
         self.replay[write.port].append((write, entry))
 
         # An older entry waits only while the stack is empty, so a direct pop keeps oldest-first.
@@ -231,7 +247,7 @@ class BackstayModel:
         return True
 
     def _pool_empty(self):
-        return any(entry.state == "GRANT" for entry in self.entries.values())
+        return any(entry.state == "GRANT" for entry in self.entries)
 
     # The interrupt is raised as STATUS pool empty rises, not for every entry that waits.
     def _note_pool_empty(self):
@@ -250,7 +266,7 @@ class BackstayModel:
         changed = True
         while changed:
             changed = False
-            waiting = sorted((e for e in self.entries.values() if e.state == "GRANT"),
+            waiting = sorted((e for e in self.entries if e.state == "GRANT"),
                              key=lambda e: e.order)
             for entry in waiting:
                 if not self.heaps[entry.heap].enable:
@@ -295,10 +311,8 @@ class BackstayModel:
 
     def _retire_entries(self):
         referenced = {id(item[1]) for fifo in self.replay for item in fifo}
-        for key in list(self.entries):
-            entry = self.entries[key]
-            if entry.state in ("DRAIN", "FAULT") and id(entry) not in referenced:
-                del self.entries[key]
+        self.entries = [entry for entry in self.entries
+                        if entry.state not in ("DRAIN", "FAULT") or id(entry) in referenced]
 
     def _retry_backlogs(self):
         progress = False
@@ -366,7 +380,7 @@ class BackstayModel:
         heap = self.heaps[heap_index]
         heap.enable = False
         heap.pending = False
-        for entry in self.entries.values():
+        for entry in self.entries:
             if entry.heap == heap_index and entry.state == "GRANT":
                 entry.state = "FAULT"
         self._drain_all()
@@ -381,7 +395,7 @@ class BackstayModel:
                 self.translated.clear()
 
     def _heap_live(self, heap_index):
-        return any(entry.heap == heap_index for entry in self.entries.values())
+        return any(entry.heap == heap_index for entry in self.entries)
 
     def _update(self):
         self._refill()
@@ -393,7 +407,11 @@ class BackstayModel:
     def reg_write(self, offset, value):
         if offset & 3:
             return False
+        self._close_faults()
         value &= 0xFFFFFFFF
+
+        # Refill reads complete within a call, so no read is in flight here and a stop takes
+        # effect at once.
         stopped = not self.pool_run
         if offset == 0x008:
             self.irq_status &= ~value & 0xF

@@ -197,6 +197,34 @@ def check_replay_fifo_full_holds_port():
     assert level2_entry(model, 12) >> 14 != ppn
 
 
+def check_write_after_fault_window_misses_again():
+    model = make(pool_pages=0)
+    model.write(1, address(6), 1)
+    model.write(2, address(7), 2)
+    model.write(3, address(8), 3)
+    model.write(0, address(9), 4)
+    model.write(0, address(6, 1), 5)
+    model.memory.write_errors.append(((LEVEL2 << 14) + 8 * 6, (LEVEL2 << 14) + 8 * 7))
+    model.memory.write64(POOL_BASE, 0x2000 | (0x2001 << 32))
+    model.reg_write(0x02C, 1)
+    assert model.reg_read(0x010) == (1 << 31) | CAUSE_ENTRY_WRITE_ERROR
+    assert model.reg_read(0x040) == 1
+    assert len(model.issued) == 2
+    assert model.reg_read(0x01C) == 1, "port 0 replays page 6 behind page 9, which still waits"
+
+    # Page 6's faulted entry is still live, but a write after the fault misses it.
+    model.reg_write(0x010, 0)
+    model.write(2, address(6, 2), 6)
+    assert model.reg_read(0x010) == (1 << 31) | CAUSE_HEAP_ERROR, "the miss meets the heap error"
+    assert model.reg_read(0x040) == 2
+
+    model.memory.write64(POOL_BASE + 8, 0x3000 | (0x3001 << 32))
+    model.reg_write(0x02C, 2)
+    assert model.reg_read(0x01C) == 0
+    assert model.reg_read(0x040) == 3, "port 0's replay of page 6 is discarded with the old entry"
+    assert data_at(model, (0x3001 << 14)) == 4
+
+
 def check_irq_clear_and_enable():
     model = make(limit=1)
     model.reg_write(0x00C, IRQ_FAULT)

@@ -87,6 +87,7 @@ var
     state: entry_state_t;
     page: page_t;
     ppn: ppn_t;
+    expired: boolean;      -- a faulted entry past the leave delay, which no check matches
     refs: array[lane_t] of count_t;
   end;
 
@@ -136,6 +137,11 @@ end;
 function done(e: entry_t): boolean;
 begin
   return entry[e].state = DRAIN | entry[e].state = FAULT;
+end;
+
+function matchable(e: entry_t): boolean;
+begin
+  return live(e) & !(entry[e].state = FAULT & entry[e].expired);
 end;
 
 -- Discarded writes never reach memory, so only issued writes are held to arrival order.
@@ -287,8 +293,8 @@ function match_of(p: page_t; var found: boolean; var match: entry_t): boolean;
 begin
   found := false;
   for e: entry_t do
-    if live(e) & entry[e].page = p then
-      assert !found "two live entries for one page";
+    if matchable(e) & entry[e].page = p then
+      assert !found "two matchable entries for one page";
       found := true;
       match := e;
     end;
@@ -440,10 +446,20 @@ ruleset e: entry_t do
       entry[e].ppn := walker_to_hub[e].ppn;
     case FAILED:
       entry[e].state := FAULT;
+      entry[e].expired := false;
     else
       error "unexpected message at the hub";
     end;
     consume(walker_to_hub[e]);
+  end;
+
+  -- The leave delay is left out, so the window in which a check still matches a faulted entry
+  -- ends at any point. The entry stays live while a replay references it.
+  rule "faulted entry stops matching"
+    entry[e].state = FAULT & !entry[e].expired
+  ==>
+  begin
+    entry[e].expired := true;
   end;
 
   rule "entry leaves"
@@ -662,9 +678,9 @@ begin
 end;
 
 -- PROPERTIES
-invariant "one live entry per page"
+invariant "one matchable entry per page"
   forall a: entry_t do forall b: entry_t do
-    (a != b & entry[a].state != FREE & entry[b].state != FREE) -> entry[a].page != entry[b].page
+    (a != b & matchable(a) & matchable(b)) -> entry[a].page != entry[b].page
   end end;
 
 liveness "every accepted write leaves"
@@ -698,3 +714,8 @@ cover "write of a done page replayed behind its own lane's reference"
   exists l: lane_t do
     lane[l].state = L_APPEND & done(lane[l].index)
   end;
+
+cover "page walked again while its faulted entry is still live"
+  !WALK_FAULTS | exists a: entry_t do exists b: entry_t do
+    entry[a].state = FAULT & entry[b].state = WALK & entry[b].page = entry[a].page
+  end end;

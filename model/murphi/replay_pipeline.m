@@ -174,6 +174,13 @@ begin
   return s.entry[e].state != FREE;
 end;
 
+-- A faulted entry stays live for the replays that reference it, but it stops matching once it
+-- has been done for LEAVE_DELAY edges, so a later write to its page walks again.
+function matchable(e: entry_t): boolean;
+begin
+  return live(e) & !(s.entry[e].state = FAULT & s.entry[e].age = LEAVE_DELAY);
+end;
+
 function aw_free(l: lane_t): boolean;
 begin
   return !s.lane[l].aw_valid | !AW_STALLS;
@@ -769,7 +776,7 @@ begin
     if key_valid then
       n.lane[l].pend_key := key;
       for f: entry_t do
-        if live(f) & s.entry[f].page = key then
+        if matchable(f) & s.entry[f].page = key then
           n.lane[l].pend_match := true;
           n.lane[l].pend_index := f;
           n.lane[l].pend_state := s.entry[f].state;
@@ -907,10 +914,9 @@ begin
 end;
 
 -- PROPERTIES
-invariant "one live entry per page"
+invariant "one matchable entry per page"
   forall a: entry_t do forall b: entry_t do
-    (a != b & s.entry[a].state != FREE & s.entry[b].state != FREE)
-      -> s.entry[a].page != s.entry[b].page
+    (a != b & matchable(a) & matchable(b)) -> s.entry[a].page != s.entry[b].page
   end end;
 
 liveness "every accepted write leaves"
@@ -1005,3 +1011,8 @@ cover "write discarded by a match on a faulted entry"
   !WALK_FAULTS | exists l: lane_t do
     (s1_fresh(l) | miss_decides(l)) & s.lane[l].pend_match & s.lane[l].pend_state = FAULT
   end;
+
+cover "page walked again while its faulted entry is still live"
+  !WALK_FAULTS | exists a: entry_t do exists b: entry_t do
+    s.entry[a].state = FAULT & s.entry[b].state = WALK & s.entry[b].page = s.entry[a].page
+  end end;
