@@ -21,7 +21,8 @@ Both models check the same four properties.
 =========  ============================================================================================
 property   check
 =========  ============================================================================================
-ownership  no two live entries hold one page, so a page is granted once
+ownership  no two entries that the pending check matches hold one page, so a page is granted
+           once
 data       every write issues to the PPN that the level-2 entry holds at that moment, and every replay
            is translated by a live entry of its own page
 order      the writes of one port to one page issue in acceptance order (discards may drop out)
@@ -92,19 +93,17 @@ The last is reached only in the second run.
 Runs
 ====
 
-The figures below come from ``make model`` with Rumur 2025.02.02.
-The first three rows ran with 4 threads, and the whole of ``make model`` then took 422 s.
-The B0 rows ran with 2 threads (``make model-pipeline-b0 model-pipeline-b0-forced MODEL_THREADS=2``).
+The figures below come from ``make model MODEL_THREADS=2`` with Rumur 2025.02.02 at commit a654386, while a layout run kept the machine's load near 5.
 The time is the checker's own, without the C compile (under a minute a model).
 
 =========================  ============================================  =========  ===========  ========
 run                        configuration                                 states     rules fired  time (s)
 =========================  ============================================  =========  ===========  ========
-replay_messages            2 lanes, 2 entries, 3 pages, 2 writes a lane  2,538,150  12,203,140   33
-replay_pipeline            AW stalls, writes 3 and 2                     1,735,975  6,691,799    94
-replay_pipeline_faults     walk faults, writes 2 and 2, liveness         480,497    981,490      104
-replay_pipeline_b0         as replay_pipeline, B0 arbiter, limit 4       1,889,754  7,605,857    186
-replay_pipeline_b0_forced  as replay_pipeline, B0 arbiter, limit 1       1,889,777  7,605,799    200
+replay_messages            2 lanes, 2 entries, 3 pages, 2 writes a lane  3,896,685  18,766,384   154
+replay_pipeline            AW stalls, writes 3 and 2                     1,735,975  6,691,799    199
+replay_pipeline_faults     walk faults, writes 2 and 2, liveness         503,577    1,022,988    168
+replay_pipeline_b0         as replay_pipeline, B0 arbiter, limit 4       1,889,754  7,605,857    231
+replay_pipeline_b0_forced  as replay_pipeline, B0 arbiter, limit 1       1,889,777  7,605,799    236
 =========================  ============================================  =========  ===========  ========
 
 Decisions
@@ -143,6 +142,14 @@ delay  states      rules fired  time (s)
 0      1,597,840   6,212,741    84
 =====  ==========  ===========  ========
 
+Faulted entries
+===============
+
+A FAULT entry leaves the pending check once it has been done for ``LEAVE_DELAY`` edges, in the pipeline model as in the hub, and at any step after it faulted in the message model (a rule sets its expired flag).
+A later miss of its page then allocates a new entry and walks again, while the old entry stays live for the replays that matched it, so ownership is stated over the entries that the pending check matches.
+Both models cover a page walked again while its faulted entry is still live (156,854 times in the message model and 112 times in ``replay_pipeline_faults``).
+Discards are legal outcomes in every property, so a pending check that matches every live entry breaks no property, and only that cover fails: ``replay_pipeline_faults`` run once with the old check reached 480,497 states and did not hit it.
+
 Seeded faults
 =============
 
@@ -161,11 +168,11 @@ message 3   reference dropped when the drain      reference held until the repla
             reads the PPN                         reaches its AW register             translated by a free entry
 message 4   a write waiting for an entry stops    held write lets the drain run (S3)  deadlock with the queue full of       ``s3_alloc_wait_drain``
             its lane's drain                                                          entries that only the drain frees
-message 5   a held miss allocates by its first    merge check repeated at every       two live entries for one page         ``s2_held_lanes_one_page``
+message 5   a held miss allocates by its first    merge check repeated at every       two matchable entries for one page    ``s2_held_lanes_one_page``
             check                                 attempt (S2)
-pipeline 1  no merge with the key allocated at    merge with the previous edge's      two live entries for one page         ``r01_two_lanes_one_page``
+pipeline 1  no merge with the key allocated at    merge with the previous edge's      two matchable entries for one page    ``r01_two_lanes_one_page``
             the previous edge                     allocation (R01)
-pipeline 2  every waiting lane allocated in one   one allocation a cycle (S2)         two live entries for one page         ``s2_held_lanes_one_page``
+pipeline 2  every waiting lane allocated in one   one allocation a cycle (S2)         two matchable entries for one page    ``s2_held_lanes_one_page``
             cycle
 pipeline 3  reference counted at the append       reference from the decision (R10)   an entry leaves while a lane's        ``r10_full_fifo_realloc``
                                                                                       replay still refers to it
@@ -177,7 +184,7 @@ pipeline 6  a write waiting for an entry holds    held write lets the drain run 
             off its lane's drain
 ==========  ====================================  ==================================  ====================================  ===========================
 
-Each fault is found within 7 s of checking, with a trace of 6 to 42 rules (a rule is one message, or one clock edge in the pipeline model), and ``make model-seeded`` took 659 s, most of it in the C compiles. The trace lengths vary a little from run to run with the thread schedule.
+Each fault is found within 41 s of checking (message 5, at 1,484,397 states with 2 threads; the others within 20 s), with a trace of 6 to 42 rules (a rule is one message, or one clock edge in the pipeline model), and ``make model-seeded`` took 659 s, most of it in the C compiles. The trace lengths vary a little from run to run with the thread schedule.
 The run marked wanted has no bench test yet.
 We also tried counting the reference of a stalled micro-TLB hit only when it leaves S1.
 That fault needs an eviction, a walk of another lane and an AW stall on one page, which is beyond three writes on lane 0 and two on lane 1, so the pipeline model passes with it and it is not kept as a seeded fault.
