@@ -204,6 +204,9 @@ fault and IRQ_STATUS or FAULT_INFO clear, one cycle  the new fault wins: the bit
 two faults in one cycle, record free                 the walker's fault is recorded, else the lowest port's
 two data-write errors in one cycle, record free      the lowest manager's address is recorded, and both are counted
 counter increment and counter clear, one cycle       the counter holds that cycle's increments
+write to a page against its walk's fault             a write waiting on the walk is discarded; one accepted less than 5
+                                                     cycles after the fault sets IRQ_STATUS is discarded or walks again
+                                                     (free); later writes walk again
 POOL_PRODUCER write against a refill                 a refill never reads past the producer value it last saw; whether the new
                                                      words are granted before or after a given grant is free
 POOL_CONTROL stop against a refill read              no new read is issued; the stop takes effect (STATUS pool stopped, the
@@ -232,7 +235,7 @@ cause  event                              address recorded              write
 * When a miss meets both, the heap error state (cause 5) wins over the limit (cause 2).
 * Cause 4 returns the granted page to the free stack and puts the heap into its error state. Later misses in that heap fault with cause 5 without a walk, and hits of pages translated before still issue.
 * Entries faulted by a disable are not recorded and raise no interrupt. Their writes are discarded and counted.
-* A fault of a given page is not deduplicated: every later miss to it walks again and records again if the record is free. Only the writes that were waiting on the failed walk and those whose pending check comes within 4 core cycles of the fault are discarded with it, however long another port keeps the faulted entry live.
+* A fault of a given page is not deduplicated: every later miss to it walks again and records again if the record is free. A write accepted 5 or more core cycles after the edge at which the fault sets IRQ_STATUS misses and walks again, however long another port's replays keep the faulted entry live; a write accepted earlier, or waiting on the failed walk, may be discarded with the fault.
 
 Register map
 ============
