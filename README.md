@@ -107,6 +107,8 @@ A run from an empty build folder and an empty HOME passed in 13.5 minutes on a s
 | `route-continue` | takes a stopped detailed route up from its newest iteration database (`ROUTE_CONTINUE_DB` names another) and finishes the route stage |
 | `b0-rtl`, `lint-b0`, `bench-b0`, `b0-patch`, `b0-tb-patch` | stepping B0 as patches on copies of `rtl/` and `tb/` (`eco/README.rst`) |
 | `b0`, `b0-eco`, `b0-route`, `b0-compare`, `b0-compare-bad` | B0's synthesis and ECO on A0's final database, its route from the repaired database alone, and the comparison of two B0 results by their DEF with its failing case |
+| `bump-feed`, `bump-feed-bad` | the check that both sign-off configurations hold the IR sources that `scripts/bump_feed.py` writes from the bump plan, and its failing case |
+| `b0-macros`, `b0-macros-bad` | the comparison of B0's macros with its start database (masters, places, orientations, status), and its failing case |
 | `spef-filter`, `spef-filter-bad` | the B0 ECO's SPEF copy without the touched nets, on a two-net case, and its failing case |
 | `views`, `views-b0`, `views-check-bad` | hand-off views of a revision and the check that reads them back (`doc/integration.rst`) |
 
@@ -139,7 +141,9 @@ A `--release` run judges every check without the pending list. The pending list 
 - A complete route of A0 (R11): the router ends its own schedule at zero violations after nine iterations (2 h 42 min on 12 threads), and sign-off's routing, DRC, LVS and IR items pass on it. Before the router reads the grid, `flow/split_rail_vias.tcl` splits the rail via arrays into arrays of at most 64 cuts and checks that every cut stays in place (`make split-rail-vias` and its failing case); R11's first router iteration took 36 min 26 s against R10's 45 min 32 s without the split.
 - Specification, interface, integration notes and review table (R01 to R17, S1 to S5, C1 to C9), reference model, Murphi models with seeded faults, including the B0 arbitration rule.
 - Full-size RTL with MQ_DEPTH 24, lint clean, frozen as of commit 08083d5. The outline that 54% utilization and 4.5:1 give for that netlist is derived in the specification, section Floorplan: core 451.93 x 100.44 um, die 456.25 x 104.76 um (47,796 um2).
-- Bench: nine runs pass on A0 and ten on B0 (the B0 run `arbitration` checks the new rule cycle by cycle). Mutants: 29 of 30 and 20 of 20 caught in the default draw, 28 of 30 and 19 of 20 with `--seed 2`; the four survivors change no port (section Known weaknesses of the tests). Coverage: 99.7% of lines, 98.9% of branches.
+- Bench: nine runs pass on A0 and ten on B0 (the B0 run `arbitration` checks the new rule cycle by cycle), with `pool_stop_held_refill` and `fault_walks_again` among them (bench at commit cf16ca9 on both revisions). Mutants: 29 of 30 and 20 of 20 caught in the default draw (cf16ca9, the survivor `context_idle[7]` as before), 28 of 30 and 19 of 20 with `--seed 2` (3077152); the four survivors change no port (section Known weaknesses of the tests). Coverage: 99.7% of lines (1,192 of 1,196), 98.9% of branches (539 of 545), at cf16ca9.
+- RTL repairs of both revisions: a pool stop takes effect (STATUS pool stopped, the POOL_BASE and POOL_SIZE writes) only once the refill read in flight has been pushed or has failed, so POOL_CONSUMER never moves under a driver that moves the ring; a FAULT entry done for `LEAVE_DELAY` edges leaves the pending check, so a later miss of its page walks again however long another lane's replays keep the entry live. Each has a bench test that fails on the RTL before the repair (`pool_stop_held_refill`: STATUS stopped with the read held, POOL_CONSUMER 3 to 4 while stopped, the new ring's word skipped; `fault_walks_again`: 117 writes discarded, no walk and no second record) and passes after it. The Murphi models and the Python reference model follow the second repair (section Faulted entries of the models document).
+- B0's sign-off configuration takes its IR sources from the bump plan through the same generator as A0's (`make bump-feed` checks both, in CI), its frozen check covers the supply-only layers M8, V8, M9 and V7, and `make b0-macros` compares the macros' masters, places and orientations with the start database (each with a failing case in CI). The layers key was tried on A0's floorplan stages: it fails on the step that draws the grid and passes on placement, which leaves the grid alone.
 - CI in 13.5 minutes at pinned thread counts, through a plain global placement (section Test command).
 - Full sign-off run of A0 in `func` and `shift` on run R3 (`runs/signoff.csv`): lock, size, placement, structure, grid, design, bench, crossings, coverage, equiv, parasitics, corners, gatesim, power, macros, rtl, mutants, constrained, exceptions, sdc and goals pass.
 - Clock tree and hold: taps by sink count, the binary tree kept from the tree builder, ICGx4 gates, regional `scan_en` buffers for the gate test enables, and hold repair with RVT delay cells: mean insertion delay 585 ps at the tree stage (R3 741 ps) and 3,729 hold cells (R3 17,635), run R4.
@@ -177,6 +181,9 @@ A `--release` run judges every check without the pending list. The pending list 
   - The clock of the even-slot free-stack SRAM inverted. The macro then performs the same operations in the same order half a cycle early. Only the popped word is read, one cycle after the pop. Pops are at least two cycles apart, and a page return or refill in the cycle after an even pop addresses the popped row. The macro therefore returns that row's old word, which is the popped page.
   - `!sched_heap_on` stuck at 0 in the walker's `sched_free`. A context that needs a read is picked only when no read is scheduled and the read register is free. In that cycle neither a walk read nor a refill read can load the register, so `sched_free` is 1 in every reachable state.
 - A mutated copy changes a module in every instance, so the head-load copy mutates all four lanes, where the draw mutates lane 2 alone.
+- `pool_stop_held_refill` holds one refill read and answers it OKAY; a stop against a held read that then fails is not tested. It runs one seed, and its FREE_COUNT balance alone would not catch a lost word (the old fault pushed as many words as the new RTL does); the per-word log and the POOL_CONSUMER checks catch it.
+- `fault_walks_again` lets a write be discarded if it is offered within 16 core edges of the failing level-2 response, looser than the interface's bound of 5 cycles after the fault sets IRQ_STATUS, so a window a few cycles too long would pass. Its second read of the page fails and its third succeeds, because once a walk succeeds the page sits in the L2 and the micro-TLBs. It requires at least three walks of the page, not exactly three.
+- The Murphi models count discards as legal, so a pending check that still matched a faulted entry would break no property; only the cover of a page walked again while its faulted entry is live fails then (checked once on `replay_pipeline_faults`). The Python reference model makes faulted entries only by cause 4 or a disable, after which a new miss meets the heap's error state or its disable, so it never walks a faulted page again.
 - `status_idle_hit_sweep` assumes that a register read samples STATUS at the same core edge whenever the two clocks have the same phase at its start. That holds in simulation, where synchronizers never resolve late.
 - `enable_cancel_race` brings the cancel onto the start of a sweep in one trial only (offset 29 of 22 to 37 on A0). If the timing of the entry's leave moves that point outside the trials, the test fails on its "both outcomes" check rather than passing silently.
 - The new mutant tests ran under coverage and mutants on B0's RTL in its release run; they have not run under gate-level simulation of a final netlist.
