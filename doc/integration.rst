@@ -282,6 +282,8 @@ Open items
 
 In run R13 the block fails sign-off on slack alone, and every view built from R13 carries these items.
 
+* R13's database, and so every view built from it, holds the RTL before the repairs of the pool stop and of faulted entries (Backstay-MMU Specification, sections Free stack and pool and Miss-queue entries). Its netlist still moves POOL_CONSUMER when a refill read returns after a stop, and still discards every write to a faulted page while any port's replay keeps the entry live. Views of the repaired RTL need its layout first.
+
 * Setup at SS misses by 0.4 ps on 2 endpoints (``bin3_addr[26]`` to lane 3's input-stage head register) in R13. Hold misses by 10.1 ps at SS, 11.7 ps at TT and 15.5 ps at FF (33 endpoints), all on lane 3's binning-port inputs, the worst from ``bin3_addr[28]`` to lane 3's input-stage spare register. The timing models come from this database, so they hold the same paths.
 * The mean clock arrival at the registers is 568.5 ps at SS against the planned 450 ps (R13). The tree builder still balances the taps with delay buffers on the lane nets, and a new tree will change the latency in the views.
 * The block holds 83,713 standard cells besides 5,704 tap cells in R13, against the specification's corrected plan of about 79,000 and the requirement's estimate of about 50,000. Of these, 4,842 are hold cells against the plan's 4,000, and those that the routed ECO stage added are not counted by cause.

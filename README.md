@@ -10,7 +10,12 @@ It comes in two revisions: A0, the frozen design, and B0, whose L2 bank arbiters
 
 Neither revision is signed off.
 
-The machine was replaced before each of the last three sessions, and every database of the earlier runs went with it.
+Both revisions carry two RTL repairs since commit 9e146f1 (specification, sections Free stack and pool and Miss-queue entries): a pool stop takes effect only once the refill read in flight has been pushed or has failed, so POOL_CONSUMER never moves while STATUS shows the pool stopped, and a faulted miss-queue entry leaves the pending check after `LEAVE_DELAY` edges, so a later miss of its page walks again however long another port's replays keep the entry live.
+The bench (with a new test for each repair, both failing on the RTL before it), coverage, mutants, B0's bench and the Murphi models pass on the repaired RTL.
+Every layout, sign-off and view figure below comes from runs of the RTL before the repairs; none of them holds for the repaired RTL until its layout is made and judged again.
+Run R18 (commit 9e146f1, record `runs/r18_repair.rst`) rebuilds A0 from the repaired RTL: its global route (1,001,032 um, setup -0.00 ps, hold -24.76 ps) is close to R17's, and its router left 25,988 and then 2,969 violations after its first two iterations (R17: 25,951 and 3,145). This machine ran the router at about half R17's pace (2 h 17 min for the second iteration), and the end of the session stopped the route in its third iteration, so no database of the repaired RTL has been routed, extracted or signed off, and B0 has not been derived from one.
+
+The machine was replaced before each of the last four sessions, and every database of the earlier runs went with it.
 Run R17 (commits 1524ddd to 9044cd1, record `runs/r17_ndr.rst`) rebuilt A0 with `make gds` from an empty build folder, equal to R16 and R11 through the final stage (3 h 45 min), and ran the first two rounds of the routed ECO stage under make in 80 minutes, where R12's and R13's had taken close to three hours each.
 The cause was found on the flow's example design: a new router session reads a clock net's non-default spacing rule at its pin shapes, where the session that routed it had let them stand, so every round's marker pass flagged thousands of spacing violations at the pins of A0's 2,619 clock nets with such rules, and its repair rows rerouted those clock nets.
 The route session now takes the rules off the nets that keep their wires and puts them back before writing: R17's marker pass found 2,247 and then 138 violations, in 8.5 minutes each.
@@ -122,7 +127,7 @@ A run from an empty build folder and an empty HOME passed in 13.5 minutes on a s
 
 ## Release 1.0
 
-Release 1.0 is not declared: neither revision passes `signoff run --release`. The verdicts as they stand, with the reason for each open row:
+Release 1.0 is not declared: neither revision passes `signoff run --release`. The verdicts as they stand, all on databases of the RTL before the repairs of commit 9e146f1, with the reason for each open row:
 
 | revision, database | verdict | open rows and reasons |
 |---|---|---|
@@ -143,7 +148,7 @@ A `--release` run judges every check without the pending list. The pending list 
 - Full-size RTL with MQ_DEPTH 24, lint clean, frozen as of commit 08083d5. The outline that 54% utilization and 4.5:1 give for that netlist is derived in the specification, section Floorplan: core 451.93 x 100.44 um, die 456.25 x 104.76 um (47,796 um2).
 - Bench: nine runs pass on A0 and ten on B0 (the B0 run `arbitration` checks the new rule cycle by cycle), with `pool_stop_held_refill` and `fault_walks_again` among them (bench at commit cf16ca9 on both revisions). Mutants: 29 of 30 and 20 of 20 caught in the default draw (cf16ca9, the survivor `context_idle[7]` as before), 28 of 30 and 19 of 20 with `--seed 2` (3077152); the four survivors change no port (section Known weaknesses of the tests). Coverage: 99.7% of lines (1,192 of 1,196), 98.9% of branches (539 of 545), at cf16ca9.
 - RTL repairs of both revisions: a pool stop takes effect (STATUS pool stopped, the POOL_BASE and POOL_SIZE writes) only once the refill read in flight has been pushed or has failed, so POOL_CONSUMER never moves under a driver that moves the ring; a FAULT entry done for `LEAVE_DELAY` edges leaves the pending check, so a later miss of its page walks again however long another lane's replays keep the entry live. Each has a bench test that fails on the RTL before the repair (`pool_stop_held_refill`: STATUS stopped with the read held, POOL_CONSUMER 3 to 4 while stopped, the new ring's word skipped; `fault_walks_again`: 117 writes discarded, no walk and no second record) and passes after it. The Murphi models and the Python reference model follow the second repair (section Faulted entries of the models document).
-- B0's sign-off configuration takes its IR sources from the bump plan through the same generator as A0's (`make bump-feed` checks both, in CI), its frozen check covers the supply-only layers M8, V8, M9 and V7, and `make b0-macros` compares the macros' masters, places and orientations with the start database (each with a failing case in CI). The layers key was tried on A0's floorplan stages: it fails on the step that draws the grid and passes on placement, which leaves the grid alone.
+- B0's sign-off configuration takes its IR sources from the bump plan through the same generator as A0's (`make bump-feed` checks both, in CI), its frozen check covers the supply-only layers M8, V8, M9 and V7, and `make b0-macros` compares the macros' masters, places and orientations with the start database (each with a failing case in CI). The grid's straps on M5 to M7 and its rails on M1 and M2 share their layers with signal wires, so neither check compares them, and B0's sign-off leaves them unchecked. The layers key was tried on R18's floorplan stages (record `runs/r18_repair.rst`): it fails on the step that draws the grid and passes on placement, which leaves the grid alone.
 - CI in 13.5 minutes at pinned thread counts, through a plain global placement (section Test command).
 - Full sign-off run of A0 in `func` and `shift` on run R3 (`runs/signoff.csv`): lock, size, placement, structure, grid, design, bench, crossings, coverage, equiv, parasitics, corners, gatesim, power, macros, rtl, mutants, constrained, exceptions, sdc and goals pass.
 - Clock tree and hold: taps by sink count, the binary tree kept from the tree builder, ICGx4 gates, regional `scan_en` buffers for the gate test enables, and hold repair with RVT delay cells: mean insertion delay 585 ps at the tree stage (R3 741 ps) and 3,729 hold cells (R3 17,635), run R4.
@@ -158,6 +163,7 @@ A `--release` run judges every check without the pending list. The pending list 
 
 ## Open
 
+- The layouts of the repaired RTL: A0 from synthesis to its final database (the Vt swap step's), B0 derived from it, both signed off again, with their views. R18 stopped in its route's third iteration (2,969 violations after the second); the whole flow from an empty build folder takes about 7 h at R17's pace and far longer on this session's machine, more than a session's landing window, so it can finish only where a later session keeps the build folder (`make route-continue` then takes up the route). No metal ECO script or patch became unused with the repairs: B0's patch and ECO script and the routed ECO stage run on the new A0 database as they did on the old.
 - Timing: slack is open. After the second round of the routed ECO stage with the rules change (R17), the flow's final report reads setup -7.18 ps on one endpoint and hold -3.67 ps (TNS -6.83 ps); sign-off on it reads setup -10.1 ps on 1 endpoint at SS and hold -4.8 ps at FF on 7 endpoints, none at SS or TT (drc and lvs not run: no GDS for that round). Before the change, R13's second round had setup -0.4 ps on 2 endpoints at SS and hold -10.1 ps SS, -11.7 ps TT and -15.5 ps FF at sign-off, and R15's third round read setup +4.88 ps and hold -8.28 ps at FF in the flow's report. The third round and the Vt swap step have not run on R17's database, and the Vt swap step has run only on the flow's example design and as a trial on R16's route-stage database. Review row G2 (the route takes back hold repaired on estimates) is smaller with the change, but round 1 still lost about 20 ps of hold to its new clock buffers' routes and round 2 lost 7 ps of setup on one endpoint. The flow's one reference register for two corners stays open (row G5). The stage does not stop when its own after-repair figures miss (review row E1), and its data slew split puts the buffer at the far end of a long wire (row E3).
 - The resizer's first move in a round's repair session stops the session with a segmentation fault in the global router's callback on R13's database. The round places its first hold cell by `insert_buffer` first, after which the repair runs (R14); the cause is not known, and a round with no hold miss would meet the crash again.
 - `make eco` and `make eco2` ran no route from commit 6ed2f6d to 73b9a05, because the route attempts' loop came out empty in the flow stages (review row G1); R13 to R15 ran the recipe by hand. R17 ran both rounds under make, each with two route attempts; the third round has not run under make.
@@ -198,4 +204,4 @@ A `--release` run judges every check without the pending list. The pending list 
 - A snapshot between router steps set the repair back in the trial (row 4 left 200 violations after a restart and 2 without), so a continued route that is stopped again loses the steps since its last snapshot.
 - CI does not run the flow's own timing- and routability-driven global placement, so a fault that only that mode shows (an SDC object lost to a removed buffer, an open supply on a repair buffer) is found only by `make place` or `make signoff`.
 
-Figures in this file come from commits 9044cd1 (run R17, the rebuild, the first two rounds with the rules change and the sign-off run on the second), b8e2e49 (runs R15 and R16, the third round's route, the rebuild and the Vt swap step's trial), 6ba5bd2 (the `--release` run on R13's database), 73b9a05 (run R14, the third round's repairs and its stopped route) and d317b01 (the repairs again with the guides kept), 8451a66 (run R13, the second round of the routed ECO stage, its `--record` sign-off run, the own measure, scan shift, four-state and views on its database), 610718b (B0 try 4 on R13's database), de56c4c (run R12, the first round on R11 and its `--record` sign-off run), 0b50824 (run R11, the complete route and its sign-off run), 6a4a5aa (run R10, the rebuild on a new machine), a92fb75 (run R8 and the routing row), faea792 (trial R9), 9cd2de6 (the stepped router trial), 080155c (run R4 and its partial sign-off run), 568c8a2 (run R3 and its full sign-off run), 51aec37 (run R6), 20d00d6 (both `--release` runs, and B0's coverage and mutants), 3077152 (bench, mutants and B0 bench), eaa05ff (CI time), 1d4ad61 (the B0 ECO try on R3's database) and 6b52abb (hold cells by cause), as each row of the table says.
+Figures in this file come from commits 9e146f1 to cf16ca9 (run R18's global route and first route iterations, the bench, coverage, mutants and models on the repaired RTL, and the CI run of c6af8b9), 9044cd1 (run R17, the rebuild, the first two rounds with the rules change and the sign-off run on the second), b8e2e49 (runs R15 and R16, the third round's route, the rebuild and the Vt swap step's trial), 6ba5bd2 (the `--release` run on R13's database), 73b9a05 (run R14, the third round's repairs and its stopped route) and d317b01 (the repairs again with the guides kept), 8451a66 (run R13, the second round of the routed ECO stage, its `--record` sign-off run, the own measure, scan shift, four-state and views on its database), 610718b (B0 try 4 on R13's database), de56c4c (run R12, the first round on R11 and its `--record` sign-off run), 0b50824 (run R11, the complete route and its sign-off run), 6a4a5aa (run R10, the rebuild on a new machine), a92fb75 (run R8 and the routing row), faea792 (trial R9), 9cd2de6 (the stepped router trial), 080155c (run R4 and its partial sign-off run), 568c8a2 (run R3 and its full sign-off run), 51aec37 (run R6), 20d00d6 (both `--release` runs, and B0's coverage and mutants), 3077152 (bench, mutants and B0 bench), eaa05ff (CI time), 1d4ad61 (the B0 ECO try on R3's database) and 6b52abb (hold cells by cause), as each row of the table says.
