@@ -86,8 +86,8 @@ export HOLD_SLACK_MARGIN = 0
 export SETUP_SLACK_MARGIN = 0
 
 # ROUTING
-# The stock repair after global routing also repairs hold, which the routed ECO stage does on extracted parasitics,
-# so it is skipped and grt_repair.tcl repairs design rules and setup on the global route.
+# The stock repair after global routing is skipped, and grt_repair.tcl repairs design rules, setup and hold on
+# the global route with the tree stage's cell rules.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_repair.tcl

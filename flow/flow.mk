@@ -72,9 +72,9 @@ $(eval $(call flow_stage,place,global_place,do-3_4_place_resized do-3_5_place_dp
 $(eval $(call flow_stage,cts,place,SKIP_REPORT_METRICS=1 do-cts,4_))
 # Routing takes more cores than the other stages. The counts are given here and not in the RUN section of
 # config.mk, because that section is part of every stage key. Detailed routing took over 80 minutes for its
-# first pass on 8 cores, so it gets 12.
+# first pass on 8 cores, so it gets 14 of the machine's 15.
 GLOBAL_ROUTE_CORES = 8
-ROUTE_CORES = 12
+ROUTE_CORES = 14
 # Global routing is a stage of its own, so that overflow and timing are judged before detailed routing starts.
 $(eval $(call flow_stage,global_route,cts,NUM_CORES=$(GLOBAL_ROUTE_CORES) SKIP_REPORT_METRICS=1 do-5_1_grt,5_1_))
 # The detailed router runs as one call to its own end (detail_route.tcl).

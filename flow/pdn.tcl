@@ -21,7 +21,9 @@ add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8
 add_pdn_stripe -grid core_grid -layer M8 -width 2.0 -spacing 1.2 -pitch 7.2 -offset 4.0
 add_pdn_stripe -grid core_grid -layer M9 -width 2.0 -spacing 1.2 -pitch 7.2 -offset 6.0
 
-add_pdn_connect -grid core_grid -layers {M1 M2}
+# The rails take a cut every 0.432 um, not every 36 nm. The dense arrays gave 3.16 million V1 cuts, the most
+# numerous fixed shapes that the detailed router reads in every window, for a drop that a sparser row does not change.
+add_pdn_connect -grid core_grid -layers {M1 M2} -cut_pitch {0.432 0.432}
 add_pdn_connect -grid core_grid -layers {M2 M5}
 add_pdn_connect -grid core_grid -layers {M5 M6}
 # Stock via arrays between these straps break the V6 spacing rule and the M9 layout check, so cuts are spread.
