@@ -70,7 +70,7 @@ B0_START_SPEF ?= $(basename $(B0_START)).spef
 B0_HOLD_MARGIN = 10
 B0_A0_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
 # The router's report of A0's last route, the ECO's when it ran, bounds B0's violations.
-B0_BASE_DRC ?= $(FLOW_REPORTS)/$(A0_ROUTE_ROUND)_route_drc.rpt
+B0_BASE_DRC ?= $(FLOW_REPORTS)/$(A0_ROUTE_REPORT)
 B0_RESULTS = $(B0_FLOW)/results/asap7/backstay_mmu/b0
 B0_LIBERTY = $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_LVT_SS_*.lib.gz))
 # The router's marker pass covers the whole die, so B0 takes the route's thread count. The count is fixed,

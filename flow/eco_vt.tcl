@@ -1,8 +1,9 @@
-# HOLD BY VT SWAP
-# Runs on the last round's routed database and writes 6_1_fill.odb of the ECO_RESULTS_DIR variant. Combinational
-# cells on the worst hold paths go to a slower flavor of the same footprint, which the reference document on timing
-# ECO fixes (section on hold fixing) allows where the paths have setup to spare. The flavors' LEFs differ only in
-# their implant layers, so no wire changes and the extracted parasitics stay valid.
+# VT SWAP
+# Runs on a routed database and writes 6_1_fill.odb of the ECO_RESULTS_DIR variant. With ECO_VT_GOAL = setup,
+# combinational cells on the worst setup paths go to a faster flavor of the same footprint; with hold, cells on
+# the worst hold paths go to a slower one where the paths have setup to spare. The reference document on timing
+# ECO fixes names both (sections on setup fixes and on hold fixing), and the setup step runs first. The flavors'
+# LEFs differ only in their implant layers, so no wire changes and the extracted parasitics stay valid.
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::env(RESULTS_DIR) $::env(ECO_SOURCE_DIR)
 set out_dir $::env(ECO_RESULTS_DIR)
@@ -18,23 +19,41 @@ set hold_margin $::env(ECO_VT_HOLD_MARGIN)
 set setup_margin $::env(ECO_VT_SETUP_MARGIN)
 set flavors {SL L R}
 
+# The goal's delay, margin and flavor step, and the other delay that guards each swap
+set goal $::env(ECO_VT_GOAL)
+if {$goal eq "hold"} {
+  set fix_delay min
+  set fix_margin $hold_margin
+  set guard_delay max
+  set guard_margin $setup_margin
+  set flavor_step 1
+} elseif {$goal eq "setup"} {
+  set fix_delay max
+  set fix_margin $setup_margin
+  set guard_delay min
+  set guard_margin $hold_margin
+  set flavor_step -1
+} else {
+  error "ECO VT: goal $goal is not hold or setup"
+}
+
 # Registers and latches keep their flavor: a swap there moves every path that they start.
 set registers [dict create]
 foreach cell [all_registers -cells] {
   dict set registers [get_full_name $cell] 1
 }
 
-# The next slower flavor's cell, or "" where there is none or it is barred.
-proc vt_slower {lib_cell_name} {
-  global flavors
+# The neighbouring flavor's cell in the goal's direction, or "" where there is none or it is barred.
+proc vt_neighbour {lib_cell_name} {
+  global flavors flavor_step
   if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $lib_cell_name -> stem flavor]} {
     return ""
   }
-  set index [lsearch -exact $flavors $flavor]
-  if {$index + 1 >= [llength $flavors]} {
+  set index [expr {[lsearch -exact $flavors $flavor] + $flavor_step}]
+  if {$index < 0 || $index >= [llength $flavors]} {
     return ""
   }
-  set name $stem[lindex $flavors [expr {$index + 1}]]
+  set name $stem[lindex $flavors $index]
   foreach pattern $::env(DONT_USE_CELLS) {
     if {[string match $pattern $name]} {
       return ""
@@ -47,10 +66,11 @@ proc vt_slower {lib_cell_name} {
   return $name
 }
 
-proc vt_setup_slack {inst} {
+# The worst slack of the given delay at a cell's outputs
+proc vt_cell_slack {inst delay} {
   set worst 1e30
   foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
-    set slack [get_property $pin slack_max]
+    set slack [get_property $pin slack_$delay]
     if {$slack ne "" && $slack < $worst} {
       set worst $slack
     }
@@ -58,31 +78,35 @@ proc vt_setup_slack {inst} {
   return $worst
 }
 
-# Combinational data cells of a path, between its start and its end point. A path's points begin at its startpoint
-# (a port or a register's clock pin), so no clock tree cell is among them.
+# Combinational data cells of a path, between its start and its end point, as a dict of name to the cell's delay on
+# the path. A path's points begin at its startpoint (a port or a register's clock pin), so no clock tree cell is
+# among them. The setup goal leaves the hold delay cells alone.
 proc vt_path_cells {path} {
-  global registers
-  set cells {}
-  foreach point [lrange [get_property $path points] 1 end-1] {
+  global registers goal
+  set cells [dict create]
+  set arrival ""
+  foreach point [get_property $path points] {
+    set previous $arrival
+    set arrival [get_property $point arrival]
     set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output"} {
+    if {$previous eq "" || [get_property $pin direction] ne "output"} {
       continue
     }
     set inst [get_cells -of_objects $pin]
     set name [get_full_name $inst]
-    if {[dict exists $registers $name] || [string match ICG* [get_property $inst ref_name]]} {
+    set master [get_property $inst ref_name]
+    if {[dict exists $registers $name] || [string match ICG* $master] || ($goal eq "setup" && [string match HB* $master])} {
       continue
     }
-    lappend cells $name
+    dict set cells $name [expr {$arrival - $previous}]
   }
-  return [lsort -unique $cells]
+  return $cells
 }
 
-# Endpoints below the hold margin, as a dict of name to slack, worst first.
-proc vt_hold_endpoints {} {
-  global hold_margin
+# Endpoints below a margin for the given delay, as a dict of name to slack, worst first.
+proc vt_endpoints {delay margin} {
   set endpoints [dict create]
-  foreach path [find_timing_paths -path_delay min -sort_by_slack -slack_max $hold_margin -group_path_count 100000 \
+  foreach path [find_timing_paths -path_delay $delay -sort_by_slack -slack_max $margin -group_path_count 100000 \
     -endpoint_path_count 1] {
     dict set endpoints [get_full_name [get_property $path endpoint]] [get_property $path slack]
   }
@@ -103,9 +127,9 @@ proc vt_drv_count {} {
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 
-# A slower flavor has less input capacitance, which speeds up its driver's other loads, so a swap is undone when
-# any endpoint below the margin loses hold or a new one falls below it.
-proc vt_hold_worse {before after target} {
+# A swap changes the cell's input capacitance (a slower flavor has less, a faster one more), which moves its
+# driver's other loads, so a swap is undone when any endpoint below the margin loses slack or a new one falls below it.
+proc vt_worse {before after target} {
   dict for {name slack} $after {
     if {$name eq $target} {
       continue
@@ -120,13 +144,15 @@ proc vt_hold_worse {before after target} {
 set setup_start [vt_worst max]
 set hold_start [vt_worst min]
 set drv_start [vt_drv_count]
-puts "ECO VT before: setup $setup_start ps, hold $hold_start ps, $drv_start slew and capacitance violations"
+set fix_start [vt_worst $fix_delay]
+set guard_start [vt_worst $guard_delay]
+puts "ECO VT $goal before: setup $setup_start ps, hold $hold_start ps, $drv_start slew and capacitance violations"
 set swaps 0
 set undone 0
 set unfixed {}
 set tried [dict create]
 set step_limit 1000
-set below [vt_hold_endpoints]
+set below [vt_endpoints $fix_delay $fix_margin]
 for {set step 0} {$step < $step_limit} {incr step} {
   set target ""
   dict for {name slack} $below {
@@ -143,63 +169,67 @@ for {set step 0} {$step < $step_limit} {incr step} {
   if {[llength $endpoint] == 0} {
     set endpoint [get_ports $target]
   }
-  set path [find_timing_paths -path_delay min -to $endpoint -endpoint_path_count 1 -group_path_count 1]
-  set hold_before [dict get $below $target]
+  set path [find_timing_paths -path_delay $fix_delay -to $endpoint -endpoint_path_count 1 -group_path_count 1]
+  set fix_before [dict get $below $target]
 
-  # Candidates: cells with a slower flavor, not yet tried for this endpoint, most setup slack first.
+  # Candidates: cells with a neighbouring flavor, not yet tried for this endpoint, with guard slack to spare. The
+  # hold goal takes the most setup slack first, the setup goal the longest delay on the path first.
   set candidates {}
-  foreach name [vt_path_cells [lindex $path 0]] {
+  dict for {name delay} [vt_path_cells [lindex $path 0]] {
     set inst [get_cells $name]
     if {[dict exists $tried $target,$name,[get_property $inst ref_name]]} {
       continue
     }
-    set slower [vt_slower [get_property $inst ref_name]]
-    if {$slower eq ""} {
+    set other [vt_neighbour [get_property $inst ref_name]]
+    if {$other eq ""} {
       continue
     }
-    set slack [vt_setup_slack $inst]
-    if {$slack < $setup_margin} {
+    set slack [vt_cell_slack $inst $guard_delay]
+    if {$slack < $guard_margin} {
       continue
     }
-    lappend candidates [list $name $slower $slack]
+    lappend candidates [list $name $other $slack $delay]
   }
   if {[llength $candidates] == 0} {
-    puts "ECO VT: no cell left to swap for $target (hold [format %.2f $hold_before] ps)"
+    puts "ECO VT: no cell left to swap for $target ($goal [format %.2f $fix_before] ps)"
     lappend unfixed $target
     continue
   }
-  set candidate [lindex [lsort -real -decreasing -index 2 $candidates] 0]
-  lassign $candidate name slower slack
+  set order [expr {$goal eq "hold" ? 2 : 3}]
+  set candidate [lindex [lsort -real -decreasing -index $order $candidates] 0]
+  lassign $candidate name other slack
   set inst [get_cells $name]
   set old [get_property $inst ref_name]
   dict set tried $target,$name,$old 1
 
-  # Swap, and undo on lost setup, lost hold elsewhere or a new slew or capacitance violation
-  set setup_before [vt_worst max]
+  # Swap, and undo on lost guard slack, lost goal slack elsewhere or a new slew or capacitance violation
+  set guard_before [vt_worst $guard_delay]
   set drv_before [vt_drv_count]
-  replace_cell $inst [lindex [get_lib_cells */$slower] 0]
-  set cell_after [vt_setup_slack $inst]
-  set after [vt_hold_endpoints]
+  replace_cell $inst [lindex [get_lib_cells */$other] 0]
+  set cell_after [vt_cell_slack $inst $guard_delay]
+  set after [vt_endpoints $fix_delay $fix_margin]
   set reason ""
-  if {$cell_after < $setup_margin} {
-    set reason "setup at the cell [format %.2f $cell_after] ps"
-  } elseif {[vt_worst max] < min($setup_before, $setup_margin)} {
-    set reason "design setup [format %.2f [vt_worst max]] ps"
+  if {$cell_after < $guard_margin} {
+    set reason "$guard_delay slack at the cell [format %.2f $cell_after] ps"
+  } elseif {[vt_worst $guard_delay] < min($guard_before, $guard_margin)} {
+    set reason "design $guard_delay slack [format %.2f [vt_worst $guard_delay]] ps"
   } elseif {[vt_drv_count] > $drv_before} {
     set reason "slew or capacitance"
-  } elseif {[set worse [vt_hold_worse $below $after $target]] ne ""} {
-    set reason "hold at $worse"
+  } elseif {[set worse [vt_worse $below $after $target]] ne ""} {
+    set reason "$goal at $worse"
+  } elseif {[dict exists $after $target] && [dict get $after $target] < $fix_before + 0.01} {
+    set reason "no gain at $target"
   }
   if {$reason ne ""} {
     replace_cell $inst [lindex [get_lib_cells */$old] 0]
     incr undone
-    puts "ECO VT: undone $name $old -> $slower ($reason)"
+    puts "ECO VT: undone $name $old -> $other ($reason)"
     continue
   }
   incr swaps
-  set hold_after [expr {[dict exists $after $target] ? [format %.2f [dict get $after $target]] : "over $hold_margin"}]
-  puts "ECO VT: $name $old -> $slower for $target, hold [format %.2f $hold_before] -> $hold_after ps,\
-    setup at the cell [format %.2f $slack] -> [format %.2f $cell_after] ps"
+  set fix_after [expr {[dict exists $after $target] ? [format %.2f [dict get $after $target]] : "over $fix_margin"}]
+  puts "ECO VT: $name $old -> $other for $target, $goal [format %.2f $fix_before] -> $fix_after ps,\
+    $guard_delay slack at the cell [format %.2f $slack] -> [format %.2f $cell_after] ps"
   set below $after
 }
 if {$step >= $step_limit} {
@@ -208,10 +238,12 @@ if {$step >= $step_limit} {
 
 set setup_end [vt_worst max]
 set hold_end [vt_worst min]
-puts "ECO VT after: setup $setup_end ps, hold $hold_end ps, $swaps cells swapped, $undone swaps undone"
+set fix_end [vt_worst $fix_delay]
+set guard_end [vt_worst $guard_delay]
+puts "ECO VT $goal after: setup $setup_end ps, hold $hold_end ps, $swaps cells swapped, $undone swaps undone"
 report_check_types -max_slew -max_capacitance -violators
-set below [vt_hold_endpoints]
-puts "ECO VT: [dict size $below] endpoints below the hold margin of $hold_margin ps, [llength $unfixed] with no cell left"
+set below [vt_endpoints $fix_delay $fix_margin]
+puts "ECO VT: [dict size $below] endpoints below the $goal margin of $fix_margin ps, [llength $unfixed] with no cell left"
 set count 0
 dict for {name slack} $below {
   if {[incr count] > 20} {
@@ -224,6 +256,6 @@ write_db $out_dir/6_1_fill.odb
 file copy -force $::env(ECO_SOURCE_DIR)/6_final.sdc $out_dir/6_1_fill.sdc
 
 # Endpoints left below the margin go to sign-off as they are. A result worse than the start stops the flow.
-if {$hold_end < $hold_start || $setup_end < min($setup_start, 0) || [vt_drv_count] > $drv_start} {
+if {$fix_end < $fix_start || $guard_end < min($guard_start, 0) || [vt_drv_count] > $drv_start} {
   error "ECO VT: the result is worse than its start"
 }

@@ -35,7 +35,7 @@ ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -C $(FLOW_ROOT) -
 # Expanded once, because every stage names it twice and each query of the ORFS makefile takes about a second.
 FLOW_SOURCES := $(shell $(MAKE) --no-print-directory -s -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefile $(FLOW_VARIABLES) print-VERILOG_FILES 2>/dev/null | sed -n 's/^VERILOG_FILES: //p')
 STAGE = $(FLOW_PYTHON) $(FLOW_MK_DIR)/stage.py --results $(FLOW_RESULTS) --sources "$(FLOW_SOURCES)" \
-  --variables '$(FLOW_DONT_USE) $(FLOW_SYNTH_DONT_USE) $(FLOW_VERILOG)$(STAGE_VARIABLES)'
+  --variables '$(FLOW_DONT_USE) $(FLOW_SYNTH_DONT_USE) $(FLOW_VERILOG)$(STAGE_VARIABLES)' $(if $(STAGE_AFTER),--after $(STAGE_AFTER))
 
 # A warning of an SDC object that matches nothing stops the flow.
 FLOW_UNMATCHED = ls $(1) > /dev/null && \
@@ -166,23 +166,36 @@ eco3-parasitics: eco2
 	    --out $(ECO3_SPEF_RUN) -j 3 && $(STAGE) mark eco3_parasitics; fi
 $(eval $(call flow_stage,eco3,eco3-parasitics,$$(FLOW_ECO3),7_))
 
-# HOLD BY VT SWAP
-# eco_vt.tcl swaps cells on the third round's worst hold paths to a slower flavor of the same footprint and routes
-# nothing (specification, section After the route). Its margins join this stage's key alone.
+# VT SWAPS
+# eco_vt.tcl swaps cells on the worst setup paths to a faster flavor of the same footprint, and then on the worst
+# hold paths to a slower one, and routes nothing (specification, section After the route). The steps start from
+# VT_START, the routed database before them, and their margins join their stage keys alone.
+VT_START = base
+VT_START_RESULTS = $(FLOW_WORK)/results/asap7/backstay_mmu/$(VT_START)
+VT_CORES = 4
+SETUP_VT_RESULTS = $(FLOW_WORK)/results/asap7/backstay_mmu/setup_vt
+SETUP_VT_MARGINS = ECO_VT_GOAL=setup ECO_VT_SETUP_MARGIN=5 ECO_VT_HOLD_MARGIN=5
+setup_vt: private STAGE_VARIABLES = $(SETUP_VT_MARGINS)
+setup_vt: private STAGE_AFTER = $(if $(filter base,$(VT_START)),final,$(subst -,_,$(VT_START)))
+FLOW_SETUP_VT = run RUN_SCRIPT=$(FLOW_MK_DIR)/eco_vt.tcl RUN_LOG_NAME_STEM=7_7_setup_vt NUM_CORES=$(VT_CORES) \
+  ECO_SOURCE_DIR=$(VT_START_RESULTS) ECO_RESULTS_DIR=$(SETUP_VT_RESULTS) $(SETUP_VT_MARGINS) && \
+  $(ORFS) FLOW_VARIANT=setup_vt SKIP_REPORT_METRICS=1 do-6_report && \
+  cp $(SETUP_VT_RESULTS)/6_1_fill.sdc $(SETUP_VT_RESULTS)/6_final.sdc
+$(eval $(call flow_stage,setup_vt,$(if $(filter base,$(VT_START)),final,$(VT_START)),$$(FLOW_SETUP_VT),7_))
+
 HOLD_VT_RESULTS = $(FLOW_WORK)/results/asap7/backstay_mmu/hold_vt
-HOLD_VT_CORES = 4
-HOLD_VT_MARGINS = ECO_VT_HOLD_MARGIN=3 ECO_VT_SETUP_MARGIN=10
+HOLD_VT_MARGINS = ECO_VT_GOAL=hold ECO_VT_HOLD_MARGIN=3 ECO_VT_SETUP_MARGIN=10
 hold_vt: private STAGE_VARIABLES = $(HOLD_VT_MARGINS)
-FLOW_HOLD_VT = run RUN_SCRIPT=$(FLOW_MK_DIR)/eco_vt.tcl RUN_LOG_NAME_STEM=7_7_hold_vt NUM_CORES=$(HOLD_VT_CORES) \
-  ECO_SOURCE_DIR=$(ECO3_RESULTS) ECO_RESULTS_DIR=$(HOLD_VT_RESULTS) $(HOLD_VT_MARGINS) && \
+FLOW_HOLD_VT = run RUN_SCRIPT=$(FLOW_MK_DIR)/eco_vt.tcl RUN_LOG_NAME_STEM=7_8_hold_vt NUM_CORES=$(VT_CORES) \
+  ECO_SOURCE_DIR=$(SETUP_VT_RESULTS) ECO_RESULTS_DIR=$(HOLD_VT_RESULTS) $(HOLD_VT_MARGINS) && \
   $(ORFS) FLOW_VARIANT=hold_vt SKIP_REPORT_METRICS=1 do-6_report && \
   cp $(HOLD_VT_RESULTS)/6_1_fill.sdc $(HOLD_VT_RESULTS)/6_final.sdc
-$(eval $(call flow_stage,hold_vt,eco3,$$(FLOW_HOLD_VT),7_))
+$(eval $(call flow_stage,hold_vt,setup_vt,$$(FLOW_HOLD_VT),7_))
 
-# A0's final database, SPEF, SDC and GDS: the swap step's. Its wires are the third round's, whose route report
-# the B0 ECO compares against.
+# A0's final database, SPEF, SDC and GDS: the hold step's. Its wires are those of VT_START, whose route report the
+# B0 ECO compares against.
 A0_ROUND = hold_vt
-A0_ROUTE_ROUND = eco3
+A0_ROUTE_REPORT = $(if $(filter base,$(VT_START)),5_route_drc.rpt,$(VT_START)_route_drc.rpt)
 A0_FINAL = $(HOLD_VT_RESULTS)
 
 .PHONY: gds

@@ -46,7 +46,10 @@ STAGES = {
     "eco3": {"after": "eco3_parasitics", "sections": ["ROUTED ECO"],
              "files": ["flow/eco_sdc.tcl", "flow/eco_parasitics.tcl", "flow/eco.tcl", "flow/eco_clock.tcl", "flow/eco_route.tcl", "flow/route_steps.tcl", "flow/grt_layers.tcl", "flow/layer_rc.tcl", "flow/final_timing.tcl", "flow/clock_taps.tcl", "flow/clock_report.tcl"],
              "result": "../eco3/6_final.odb"},
-    "hold_vt": {"after": "eco3", "sections": [],
+    # The setup step starts from the database that the flow's VT_START names, given by --after.
+    "setup_vt": {"after": "final", "sections": [],
+                 "files": ["flow/eco_vt.tcl"], "result": "../setup_vt/6_final.odb"},
+    "hold_vt": {"after": "setup_vt", "sections": [],
                 "files": ["flow/eco_vt.tcl"], "result": "../hold_vt/6_final.odb"},
 }
 
@@ -80,11 +83,12 @@ def stored_key(results, stage):
     return open(path).read().strip() if os.path.exists(path) else ""
 
 
-def stage_key(stage, results, extra_files, variables, recipe=None):
+def stage_key(stage, results, extra_files, variables, recipe=None, after=None):
     spec = STAGES[stage]
     digest = hashlib.sha256()
-    if spec["after"]:
-        digest.update(stored_key(results, spec["after"]).encode())
+    after = after or spec["after"]
+    if after:
+        digest.update(stored_key(results, after).encode())
     digest.update(config_sections(spec["sections"]).encode())
     files = [os.path.join(ROOT, name) for name in spec["files"]]
     if stage == "synth":
@@ -144,6 +148,7 @@ def main():
     parser.add_argument("--recipe", help="file with the stage's expanded recipe, for the key")
     parser.add_argument("--logs", help="log folder, for the action logs")
     parser.add_argument("--log-prefix", help="the stage's log prefix, for the action logs")
+    parser.add_argument("--after", choices=list(STAGES), help="the stage before, where it is not the usual one")
     args = parser.parse_args()
 
     if args.action == "start":
@@ -153,7 +158,7 @@ def main():
         if not args.logs or not args.log_prefix:
             sys.exit("stage.py: logs needs --logs and --log-prefix")
         return check_logs(args.results, args.stage, args.logs, args.log_prefix)
-    key = stage_key(args.stage, args.results, args.sources.split(), args.variables, args.recipe)
+    key = stage_key(args.stage, args.results, args.sources.split(), args.variables, args.recipe, args.after)
     if args.action == "mark":
         with open(key_file(args.results, args.stage), "w") as stream:
             stream.write(key + "\n")
