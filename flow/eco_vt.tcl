@@ -8,10 +8,14 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set ::env(RESULTS_DIR) $::env(ECO_SOURCE_DIR)
 set out_dir $::env(ECO_RESULTS_DIR)
 file mkdir $out_dir
-load_design 6_final.odb 6_final.sdc
+# A swap keeps every wire, so a step that starts from the step before it reads that step's database with the
+# extraction of the database that both start from.
+set input [expr {[info exists ::env(ECO_VT_INPUT)] ? $::env(ECO_VT_INPUT) : "6_final"}]
+set spef [expr {[info exists ::env(ECO_VT_SPEF)] ? $::env(ECO_VT_SPEF) : "$::env(ECO_SOURCE_DIR)/6_final.spef"}]
+load_design $input.odb $input.sdc
 set_thread_count $::env(NUM_CORES)
 foreach scene [sta::scenes] {
-  read_spef -corner $scene $::env(ECO_SOURCE_DIR)/6_final.spef
+  read_spef -corner $scene $spef
 }
 set_propagated_clock [all_clocks]
 
@@ -95,7 +99,8 @@ proc vt_path_cells {path} {
     set inst [get_cells -of_objects $pin]
     set name [get_full_name $inst]
     set master [get_property $inst ref_name]
-    if {[dict exists $registers $name] || [string match ICG* $master] || ($goal eq "setup" && [string match HB* $master])} {
+    set hold_cell [expr {[string match HB* $master] || [string match hold* $name]}]
+    if {[dict exists $registers $name] || [string match ICG* $master] || ($goal eq "setup" && $hold_cell)} {
       continue
     }
     dict set cells $name [expr {$arrival - $previous}]
@@ -151,7 +156,14 @@ set swaps 0
 set undone 0
 set unfixed {}
 set tried [dict create]
-set step_limit 1000
+# A swap undone for what it did outside its target is not tried again for any other target.
+set refused [dict create]
+
+# SLVT cells stay within the specification's share (28% of cells), so a setup swap to SLVT stops at the share.
+set cell_count [llength [get_cells *]]
+set slvt_count [llength [get_cells -quiet -filter "ref_name =~ *_ASAP7_75t_SL" *]]
+set slvt_limit [expr {int(0.28 * $cell_count)}]
+set step_limit $::env(ECO_VT_STEPS)
 set below [vt_endpoints $fix_delay $fix_margin]
 for {set step 0} {$step < $step_limit} {incr step} {
   set target ""
@@ -177,11 +189,12 @@ for {set step 0} {$step < $step_limit} {incr step} {
   set candidates {}
   dict for {name delay} [vt_path_cells [lindex $path 0]] {
     set inst [get_cells $name]
-    if {[dict exists $tried $target,$name,[get_property $inst ref_name]]} {
+    set master [get_property $inst ref_name]
+    if {[dict exists $tried $target,$name,$master] || [dict exists $refused $name,$master]} {
       continue
     }
     set other [vt_neighbour [get_property $inst ref_name]]
-    if {$other eq ""} {
+    if {$other eq "" || ([string match *_SL $other] && $slvt_count >= $slvt_limit)} {
       continue
     }
     set slack [vt_cell_slack $inst $guard_delay]
@@ -223,10 +236,18 @@ for {set step 0} {$step < $step_limit} {incr step} {
   if {$reason ne ""} {
     replace_cell $inst [lindex [get_lib_cells */$old] 0]
     incr undone
+    if {![string match "no gain*" $reason]} {
+      dict set refused $name,$old 1
+    }
     puts "ECO VT: undone $name $old -> $other ($reason)"
     continue
   }
   incr swaps
+  if {[string match *_SL $other]} {
+    incr slvt_count
+  } elseif {[string match *_SL $old]} {
+    incr slvt_count -1
+  }
   set fix_after [expr {[dict exists $after $target] ? [format %.2f [dict get $after $target]] : "over $fix_margin"}]
   puts "ECO VT: $name $old -> $other for $target, $goal [format %.2f $fix_before] -> $fix_after ps,\
     $guard_delay slack at the cell [format %.2f $slack] -> [format %.2f $cell_after] ps"
@@ -253,9 +274,12 @@ dict for {name slack} $below {
 }
 
 write_db $out_dir/6_1_fill.odb
-file copy -force $::env(ECO_SOURCE_DIR)/6_final.sdc $out_dir/6_1_fill.sdc
+file copy -force $::env(ECO_SOURCE_DIR)/$input.sdc $out_dir/6_1_fill.sdc
 
-# Endpoints left below the margin go to sign-off as they are. A result worse than the start stops the flow.
-if {$fix_end < $fix_start || $guard_end < min($guard_start, 0) || [vt_drv_count] > $drv_start} {
+# Endpoints left below the margin go to sign-off as they are. A result worse than the start stops the flow. Each kept
+# swap may cost an endpoint other than its target up to 0.01 ps, so the goal's worst slack may end that much lower
+# for each swap where its endpoint had no cell left.
+puts "ECO VT: SLVT cells $slvt_count of $cell_count"
+if {$fix_end < $fix_start - 0.01 * $swaps || $guard_end < min($guard_start, 0) || [vt_drv_count] > $drv_start} {
   error "ECO VT: the result is worse than its start"
 }

@@ -169,25 +169,26 @@ $(eval $(call flow_stage,eco3,eco3-parasitics,$$(FLOW_ECO3),7_))
 # VT SWAPS
 # eco_vt.tcl swaps cells on the worst setup paths to a faster flavor of the same footprint, and then on the worst
 # hold paths to a slower one, and routes nothing (specification, section After the route). The steps start from
-# VT_START, the routed database before them, and their margins join their stage keys alone.
+# VT_START, the routed database before them. The setup step writes its database alone, and the hold step reads it
+# with VT_START's extraction, since no wire has changed. A step takes about 2.6 s on this block, so each is held to
+# a number of steps. The margins and step counts join the stage keys alone.
 VT_START = base
 VT_START_RESULTS = $(FLOW_WORK)/results/asap7/backstay_mmu/$(VT_START)
 VT_CORES = 4
 SETUP_VT_RESULTS = $(FLOW_WORK)/results/asap7/backstay_mmu/setup_vt
-SETUP_VT_MARGINS = ECO_VT_GOAL=setup ECO_VT_SETUP_MARGIN=5 ECO_VT_HOLD_MARGIN=5
+SETUP_VT_MARGINS = ECO_VT_GOAL=setup ECO_VT_SETUP_MARGIN=5 ECO_VT_HOLD_MARGIN=5 ECO_VT_STEPS=300
 setup_vt: private STAGE_VARIABLES = $(SETUP_VT_MARGINS)
 setup_vt: private STAGE_AFTER = $(if $(filter base,$(VT_START)),final,$(subst -,_,$(VT_START)))
 FLOW_SETUP_VT = run RUN_SCRIPT=$(FLOW_MK_DIR)/eco_vt.tcl RUN_LOG_NAME_STEM=7_7_setup_vt NUM_CORES=$(VT_CORES) \
-  ECO_SOURCE_DIR=$(VT_START_RESULTS) ECO_RESULTS_DIR=$(SETUP_VT_RESULTS) $(SETUP_VT_MARGINS) && \
-  $(ORFS) FLOW_VARIANT=setup_vt SKIP_REPORT_METRICS=1 do-6_report && \
-  cp $(SETUP_VT_RESULTS)/6_1_fill.sdc $(SETUP_VT_RESULTS)/6_final.sdc
+  ECO_SOURCE_DIR=$(VT_START_RESULTS) ECO_RESULTS_DIR=$(SETUP_VT_RESULTS) $(SETUP_VT_MARGINS)
 $(eval $(call flow_stage,setup_vt,$(if $(filter base,$(VT_START)),final,$(VT_START)),$$(FLOW_SETUP_VT),7_))
 
 HOLD_VT_RESULTS = $(FLOW_WORK)/results/asap7/backstay_mmu/hold_vt
-HOLD_VT_MARGINS = ECO_VT_GOAL=hold ECO_VT_HOLD_MARGIN=3 ECO_VT_SETUP_MARGIN=10
+HOLD_VT_MARGINS = ECO_VT_GOAL=hold ECO_VT_HOLD_MARGIN=3 ECO_VT_SETUP_MARGIN=10 ECO_VT_STEPS=300
 hold_vt: private STAGE_VARIABLES = $(HOLD_VT_MARGINS)
 FLOW_HOLD_VT = run RUN_SCRIPT=$(FLOW_MK_DIR)/eco_vt.tcl RUN_LOG_NAME_STEM=7_8_hold_vt NUM_CORES=$(VT_CORES) \
-  ECO_SOURCE_DIR=$(SETUP_VT_RESULTS) ECO_RESULTS_DIR=$(HOLD_VT_RESULTS) $(HOLD_VT_MARGINS) && \
+  ECO_SOURCE_DIR=$(SETUP_VT_RESULTS) ECO_VT_INPUT=6_1_fill ECO_VT_SPEF=$(VT_START_RESULTS)/6_final.spef \
+  ECO_RESULTS_DIR=$(HOLD_VT_RESULTS) $(HOLD_VT_MARGINS) && \
   $(ORFS) FLOW_VARIANT=hold_vt SKIP_REPORT_METRICS=1 do-6_report && \
   cp $(HOLD_VT_RESULTS)/6_1_fill.sdc $(HOLD_VT_RESULTS)/6_final.sdc
 $(eval $(call flow_stage,hold_vt,setup_vt,$$(FLOW_HOLD_VT),7_))

@@ -48,7 +48,7 @@ STAGES = {
              "result": "../eco3/6_final.odb"},
     # The setup step starts from the database that the flow's VT_START names, given by --after.
     "setup_vt": {"after": "final", "sections": [],
-                 "files": ["flow/eco_vt.tcl"], "result": "../setup_vt/6_final.odb"},
+                 "files": ["flow/eco_vt.tcl"], "result": "../setup_vt/6_1_fill.odb"},
     "hold_vt": {"after": "setup_vt", "sections": [],
                 "files": ["flow/eco_vt.tcl"], "result": "../hold_vt/6_final.odb"},
 }
