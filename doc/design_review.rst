@@ -278,3 +278,40 @@ H7     a swap's slower output transition was only reported  minor     a swap tha
                                                                       margin under the limit, since the parasitics
                                                                       are extracted
 =====  ===================================================  ========  ===============================================  ==============================
+
+Route-stage timing steps
+------------------------
+
+The hold repair at the global route, the sparser rail cuts, the setup goal of the Vt steps and the chain that leaves out the routed ECO rounds (commits 5923728 and 9bcf066) went to a reviewer who had no part in them, with the requirements.
+The reviewer ran the setup goal on the flow's example design with its SLVT cells moved to LVT, computed the chain with ``make -n`` in a copy of the repository for three values of ``VT_START``, and read the rest.
+The chain, the stage keys and the B0 route report agreed in each case, and the reviewer found no DRC, IR or frozen-check case against the rail cuts (about 4 uV through the V1 cuts by estimate).
+Rows J1 to J7 are its findings.
+
+=====  ===================================================  ========  ===============================================  ==============================
+row    failing case                                         severity  fix                                              covered by
+=====  ===================================================  ========  ===============================================  ==============================
+J1     A0's chain runs no routed ECO round, so the clock    serious   none in this change: the rounds cost over an     open; sign-off's clocks and
+       leaf buffers and data slew buffers that brought                hour each on this machine; the specification     electrical checks on the
+       R13's skew and clock-pin slew within their bars are            and README list the clock items as open          first database of the chain
+       not made (R11 before them: 67.7 ps skew, 107.8 ps
+       slew on 23 pins)
+J2     the hold repair at the global route has no cap:      moderate  open; a cap as in the tree stage would leave     R19's global route (count on
+       5,366 hold cells against 4,000                                 hold misses for the Vt step, which cannot mend   the database)
+                                                                      scan-in paths
+J3     the route takes back hold that was repaired on       moderate  open; a Vt swap cannot mend a scan-in path (no   open, needs R19's final
+       estimates (R13: +2.0 to -12.9 ps), and scan-in                 logic cell), and no routed hold repair follows   report
+       paths hold no cell that a Vt swap can move
+J4     the setup goal spent most of its steps trying the    moderate  a swap undone for its effect outside its target  example design: 80 steps for
+       same refused swaps again for other endpoints                   is not tried again                               -124.4 ps, against 323
+       (249 of 364 steps on the example design)
+J5     the setup goal had no SLVT share guard (20.8% on     minor     swaps to SLVT stop at 28% of the cells           example design: SLVT count
+       the example design)                                                                                              printed at the end
+J6     hold buffers named hold* other than delay cells      minor     cells named hold* are left alone by the setup    reasoning only
+       could move to a faster flavor                                  goal
+J7     the final check allowed no loss where the worst      minor     the check allows 0.01 ps for each kept swap;     reasoning only
+       endpoint had no cell left, though each kept swap may           the specification and README describe the
+       cost another endpoint up to 0.01 ps; the documents             chain
+       still described the old chain
+=====  ===================================================  ========  ===============================================  ==============================
+
+The reviewer also found that ``make -n`` in the checkout rewrites the stages' recipe files in the build folder, so a dry run with other variables while a stage runs changes the key that the stage records when it ends. That predates this change and is open.

@@ -287,7 +287,7 @@ In run R13 the block fails sign-off on slack alone, and every view built from R1
 * Setup at SS misses by 0.4 ps on 2 endpoints (``bin3_addr[26]`` to lane 3's input-stage head register) in R13. Hold misses by 10.1 ps at SS, 11.7 ps at TT and 15.5 ps at FF (33 endpoints), all on lane 3's binning-port inputs, the worst from ``bin3_addr[28]`` to lane 3's input-stage spare register. The timing models come from this database, so they hold the same paths.
 * The mean clock arrival at the registers is 568.5 ps at SS against the planned 450 ps (R13). The tree builder still balances the taps with delay buffers on the lane nets, and a new tree will change the latency in the views.
 * The block holds 83,713 standard cells besides 5,704 tap cells in R13, against the specification's corrected plan of about 79,000 and the requirement's estimate of about 50,000. Of these, 4,842 are hold cells against the plan's 4,000, and those that the routed ECO stage added are not counted by cause.
-* The two rounds of the routed ECO stage that made R13 were run from the stage's recipe by hand, and A0 has not been rebuilt from a clean checkout with them.
+* The flow that will make the current RTL's database repairs hold at the global route and swaps Vt flavors after the route, and runs none of the routed ECO rounds that made R13. Its leaf clock nets therefore keep the skew and slew that the tree stage leaves (run R11, before the rounds: port registers up to 67.7 ps from the mean at SS, clock-pin slew up to 107.8 ps at TT), so the clock figures of its views will differ from R13's.
 * The flow's constraints leave ``scan_en`` free, so the flow times its paths at the core clock, while sign-off holds it constant in both modes.
 * A write manager holds at most 16 writes awaiting B, so full throughput needs B within about 16 cycles.
 * No bump plan has been given for the block, so the IR drop is judged with our own bumps.

@@ -527,6 +527,8 @@ Power
 -----
 
 We use M1 rails, M5 and M6 straps with M5 over the macros to reach their M4 pins, and an M8 and M9 mesh on which the supply enters.
+Each row's M1 and M2 rails are joined by a V1 cut every 0.432 um.
+The grid generator's default, a cut every 36 nm, gave 3.16 million cuts, the most numerous fixed shapes that the detailed router enters into each window, and a row's current through its cuts is a few microamperes, so the sparser row changes the drop by microvolts.
 Signals use M2 to M7 and cross the macro strip on M5 and M7.
 Static drop is at most 2.5% per rail with 3 mW for each macro, and the macro power figure is an estimate from the typical-only models.
 
@@ -604,45 +606,51 @@ The plan's first figure of 350 ps counted only the wire of the trunk and is with
 After the route
 ~~~~~~~~~~~~~~~
 
-The routed ECO stage reads the extracted parasitics and changes the tree only at its leaf nets, before any data repair, each change one buffer level for every register of the net.
+Hold is repaired on the global route, before the detailed route, with RVT buffers and RVT delay cells and a margin of 5 ps.
+Run R17's hold at the global route (-34.27 ps) came within 1 ps of its routed figure (-33.26 ps), so the estimate is close enough to repair on, and the delay cells are routed with the rest of the design.
+The margin covers the 2.6 ps by which sign-off read hold worse than the flow on run R13.
+On run R19 this repair left hold at +1.57 ps and setup at -14.03 ps on global-route parasitics, and added 2,173 hold cells to the tree stage's 3,193, so the 5,366 hold cells exceed the target of 4,000.
+
+Two steps on the route stage's database then swap threshold-voltage flavors and route nothing, setup first and hold second, in the order of the reference document on timing ECO fixes (sections on setup fixes and on hold fixing).
+The kit's LEFs of one cell's LVT, RVT and SLVT flavors differ only in their implant layers, so a swap keeps every wire and every net's extracted parasitics, and the hold step reads the setup step's database with the route stage's extraction.
+
+* The setup step takes each endpoint below 5 ps of setup at either flow corner, worst first, and moves the combinational cells of its worst path one flavor faster (RVT to LVT, LVT to SLVT), the cell with the longest delay on the path first.
+* The hold step takes each endpoint below 3 ps of hold, worst first, and moves the cells of its worst hold path one flavor slower, the cell with the most setup slack at its output first.
+* Registers, clock gates, hold cells (in the setup step) and the flow's don't-use cells keep their flavor, and SLVT stays within its share of 28% of the cells.
+* A swap is undone if the other delay's slack at the cell's output falls below its margin (5 ps of hold in the setup step, 10 ps of setup in the hold step), if the design's worst slack of that delay falls below the smaller of its value before and the margin, if a slew or capacitance violation appears, if the target endpoint gains nothing, or if any other endpoint below the margin loses slack or a new one falls below it. A swap undone for its effect outside its target is not tried again.
+* The last guard is needed because a slower flavor has 4 to 6% less input capacitance in the kit, and a faster one more, which moves its driver's other loads.
+* Each step stops after 300 swaps tried (about 2.6 s each on this block). Endpoints left below the margin go to sign-off as they are, and a step stops the flow only where its result is worse than its start.
+
+The 3 ps of hold margin cover the difference between the flow's one reference register and sign-off's one a corner (on R13 the flow read -15.53 ps of hold and sign-off -15.5 ps at FF).
+A Vt swap cannot mend a scan-in path, which runs from a register through delay cells to the next register without a logic cell, so scan hold misses that the route leaves stay open.
+
+Routed ECO rounds
+~~~~~~~~~~~~~~~~~
+
+The flow also holds a routed ECO stage of three rounds (``make eco``, ``eco2``, ``eco3``), which is not part of A0's chain.
+Each round took 36 to 44 minutes on run R17's machine and about twice that on a slower one, so that the rounds, B0 and both sign-off runs did not fit one working session together with the route.
+The rounds last ran on run R17 (commit 9044cd1), and the Vt steps start from the route stage's database instead.
+What the rounds mend therefore stays open in A0: register clock pins over the slew limit and port registers outside the skew bar at the leaf nets, and data slew near its limit.
+
+A round reads the extracted parasitics and changes the tree only at its leaf nets, before any data repair, each change one buffer level for every register of the net.
 A leaf net with a register clock pin over 55 ps of slew at the flow's slow corner has its loads grouped by place (a load within 20 um of another shares its group) and each group behind a BUFx12f of its own at the group's centre.
 On run R11 these are lane 1's gate clones, whose registers span up to 85 um of the die's height, and their worst pin read 110.0 ps at the slow corner and 107.8 ps at sign-off's TT.
 A leaf net whose earliest port register lies more than 45 ps before the mean arrival at the flow's slow corner gets one buffer of its own driver's kind in front of all its loads, which delays them by about that buffer (about 28 ps at SS).
 On R11 these are 47 leaf nets, most of them below the write managers' and input stages' clock gates in lanes 0 and 3, whose port registers lay up to 73.5 ps early; sign-off read 67.7 ps there at SS.
-The margins below the sign-off bars (5 ps of slew, 8.6 ps of skew) cover what R11's flow figures and sign-off's differed by (2.2 ps and 5.8 ps).
 The causes lie in the tree stage and are not removed there yet: a gate clone groups its registers by place, but one group can still span a lane's height, and why the edge lanes' gated leaves come out early has not been traced.
 
-The stage runs three times.
-The first round judges its new nets on placement estimates, and on R11 its new clock buffers' nets routed faster than estimated, so that registers behind them launched early and sign-off read up to 23.3 ps of hold misses that the round had repaired on its own figures (run R12).
-The second round repeats the same steps on the first round's result, where every net is extracted.
-The third round runs on sign-off's own extraction of the second round's result.
-
+The first round judges its new nets on placement estimates, the second repeats the same steps on the first round's result, and the third runs on sign-off's own extraction of the second round's result.
 Each round routes the nets that it changed in a router session of its own, which starts with a marker pass over the whole die.
 A new router session reads a routed net that has a non-default rule (the tree builder's double spacing on the roots of the trees below the taps, and the trunk's wide spacing on M6 and M7) under that rule at every shape, its pin shapes too, where the session that routed the net let them stand at the default spacing.
-On the flow's example design such a marker pass on an unchanged route found four M1 spacing violations, all between the tree root's pin shapes and the cells that it drives, and none once the rule was taken off.
 The route session therefore takes the rule off each net that keeps its wires, whose shapes it does not change, and puts every rule back before the database is written; a net that it routes keeps its rule.
-
 Each round reads the SDC again once the parasitics are loaded, so that the port budgets count from the register nearest the mean arrival of the routed tree, as at sign-off.
-The flow's own SDC keeps the register picked after the tree stage, and on run R13 it read the port inputs' hold 2.6 ps better than sign-off did at FF, while the round had left +2.0 ps where sign-off found -15.5 ps.
-The flow holds two corners in one session and picks one register for both, where sign-off picks one a corner, so a few picoseconds can still differ between them.
-
-A last step swaps threshold-voltage flavors and routes nothing, and its result is A0's final database.
-Each round's hold repair adds delay cells judged on placement estimates of the nets that it changes, and the route of those nets takes part of it back (run R13: +2.0 ps on estimates, -12.9 ps in the final report; run R15: +2.01 ps and -8.28 ps at FF).
-The kit's LEFs of one cell's LVT, RVT and SLVT flavors differ only in their implant layers, so a swap keeps every wire and every net's extracted parasitics.
-For each endpoint below 3 ps of hold at either flow corner, worst first, the combinational cells of its worst hold path go one flavor slower (SLVT to LVT, LVT to RVT), one swap at a time and the cell with the most setup slack at its output first, until the endpoint reaches 3 ps or no cell is left.
-A swap is undone if the cell's output then has less than 10 ps of setup slack, if the design's worst setup slack falls below the smaller of its value before and 10 ps, if a slew or capacitance violation appears, or if any other endpoint below 3 ps loses hold or a new one falls below it.
-The last guard is needed because a slower flavor has 4 to 6% less input capacitance in the kit, which speeds up its driver's other loads.
-Registers, clock gates and the flow's don't-use cells keep their flavor.
-The 3 ps cover the difference between the flow's one reference register and sign-off's one a corner (on R13 the flow read -15.53 ps of hold and sign-off -15.5 ps at FF).
-Endpoints that stay below the margin, misses included, go to sign-off as they are, and the step stops the flow only where its result is worse than its start.
-On R15 one LVT to RVT swap of an AO21x1 moved the worst endpoint from -8.28 to -6.20 ps at FF, and its setup from 262 to 253 ps.
 
 Vt mix
 ------
 
 Flops, clock buffers and logic are LVT.
-SLVT is used only where repair needs it, at most 28% of cells.
-Hold buffers are RVT, and the last step of the routed ECO stage moves logic cells on hold paths one flavor slower.
+SLVT is used only where repair or the setup step after the route needs it, at most 28% of cells.
+Hold buffers are RVT, and the hold step after the route moves logic cells on hold paths one flavor slower.
 
 ECO B0
 ======

@@ -1,0 +1,75 @@
+==================================================================
+R19: A0 of the current RTL with sparser rail cuts and early hold
+==================================================================
+
+The machine was replaced again before this session, and its build folder was empty.
+R19 builds A0 with make from commit 9e146f1's RTL and the flow of commit 44ea69d, on 15 cores and 47 GB.
+Three flow changes go in before the stages that read them:
+
+* The M1 to M2 rail connection takes a V1 cut every 0.432 um instead of every 36 nm (``flow/pdn.tcl``), because the router spent most of its time entering fixed shapes and the rail cuts were the most numerous of them (run R11's profile).
+* The repair on the global route also repairs hold, with a margin of 5 ps and RVT buffers and delay cells only (``flow/grt_repair.tcl``), so that hold no longer waits for the routed ECO rounds.
+* The detailed route runs on 14 threads instead of 12.
+
+After the route, A0's chain now runs two Vt swap steps on the route stage's database (setup, then hold) and none of the routed ECO rounds (specification, section After the route).
+
+Stages
+======
+
+===================================  ================  ===================================================
+stage                                wall time         figure
+===================================  ================  ===================================================
+synthesis to the tree stage          about 62 min      tree stage after its hold repair: setup -0.47 ps, hold -1.14 ps, as R18
+global route with repair             49 min 18 s       setup -14.03 ps (TNS -95.82 ps), hold +1.57 ps, no overflow
+route, iteration 0                   1 h 10 min 52 s   26,287 violations, 15 h 58 min of CPU time, peak 26.7 GB
+===================================  ================  ===================================================
+
+The hold repair found 2,202 endpoints below its margin and added 2,173 hold cells, and the repair before it left 149 setup endpoints (38 buffers, 119 cells resized).
+The hold repair then took setup from about 0 to -14.03 ps, and it spent most of its 40 minutes on scan-in pins.
+The global route's database holds 84,124 standard cells besides 5,704 tap cells, 5,366 of them hold cells (3,193 from the tree stage), counted by master and name on the database.
+
+Rail cuts
+=========
+
+================================  ==============  ==============
+fixed shapes of the grid          R18             R19
+================================  ==============  ==============
+V1 rail cuts                      3,155,218       263,833
+router iteration 0, wall time     1 h 26 min      1 h 10 min 52 s
+router iteration 0, CPU time      16 h 38 min     15 h 58 min
+threads                           12              14
+violations after iteration 0      25,988          26,287
+================================  ==============  ==============
+
+The CPU time fell by 4% only, so the rail cuts are not what the workers spend their time on, and the shorter wall time comes mostly from the two more threads.
+One ``gdb`` stack sample of the 14 workers in iteration 0 found 7 of them in ``FlexDRWorker::initMazeCost_fixedObj``, as in R11.
+A count on the global route's database gives the other fixed shapes: 1,135,567 pin shapes and 1,427,074 obstruction shapes of the placed cells, and on the grid 512,244 V8 cuts, 206,388 V7 cuts, 63,117 V2, 42,078 V3, 54,766 V4, 6,384 V5 and 44,688 V6 cuts.
+Which of them make the cost, or whether it comes from the clock nets' non-default rules, has not been found.
+
+The router's first iteration left these violations (M1 to M7, rows summed over the cut layers):
+
+==================  ======  ======  ======  ======  ======  ======  ======
+type                M1      M2      M3      M4      M5      M6      M7
+==================  ======  ======  ======  ======  ======  ======  ======
+end-of-line keep    0       5,784   466     1,052   204     120     21
+recheck             39      5,052   3,024   870     247     63      6
+short               0       1,287   396     625     467     174     6
+metal spacing       237     506     1,531   935     558     117     8
+end of line         0       758     127     193     45      30      7
+==================  ======  ======  ======  ======  ======  ======  ======
+
+Cut spacing added 427 on V3, 592 on V4, 93 on V5 and 20 on V6.
+
+Vt steps on the example design
+==============================
+
+The setup goal of ``flow/eco_vt.tcl`` ran on the kit's example design (gcd), routed with the three flavors, after a script moved its SLVT cells to LVT (setup -157.9 ps).
+It swapped 53 cells and undid 27 swaps, reaching -124.4 ps with hold unchanged (31.4 ps); a first version without the list of refused swaps needed 323 steps for the same figure.
+The hold goal then read the setup step's database with the start's extraction and kept its setup figure.
+The example design has no endpoint that both goals can close, so these runs show the mechanics and guards only.
+
+Not done
+========
+
+* The rest of the route, the final stage, the two Vt steps, and so A0's final database, GDS, sign-off and views of the current RTL.
+* B0 derived from that database, its route, sign-off and views.
+* A sign-off judgement of the static IR drop with the sparser rail cuts.
