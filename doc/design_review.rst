@@ -309,7 +309,7 @@ J5     the setup goal had no SLVT share guard (20.8% on     minor     swaps to S
 J6     hold buffers named hold* other than delay cells      minor     cells named hold* are left alone by the setup    reasoning only
        could move to a faster flavor                                  goal
 J7     the final check allowed no loss where the worst      minor     the check allows 0.01 ps for each kept swap;     reasoning only
-       endpoint had no cell left, though each kept swap may           the specification and README describe the
+       endpoint had no cell left, though a kept swap may              the specification and README describe the
        cost another endpoint up to 0.01 ps; the documents             chain
        still described the old chain
 =====  ===================================================  ========  ===============================================  ==============================
