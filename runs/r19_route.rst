@@ -73,3 +73,10 @@ Not done
 * The rest of the route, the final stage, the two Vt steps, and so A0's final database, GDS, sign-off and views of the current RTL.
 * B0 derived from that database, its route, sign-off and views.
 * A sign-off judgement of the static IR drop with the sparser rail cuts.
+
+Pictures
+========
+
+``pictures/r19_iter0_routing.png`` shows the router's database after its first iteration, and ``pictures/r19_congestion.png`` the placement's estimated congestion (RUDY) on it (``make pictures`` on ``route_iterations/drt_iter0.odb``).
+The estimate runs over 100% along the north band above the macro strip, where the hub's and the lanes' buses run east and west, and around the macros' edges; the global route, with its layer derates, has no overflow.
+
