@@ -76,7 +76,7 @@ The tests cannot see the cycle in which a lane's 49th replay is appended, so the
 Inputs
 ======
 
-``b0-eco`` starts from A0's final database, the Vt swap after the third round of the routed ECO stage (variant ``hold_vt``), with its SDC and SPEF (``B0_START``, ``B0_START_SDC``, ``B0_START_SPEF``), from the A0 synthesized netlist (``B0_A0_NETLIST``) and from the violation report of A0's last route, the third round's (``B0_BASE_DRC``), which bounds B0's route.
+``b0-eco`` starts from A0's final database, the hold step's Vt swaps after the route (variant ``hold_vt``), with its SDC and SPEF (``B0_START``, ``B0_START_SDC``, ``B0_START_SPEF``), from the A0 synthesized netlist (``B0_A0_NETLIST``) and from the violation report of A0's last route, the route stage's (``B0_BASE_DRC``), which bounds B0's route.
 Each can be pointed at another run, for example ``make b0-eco B0_START=/path/6_final.odb B0_A0_NETLIST=/path/1_2_yosys.v``.
 
 Logic patch
