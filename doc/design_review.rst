@@ -314,4 +314,4 @@ J7     the final check allowed no loss where the worst      minor     the check 
        still described the old chain
 =====  ===================================================  ========  ===============================================  ==============================
 
-The reviewer also found that ``make -n`` in the checkout rewrites the stages' recipe files in the build folder, so a dry run with other variables while a stage runs changes the key that the stage records when it ends. That predates this change and is open.
+The reviewer also found that ``make -n`` in the checkout rewrote the stages' recipe files in the build folder, so a dry run with other variables while a stage ran changed the key that the stage recorded when it ended. That predated this change; a dry run now writes no recipe file (a dry run of ``hold_vt`` in a fresh clone left none, and ``make synth`` there wrote its own).

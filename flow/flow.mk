@@ -43,6 +43,8 @@ FLOW_UNMATCHED = ls $(1) > /dev/null && \
   { echo "SDC names an object that does not exist"; false; }; }
 
 # STAGES
+# A dry run (make -n) writes no recipe file, so that it cannot change the key that a running stage records.
+FLOW_DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
 # $(1) stage, $(2) stage before it, $(3) ORFS targets, $(4) log prefix
 # STAGE is expanded when the recipe runs, so that a stage's own STAGE_VARIABLES reach its key. The recipe as make
 # expands it (thread counts and variables included) is written beside the results and joins the key, and the SDC
@@ -51,7 +53,7 @@ define flow_stage
 .PHONY: $(1)
 $(1): $(if $(2),$(2))
 	@mkdir -p $(FLOW_RESULTS)
-	$$(shell mkdir -p $(FLOW_RESULTS))$$(file >$(FLOW_RESULTS)/.$(1).recipe,$(3))
+	$$(if $$(FLOW_DRY_RUN),,$$(shell mkdir -p $(FLOW_RESULTS))$$(file >$(FLOW_RESULTS)/.$(1).recipe,$(3)))
 	@if $$(STAGE) --recipe $(FLOW_RESULTS)/.$(1).recipe fresh $(1); then true; else \
 	  $$(STAGE) start $(1) && $(ORFS) $(3) && $$(STAGE) --logs $(FLOW_LOGS) --log-prefix $(4) logs $(1) && \
 	  $$(STAGE) --recipe $(FLOW_RESULTS)/.$(1).recipe mark $(1); fi
