@@ -21,6 +21,7 @@ stage                                wall time         figure
 synthesis to the tree stage          about 62 min      tree stage after its hold repair: setup -0.47 ps, hold -1.14 ps, as R18
 global route with repair             49 min 18 s       setup -14.03 ps (TNS -95.82 ps), hold +1.57 ps, no overflow
 route, iteration 0                   1 h 10 min 52 s   26,287 violations, 15 h 58 min of CPU time, peak 26.7 GB
+route, iteration 1                   1 h 36 min 24 s   3,047 violations, 21 h 50 min of CPU time, peak 29.8 GB
 ===================================  ================  ===================================================
 
 The hold repair found 2,202 endpoints below its margin and added 2,173 hold cells, and the repair before it left 149 setup endpoints (38 buffers, 119 cells resized).
@@ -36,6 +37,8 @@ fixed shapes of the grid          R18             R19
 V1 rail cuts                      3,155,218       263,833
 router iteration 0, wall time     1 h 26 min      1 h 10 min 52 s
 router iteration 0, CPU time      16 h 38 min     15 h 58 min
+router iteration 1, wall time     2 h 17 min      1 h 36 min 24 s
+violations after iteration 1      2,969           3,047
 threads                           12              14
 violations after iteration 0      25,988          26,287
 ================================  ==============  ==============
@@ -70,7 +73,8 @@ The example design has no endpoint that both goals can close, so these runs show
 Not done
 ========
 
-* The rest of the route, the final stage, the two Vt steps, and so A0's final database, GDS, sign-off and views of the current RTL.
+* The rest of the route: the router was in its third iteration (3,047 violations after the second) when the session had to land, and the landing stops it. The databases after its first two iterations stay in ``route_iterations/``, from which ``make route-continue`` takes the route up if a later session has the build folder.
+* The final stage, the two Vt steps, and so A0's final database, GDS, sign-off and views of the current RTL.
 * B0 derived from that database, its route, sign-off and views.
 * A sign-off judgement of the static IR drop with the sparser rail cuts.
 
