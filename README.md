@@ -37,7 +37,7 @@ A0's layout of the current RTL (run R19, record `runs/r19_route.rst`) reached th
 | static IR drop | <= 2.5% a rail | sign-off: VDD 1.61%, VSS 1.72%, with a V1 cut every 36 nm on the rails (the flow now puts one every 0.432 um, not yet judged) | R13 | 8451a66 |
 | route, DRC, LVS | clean | sign-off: routing, DRC and LVS pass (the DRC deck on a drawn subset of the die's windows, 17 rules that stock blocks break not judged; LVS by trace, no LVS deck in the kit) | R13 | 8451a66 |
 | ECO B0 disturbance | at most 400 cells | 185 added (9 of them hold delay cells), 0 moved, 24 removed, on R13's database before B0's detailed route | B0 try 4 | 610718b |
-| CI time | about 20 minutes | 13.5 minutes (18 minutes beside a route, c6af8b9) | CI | eaa05ff, c6af8b9 |
+| CI time | about 20 minutes | 13.5 minutes on an idle machine; 16 min 23 s beside R19's route (`.ci/run` from a clone, empty HOME) | CI | eaa05ff, 9e59efb |
 
 Figures marked sign-off come from `signoff run` on the final database (extracted parasitics, 5% OCV); the others from the flow's reports and the own measures (records in runs/).
 
@@ -172,4 +172,4 @@ A `--release` run judges every check without the pending list. The pending list 
 - A snapshot between router steps set the repair back in the trial (row 4 left 200 violations after a restart and 2 without), so a continued route that is stopped again loses the steps since its last snapshot.
 - CI does not run the flow's own timing- and routability-driven global placement, so a fault that only that mode shows (an SDC object lost to a removed buffer, an open supply on a repair buffer) is found only by `make place` or `make signoff`.
 
-Figures in this file come from commits 44ea69d (run R19: floorplan, global route, the router's first iteration, cell and shape counts, and the Vt steps on the flow's example design), cf16ca9 (bench, coverage, mutants and models of the current RTL), c6af8b9 (CI beside a route), 8451a66 (run R13: sign-off, own measures and views on A0 before 9e146f1), 6ba5bd2 (the `--release` run on R13), 610718b (B0 try 4 on R13), 0b50824 (run R11), 080155c (run R4), 568c8a2 (run R3), 51aec37 (run R6), 20d00d6 (B0's `--release` run), 3077152 (mutants with `--seed 2`) and eaa05ff (CI time), as each row of the table says. The run records in runs/ hold the history of each figure.
+Figures in this file come from commits 9e59efb (the CI run beside R19's route), 44ea69d (run R19: floorplan, global route, the router's first iteration, cell and shape counts, and the Vt steps on the flow's example design), cf16ca9 (bench, coverage, mutants and models of the current RTL), c6af8b9 (CI beside a route), 8451a66 (run R13: sign-off, own measures and views on A0 before 9e146f1), 6ba5bd2 (the `--release` run on R13), 610718b (B0 try 4 on R13), 0b50824 (run R11), 080155c (run R4), 568c8a2 (run R3), 51aec37 (run R6), 20d00d6 (B0's `--release` run), 3077152 (mutants with `--seed 2`) and eaa05ff (CI time), as each row of the table says. The run records in runs/ hold the history of each figure.
