@@ -22,6 +22,7 @@ synthesis to the tree stage          about 62 min      tree stage after its hold
 global route with repair             49 min 18 s       setup -14.03 ps (TNS -95.82 ps), hold +1.57 ps, no overflow
 route, iteration 0                   1 h 10 min 52 s   26,287 violations, 15 h 58 min of CPU time, peak 26.7 GB
 route, iteration 1                   1 h 36 min 24 s   3,047 violations, 21 h 50 min of CPU time, peak 29.8 GB
+route, iteration 2                   51 min 41 s       1,919 violations, 11 h 0 min of CPU time
 ===================================  ================  ===================================================
 
 The hold repair found 2,202 endpoints below its margin and added 2,173 hold cells, and the repair before it left 149 setup endpoints (38 buffers, 119 cells resized).
@@ -73,7 +74,7 @@ The example design has no endpoint that both goals can close, so these runs show
 Not done
 ========
 
-* The rest of the route: the router was in its third iteration (3,047 violations after the second) when the session had to land, and the landing stops it. The databases after its first two iterations stay in ``route_iterations/``, from which ``make route-continue`` takes the route up if a later session has the build folder.
+* The rest of the route: the router was in its fourth iteration (1,919 violations after the third) when the session had to land, and the landing stops it. The databases after its first three iterations stay in ``route_iterations/``, from which ``make route-continue`` takes the route up if a later session has the build folder.
 * The final stage, the two Vt steps, and so A0's final database, GDS, sign-off and views of the current RTL.
 * B0 derived from that database, its route, sign-off and views.
 * A sign-off judgement of the static IR drop with the sparser rail cuts.

@@ -11,7 +11,7 @@ It comes in two revisions: A0, the frozen design, and B0, whose L2 bank arbiters
 Neither revision is signed off, and no layout of the current RTL exists yet.
 The RTL of both revisions is complete and passes its bench, coverage, mutants and models (section Closed).
 The layout and sign-off figures in the table below come from run R13's database, whose RTL predates commit 9e146f1, and hold for the current RTL only where the table says so.
-A0's layout of the current RTL (run R19, record `runs/r19_route.rst`) reached the router's third iteration: its first two took 71 and 96 minutes on this machine, and the whole flow with B0 and both sign-off runs takes longer than a working session, so it is open (section Open).
+A0's layout of the current RTL (run R19, record `runs/r19_route.rst`) reached the router's fourth iteration: its first three took 71, 96 and 52 minutes on this machine, and the whole flow with B0 and both sign-off runs takes longer than a working session, so it is open (section Open).
 
 ## Targets and results
 
@@ -132,7 +132,7 @@ A `--release` run judges every check without the pending list. The pending list 
 
 ## Open
 
-- The layouts of the current RTL. No database of it has been routed: A0's final database (the hold step's), B0 derived from it, both sign-off runs and both revisions' views are missing. Run R19 reached the router's third iteration: on this machine the first two iterations took 71 and 96 minutes on 14 threads (16 and 22 hours of CPU time, 26,287 and 3,047 violations), about 1 h 50 min from synthesis to the route, and the route by R17's proportions about 5 h, so the flow from an empty build folder, with B0 and both sign-off runs, takes longer than a working session. With the build folder kept, `make route-continue` takes the route up from its second iteration's database and `make signoff` does the rest.
+- The layouts of the current RTL. No database of it has been routed: A0's final database (the hold step's), B0 derived from it, both sign-off runs and both revisions' views are missing. Run R19 reached the router's fourth iteration: on this machine the first three iterations took 71, 96 and 52 minutes on 14 threads (16, 22 and 11 hours of CPU time, 26,287, 3,047 and 1,919 violations), about 1 h 50 min from synthesis to the route, and the route by R17's proportions about 5 h, so the flow from an empty build folder, with B0 and both sign-off runs, takes longer than a working session. With the build folder kept, `make route-continue` takes the route up from its third iteration's database and `make signoff` does the rest.
 - Route time. Most of a router worker's time goes into entering its window's fixed shapes (`FlexDRWorker::initMazeCost_fixedObj`, 7 of 14 worker stacks sampled in R19). The rails now have one V1 cut every 0.432 um (263,833 cuts, against 3,155,218), which cut the first iteration's CPU time by 4% only, so the rail cuts are not the cause. R19's first iteration left 26,287 violations, most of them on M2 (5,784 end-of-line keep-out, 5,052 recheck, 1,287 shorts) and M3 spacing (1,531).
 - Timing of the current RTL is not known after the route. On R19's global route, setup reads -14.03 ps and hold +1.57 ps. The last sign-off figures (R13, RTL before 9e146f1) are setup -0.4 ps on 2 endpoints at SS and hold -10.1 ps SS, -11.7 ps TT and -15.5 ps FF.
 - A0's chain runs no routed ECO round, so the clock leaf fixes that brought R13's port-register skew and clock-pin slew within their bars are not made (before them, R11 read 67.7 ps of skew at SS with 198 registers over and 107.8 ps of clock-pin slew at TT on 23 pins). A Vt swap cannot mend scan-in hold, whose paths hold no logic cell. Review rows J1 and J3.
