@@ -628,8 +628,8 @@ Routed ECO rounds
 ~~~~~~~~~~~~~~~~~
 
 The flow also holds a routed ECO stage of three rounds (``make eco``, ``eco2``, ``eco3``), which is not part of A0's chain.
-Each round took 36 to 44 minutes on run R17's machine and about twice that on a slower one, so that the rounds, B0 and both sign-off runs did not fit one working session together with the route.
-The rounds last ran on run R17 (commit 9044cd1), and the Vt steps start from the route stage's database instead.
+Each round routes what it changed, where the Vt steps route nothing, so A0's chain leaves the rounds out and its Vt steps start from the route stage's database.
+The rounds last ran on run R17 (commit 9044cd1).
 What the rounds mend therefore stays open in A0: register clock pins over the slew limit and port registers outside the skew bar at the leaf nets, and data slew near its limit.
 
 A round reads the extracted parasitics and changes the tree only at its leaf nets, before any data repair, each change one buffer level for every register of the net.

@@ -33,6 +33,13 @@ set_thread_count $::env(NUM_CORES)
 
 source [file join [file dirname [info script]] route_steps.tcl]
 
+# NON-DEFAULT RULES
+# The nets with wires lose their non-default rules for the router's sessions, as in the routed ECO's route
+# (route_steps.tcl, release_routed_ndrs), and get them back before each database is written. Without this, run
+# R19's continued route read the clock nets' pin shapes under the double spacing of their rule, and its marker pass
+# found 8,733 violations where the stopped session had left 1,919.
+release_routed_ndrs
+
 # ROUTER SESSIONS
 # The router writes its wires to the database only when a session ends, so a snapshot between steps ends the session
 # and opens a new one in the same process, which keeps the router's pin access and violation markers and needs only
@@ -81,12 +88,15 @@ for {set row [expr {max($last_iteration + 1, 3)}]} {$row <= $last_row && [detail
   }
   if {$snapshot_steps > 0 && [incr working_steps] % $snapshot_steps == 0} {
     drt::step_end
+    restore_ndrs
     write_db $snapshots/drt_iter$row.odb
+    release_routed_ndrs
     router [concat detailed_route $route_args -no_pin_access]
     router [concat drt::step_dr $empty_pass]
   }
 }
 drt::step_end
+restore_ndrs
 
 # VIOLATIONS LEFT
 puts "Route: [detailed_route_num_drvs] violations left"
