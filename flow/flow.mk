@@ -195,15 +195,30 @@ FLOW_HOLD_VT = run RUN_SCRIPT=$(FLOW_MK_DIR)/eco_vt.tcl RUN_LOG_NAME_STEM=7_8_ho
   cp $(HOLD_VT_RESULTS)/6_1_fill.sdc $(HOLD_VT_RESULTS)/6_final.sdc
 $(eval $(call flow_stage,hold_vt,setup_vt,$$(FLOW_HOLD_VT),7_))
 
-# A0's final database, SPEF, SDC and GDS: the hold step's. Its wires are those of VT_START, whose route report the
-# B0 ECO compares against.
-A0_ROUND = hold_vt
-A0_ROUTE_REPORT = $(if $(filter base,$(VT_START)),5_route_drc.rpt,$(VT_START)_route_drc.rpt)
-A0_FINAL = $(HOLD_VT_RESULTS)
+# ROUTE FIX
+# route_fix.tcl takes the wires off the signal nets that VT_START's route report names, on the hold step's
+# database, and eco_route.tcl routes them again with that report's count as its bound. The flow's final report
+# then runs on the result.
+ROUTE_FIX_RESULTS = $(FLOW_WORK)/results/asap7/backstay_mmu/route_fix
+VT_START_ROUTE_REPORT = $(if $(filter base,$(VT_START)),5_route_drc.rpt,$(VT_START)_route_drc.rpt)
+FLOW_ROUTE_FIX = run RUN_SCRIPT=$(FLOW_MK_DIR)/route_fix.tcl RUN_LOG_NAME_STEM=7_9_route_fix NUM_CORES=1 \
+  ROUTE_FIX_INPUT=$(HOLD_VT_RESULTS)/6_final.odb ROUTE_FIX_DRC=$(FLOW_REPORTS)/$(VT_START_ROUTE_REPORT) \
+  ECO_RESULTS_DIR=$(ROUTE_FIX_RESULTS) && \
+  $(call eco_route_attempts,$(ORFS),$(ROUTE_FIX_RESULTS),route_fix,7_9_route_fix_route,\
+    ECO_ROUTE_INPUT=$(ROUTE_FIX_RESULTS)/7_route_fix_cut.odb ECO_BASE_DRC=$(FLOW_REPORTS)/$(VT_START_ROUTE_REPORT) \
+    ECO_FILL_PREFIX=FIX_FILLER_) && \
+  $(ORFS) FLOW_VARIANT=route_fix SKIP_REPORT_METRICS=1 do-6_report && \
+  cp $(ROUTE_FIX_RESULTS)/6_1_fill.sdc $(ROUTE_FIX_RESULTS)/6_final.sdc
+$(eval $(call flow_stage,route_fix,hold_vt,$$(FLOW_ROUTE_FIX),7_))
+
+# A0's final database, SPEF, SDC and GDS: the route fix's. Its report of the router's violations bounds B0's.
+A0_ROUND = route_fix
+A0_ROUTE_REPORT = route_fix_route_drc.rpt
+A0_FINAL = $(ROUTE_FIX_RESULTS)
 
 .PHONY: gds
-gds: hold_vt
-	$(ORFS) FLOW_VARIANT=hold_vt do-gds
+gds: route_fix
+	$(ORFS) FLOW_VARIANT=route_fix do-gds
 
 # PICTURES
 FLOW_PICTURES_DB ?= $(PLACED_ODB)

@@ -51,6 +51,9 @@ STAGES = {
                  "files": ["flow/eco_vt.tcl"], "result": "../setup_vt/6_1_fill.odb"},
     "hold_vt": {"after": "setup_vt", "sections": [],
                 "files": ["flow/eco_vt.tcl"], "result": "../hold_vt/6_final.odb"},
+    "route_fix": {"after": "hold_vt", "sections": [],
+                  "files": ["flow/route_fix.tcl", "flow/eco_route.tcl", "flow/route_steps.tcl"],
+                  "result": "../route_fix/6_final.odb"},
 }
 
 
