@@ -624,6 +624,11 @@ The kit's LEFs of one cell's LVT, RVT and SLVT flavors differ only in their impl
 The 3 ps of hold margin cover the difference between the flow's one reference register and sign-off's one a corner (on R13 the flow read -15.53 ps of hold and sign-off -15.5 ps at FF).
 A Vt swap cannot mend a scan-in path, which runs from a register through delay cells to the next register without a logic cell, so scan hold misses that the route leaves stay open.
 
+The detailed route can end with a few violations that its repair rows no longer remove.
+The route fix then takes the wires off each signal net that the route's violation report names, keeps the nets' global-route guides, and routes them again in a router session of its own, as a routed ECO round routes its nets (below), with the report's count as the bound.
+Its database, with the flow's final report and GDS, is A0's final database, from which sign-off, the views and B0 start.
+A detailed route that a session's end stopped is taken up from its last iteration's database in the same kind of session (``make route-continue``).
+
 Routed ECO rounds
 ~~~~~~~~~~~~~~~~~
 

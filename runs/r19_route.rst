@@ -63,6 +63,31 @@ end of line         0       758     127     193     45      30      7
 
 Cut spacing added 427 on V3, 592 on V4, 93 on V5 and 20 on V6.
 
+Continued route
+===============
+
+A later session kept the build folder and took the route up with ``make route-continue`` from the third iteration's database (``drt_iter2.odb``, 1,919 violations), on 14 threads.
+
+==========================================  ==============  ==============  ===========
+continued route                             wall time       CPU time        violations
+==========================================  ==============  ==============  ===========
+marker pass, non-default rules kept         1 h 26 min 0 s  19 h 28 min     8,733
+marker pass, rules taken off 2,592 nets     12 min 35 s     2 h 33 min      1,172
+iteration 3 (first repair row)              13 min 18 s     2 h 42 min      35
+iteration 4                                 49 s            2 min 11 s      5
+iterations 5 to 16                          under 1 min                     5
+==========================================  ==============  ==============  ===========
+
+The first attempt kept the non-default rules on the clock nets, which a new router session reads at every shape of a routed net, its pin shapes too (specification, section Routed ECO rounds).
+Its marker pass found 8,733 violations where the stopped session had left 1,919, so it was stopped, and ``flow/route_continue.tcl`` now takes the rules off the nets that keep their wires, as the routed ECO's route does, and puts them back before each database is written (commit 93751c5).
+The marker pass then took a seventh of the CPU time, and the route ended after eight steps without a fall, with 5 violations on two signal nets: ``_022465_`` at M4 spacing to the odd-slot free-stack macro, and the scan-enable net ``net19041`` at M3 spacing and end-of-line keep-out to the VSS grid.
+The continued route with snapshots every three steps took 37 minutes from its start to the route stage's filler and report.
+The route fix after the Vt steps takes those two nets' wires off and routes them again (commit ec56dfc).
+
+The same cost falls on the first route: the clock nets carry their rules there from the start.
+A session with the rules kept spent 7.6 times the CPU time of one without them on the same marker pass, with the shapes of the other nets all present in both, so the non-default rules of the 2,592 clock nets (the tree builder's double spacing on the roots below the taps, and the trunk's spacing on M6 and M7) are the first lead for the route's time.
+Nets that the continued route ripped up and routed again were routed without their rule; how many clock nets that touched has not been counted.
+
 Vt steps on the example design
 ==============================
 
@@ -74,7 +99,6 @@ The example design has no endpoint that both goals can close, so these runs show
 Not done
 ========
 
-* The rest of the route: the router was in its fourth iteration (1,919 violations after the third) when the session had to land, and the landing stops it. The databases after its first three iterations stay in ``route_iterations/``, from which ``make route-continue`` takes the route up if a later session has the build folder.
 * The final stage, the two Vt steps, and so A0's final database, GDS, sign-off and views of the current RTL.
 * B0 derived from that database, its route, sign-off and views.
 * A sign-off judgement of the static IR drop with the sparser rail cuts.
