@@ -13,9 +13,8 @@ Both have the same outline, pins, power grid and clock tree, so one floorplan at
 
 The design is not signed off yet.
 Every figure below is marked with the run whose A0 database it comes from.
-Most come from run R13, A0's latest database, after the second round of the routed ECO stage.
-In R13 setup misses by 0.4 ps on 2 endpoints and hold by 10.1 to 15.5 ps on lane 3's binning-port inputs, and every other sign-off check passes (README, section Targets and results).
-R13's views build and pass their read-back check, and its open items are listed at the end.
+Run R19 is A0's database of the current RTL; its sign-off misses are listed at the end (README, section Targets and results).
+Figures marked R13 come from the database before the RTL repairs of the pool stop and of faulted entries, whose views built and passed their read-back check, and have not been measured again on R19.
 The few figures still marked R3 come from run R3's database and have not been measured again.
 
 Hand-off views
@@ -190,8 +189,8 @@ VSS   75.06       8.16, 94.56, 180.96, 267.36, 353.76, 440.16
 
 The limit is 2.5% of static drop a rail, with 3 mW for each SRAM at full access.
 That limit is the block's share, because the drop in the top's grid adds to it.
-R13 reads 1.61% (11.3 mV) on VDD and 1.72% (12.0 mV) on VSS at the walk-cache macros with these bumps, so both rails meet the limit.
-On the testbench's workload R13 draws 111.6 mW at TT, 90.2 mW of it in the SRAMs.
+R19 reads 1.62% (11.3 mV) on VDD and 1.72% (12.1 mV) on VSS with these bumps and a V1 rail cut every 0.432 um, so both rails meet the limit.
+On the testbench's workload R19 draws 110.8 mW at TT, 90.2 mW of it in the SRAMs.
 The power and IR drop figures are estimates, because the SRAMs' power comes from their typical-only models.
 When the top gives its bump plan, the block's sign-off feed points will follow it.
 
@@ -280,18 +279,18 @@ Driver sequence
 Open items
 ==========
 
-In run R13 the block fails sign-off on slack alone, and every view built from R13 carries these items.
+In run R19, A0 of the current RTL, the block fails sign-off on these items, and every view built from R19 carries them.
 
-* R13's database, and so every view built from it, holds the RTL before the repairs of the pool stop and of faulted entries (Backstay-MMU Specification, sections Free stack and pool and Miss-queue entries). Its netlist still moves POOL_CONSUMER when a refill read returns after a stop, and still discards every write to a faulted page while any port's replay keeps the entry live. Views of the repaired RTL need its layout first.
-
-* Setup at SS misses by 0.4 ps on 2 endpoints (``bin3_addr[26]`` to lane 3's input-stage head register) in R13. Hold misses by 10.1 ps at SS, 11.7 ps at TT and 15.5 ps at FF (33 endpoints), all on lane 3's binning-port inputs, the worst from ``bin3_addr[28]`` to lane 3's input-stage spare register. The timing models come from this database, so they hold the same paths.
-* The mean clock arrival at the registers is 568.5 ps at SS against the planned 450 ps (R13). The tree builder still balances the taps with delay buffers on the lane nets, and a new tree will change the latency in the views.
-* The block holds 83,713 standard cells besides 5,704 tap cells in R13, against the specification's corrected plan of about 79,000 and the requirement's estimate of about 50,000. Of these, 4,842 are hold cells against the plan's 4,000, and those that the routed ECO stage added are not counted by cause.
-* The flow that will make the current RTL's database repairs hold at the global route and swaps Vt flavors after the route, and runs none of the routed ECO rounds that made R13. Its leaf clock nets therefore keep the skew and slew that the tree stage leaves (run R11, before the rounds: port registers up to 67.7 ps from the mean at SS, clock-pin slew up to 107.8 ps at TT), so the clock figures of its views will differ from R13's.
+* Hold misses on scan-in pins: -2.4 ps at SS (2 endpoints), -2.3 ps at TT (2) and -5.1 ps at FF (18), in both modes, the worst from lane 3's micro-TLB ``key[21]`` to lane 2's write-manager ``aw_out_addr[22]``. These paths stay inside the block, so the models do not carry them. Setup is met at every corner (+4.75 ps at SS).
+* Four input pins on one net read 328.5 ps of slew at SS against 320 ps, and one register clock pin reads 61.8 ps at TT against 60 ps (lane 3's ``decision_data[5]``). The flow that made R19 runs none of the routed ECO rounds that brought R13's clock leaf nets within their bars.
+* The die is 456.30 x 104.76 um (47,802 um2), one site wider than R13's 456.25 um and 5 um2 over the specification's limit, because the floorplan still derives the outline from the netlist. The LEF of R19 is the reference for the outline and the pins until the outline is frozen.
+* The mean clock arrival at the registers is 539.6 ps at SS against the planned 450 ps (R19). The tree builder still balances the taps with delay buffers on the lane nets.
+* The block holds 84,124 standard cells besides 5,704 tap cells in R19, against the specification's corrected plan of about 79,000 and the requirement's estimate of about 50,000. Of these, 5,366 are hold cells against the plan's 4,000.
 * The flow's constraints leave ``scan_en`` free, so the flow times its paths at the core clock, while sign-off holds it constant in both modes.
 * A write manager holds at most 16 writes awaiting B, so full throughput needs B within about 16 cycles.
 * No bump plan has been given for the block, so the IR drop is judged with our own bumps.
-* The ECO that derives B0 has run on R13's database (185 cells added, 0 moved, 24 removed), but B0 has not been routed. B0 therefore has no final database or sign-off, and its views do not exist yet.
+* B0 is derived from R19's A0 by the ECO script (181 cells added, 0 moved, 21 removed) and routed, but it misses setup by 147.15 ps at SS on paths from the lanes' lookup requests through the new arbiter cells to the L2 SRAMs' address pins, and slew on 23 pins of the new cells' nets. Its sign-off verdict and its views are open.
+* The figures of the sections above that are marked R13 (clock tree paths, port offsets by corner, pin rectangles and the models' arcs) come from R13's views, whose RTL predates the repairs of the pool stop and of faulted entries; R19's views are built by the same target and replace them once read.
 
 The views themselves leave these out:
 

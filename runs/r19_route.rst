@@ -96,16 +96,52 @@ It swapped 53 cells and undid 27 swaps, reaching -124.4 ps with hold unchanged (
 The hold goal then read the setup step's database with the start's extraction and kept its setup figure.
 The example design has no endpoint that both goals can close, so these runs show the mechanics and guards only.
 
+After the route
+===============
+
+=====================================  ===============================================================================
+step                                   figure
+=====================================  ===============================================================================
+final stage (flow's report)            setup -11.16 ps (TNS -91.42 ps), hold -6.69 ps (TNS -85.48 ps)
+setup step by Vt swap                  15 cells swapped, none undone: setup +5.32 ps, hold unchanged
+hold step by Vt swap                   102 swapped, 7 undone: hold -5.11 ps; 171 endpoints below 3 ps with no cell
+                                       left, 164 of them scan-in pins (their paths hold only RVT delay cells)
+route fix                              2 nets from the route's 5 violations; the first two attempts met DRT-1231 on a
+                                       register's scan-enable pin of another net (net19190, then net19243), the third,
+                                       without those nets' wires, found 95 violations in its marker pass and ended at 0
+flow's final report on the route fix   setup +5.29 ps, hold -5.11 ps (TNS -25.73 ps)
+=====================================  ===============================================================================
+
+Sign-off
+========
+
+``signoff run --record`` on the route fix's database (commit ec56dfc, 4 jobs, 1 h 12 min beside B0's ECO and route): SIGNOFF FAIL, 24 checks pass, 6 not applicable.
+
+* slack: setup +4.75 ps at SS, +154.6 ps at TT, +232.7 ps at FF; hold -2.4 ps at SS (2 endpoints), -2.3 ps at TT (2), -5.1 ps at FF (18), in both modes, all on scan-in pins.
+* electrical: 4 pins at 328.5 ps against 320 ps at SS, all on net19694, which the SLVT BUFx6f ``rebuffer19708`` drives to 10 pins.
+* clocks: clock-pin slew 61.8 ps at TT on lane 3's ``decision_data[5]`` against 60 ps; port-register skew 41.2 ps at worst, within the bar.
+* goals: die area 47,802 um2 against at most 47,797: the floorplan derives the outline from the netlist, and this RTL's netlist (69,385 cells after synthesis) gives a core of 451.98 um, one site wider than before.
+* Passed among others: routing (no router violation), DRC (102 of 506 windows), LVS, equivalence, IR (VDD 1.62%, VSS 1.72%), power 110.8 mW at TT, bench, coverage, mutants (29 of 30, the known survivor), gate-level simulation.
+
+Own measure (``make measure``): SLVT 0.4% (364 of 84,124), port-register skew 41.2 ps at SS, insertion delay 487.4 / 539.6 / 578.9 ps, 5,366 hold cells (5,361 HB4xp67, 5 BUFx2, all RVT).
+
+B0
+==
+
+``make b0`` on the route fix's database: 181 cells added (12 hold delay cells), 0 moved, 21 removed, 224 fillers taken out, 353 nets touched and 182 wires removed; the ECO's timing on A0's extraction and placement estimates of the touched nets read setup +5.29 ps and hold -2.42 ps at the slow corner, -7.23 ps at the fast one.
+Its route: 2,030 violations after the marker pass, 0 after the first repair row, 14 threads, about 50 minutes from the ECO's end with the final report and GDS.
+The flow's final report on it reads setup -147.15 ps (TNS -20,315 ps) and hold -5.18 ps. The worst path runs from lane 3's ``l2_request`` register through the new arbiter gates and the inverter of bank 3's way 0 ``write_data[42]`` to that SRAM's ``addr_in[7]``, with 1,005 ps of data path; why the ECO's estimate missed it by 152 ps has not been traced.
+B0's scan shift, netlist four-state simulation and macro comparison pass. Its sign-off run (6 jobs) had found setup -147.15 ps on 319 endpoints, hold as A0's and slew on 23 pins of the new cells' nets (up to 395 ps at SS) when the session had to land, and the landing stops it.
+
 Not done
 ========
 
-* The final stage, the two Vt steps, and so A0's final database, GDS, sign-off and views of the current RTL.
-* B0 derived from that database, its route, sign-off and views.
-* A sign-off judgement of the static IR drop with the sparser rail cuts.
+* B0's sign-off verdict and the views of both revisions (A0's views were being built when the session landed).
+* Hold repair of the scan-in pins, slew and clock-pin slew repairs after the route, and a frozen outline.
 
 Pictures
 ========
 
-``pictures/r19_iter0_routing.png`` shows the router's database after its first iteration, and ``pictures/r19_congestion.png`` the placement's estimated congestion (RUDY) on it (``make pictures`` on ``route_iterations/drt_iter0.odb``).
+``pictures/r19_routing.png`` and ``pictures/r19_clock_tree.png`` show A0's final database (``make pictures`` on the route fix's database). ``pictures/r19_iter0_routing.png`` shows the router's database after its first iteration, and ``pictures/r19_congestion.png`` the placement's estimated congestion (RUDY) on it (``make pictures`` on ``route_iterations/drt_iter0.odb``).
 The estimate runs over 100% along the north band above the macro strip, where the hub's and the lanes' buses run east and west, and around the macros' edges; the global route, with its layer derates, has no overflow.
 

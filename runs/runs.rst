@@ -35,7 +35,7 @@ R16    b8e2e49     final stage     not counted      -41.6 flow  -277.8 flow  -33
 R17a   9044cd1     routed ECO      not counted      +4.5 flow   0            -18.2 flow  0          0 (ECO)       456.25 x 104.76 = 47,796
 R17b   9044cd1     2nd routed ECO  not counted      -7.2 flow   -7.2 flow    -3.7 flow   0          0 (ECO)       456.25 x 104.76 = 47,796
 R18    9e146f1     2nd route iter  77,552 placed    -0.0        -0.0         -24.8       0          2,969 (2nd)   456.25 x 104.76 = 47,796
-R19    9e146f1     3rd route iter  84,124 grt       -14.0       -95.8        +1.6        0          1,919 (3rd)   456.25 x 104.76 = 47,796
+R19    9e146f1     GDS, sign-off   84,124           +4.8        0            -5.1        0          0 (fix)       456.25 x 104.76 = 47,796
 =====  ==========  ==============  ===============  ==========  ===========  ==========  =========  ============  ============================
 
 P1 is the trial netlist at MQ_DEPTH 32, between commits 3dad46b and a17c29d, before the first bench fixes (record ``p1_trial_place.rst``).
@@ -65,4 +65,4 @@ R15 routes R14's repairs, made again with the untouched nets' guides kept (commi
 R16 rebuilds A0 with make from an empty build folder on a new machine (commit b8e2e49) through the final stage in 3 h 43 min: its global route, router iteration counts, vias and final report equal R11's, and the route stage's script ran to its end. Its timing is the flow's final report. The routed ECO stage did not run on it; an unchanged copy of its database met DRT-1231 and thousands of marker-pass violations in a new router session, and the Vt swap step ran on it as a trial (record ``r16_rebuild.rst``).
 R17 rebuilds A0 once more (equal to R16 through the final stage) and runs the first two rounds of the routed ECO stage under make (commit 9044cd1), with the clock nets' non-default rules taken off for each route session: R17a is the first round (marker pass 2,247 violations in 8 min 24 s, round 44 min), R17b the second (138 violations, round 36 min). Their timing is the flow's final report; R17b was also judged by ``signoff run --record`` (record ``r17_ndr.rst``).
 R18 rebuilds A0 from the RTL with the repairs of the pool stop and of faulted entries (commit 9e146f1). Its timing is the flow's at the global route; the end of the session stopped its router in the third iteration (record ``r18_repair.rst``).
-R19 builds A0 of the same RTL with the flow of commit 44ea69d: a V1 rail cut every 0.432 um, hold repaired at the global route, and the router on 14 threads. Its timing is the flow's at the global route, its cell count that of the global route's database without tap cells, and the end of the session stopped its router in the fourth iteration (record ``r19_route.rst``).
+R19 builds A0 of the same RTL with the flow of commit 44ea69d: a V1 rail cut every 0.432 um, hold repaired at the global route, and the router on 14 threads. The end of a session stopped its router in the fourth iteration, and a later session took the route up from the third iteration's database with the clock nets' rules taken off (commit 93751c5), then ran the final stage, the Vt steps and the route fix (commit ec56dfc) to A0's final database, and derived B0 from it. Its timing and DRC count are sign-off's (``--record``) on that database, and its cell count excludes tap and fill cells (record ``r19_route.rst``).

@@ -6,37 +6,38 @@ A 64-bit AXI4 manager carries page walks, entry writes and pool refills, and an 
 The block is one flat level, `backstay_mmu`, in ASAP7 with a 933 MHz core clock and 16 SRAM macros.
 It comes in two revisions: A0, the frozen design, and B0, whose L2 bank arbiters let a lane with a replay backlog win over a walker fill (specification, section ECO B0).
 
-![Routed layout of run R13 (A0 before the RTL repairs of commit 9e146f1, after the second round of the routed ECO stage)](runs/pictures/r13_routing.png)
+![Routed layout of run R19, A0 of the current RTL after the route fix](runs/pictures/r19_routing.png)
 
-Neither revision is signed off, and no layout of the current RTL exists yet.
+Neither revision is signed off.
+A0 of the current RTL is laid out to its final database (run R19, record `runs/r19_route.rst`) and judged by sign-off: SIGNOFF FAIL, 24 checks pass. It misses hold on scan-in pins (down to -5.1 ps at FF), slew on one net (328.5 ps against 320 ps at SS), clock-pin slew on one pin (61.8 ps against 60 ps at TT) and the die area (47,802 um2 against 47,797), and each miss is in the pending list with its cause.
+B0 is derived from that database by the ECO script: 181 cells added (12 of them hold delay cells), none moved and 21 removed, so the disturbance is 181 of 400.
+B0 is routed with no router violation, and its scan shift, netlist four-state simulation and macro comparison pass, but the flow's final report reads setup -147.15 ps at SS (TNS -20.3 ns), on paths from the lanes' lookup requests through the new arbiter cells to the L2 SRAMs' address pins, where the ECO's own estimate had read +5.29 ps; its sign-off run finds that setup miss (-147.15 ps on 319 endpoints), A0's scan-in hold misses and slew on 23 pins of the new cells' nets (up to 395 ps at SS); that run had not ended at this commit, so B0's verdict and views are open.
 The RTL of both revisions is complete and passes its bench, coverage, mutants and models (section Closed).
-The layout and sign-off figures in the table below come from run R13's database, whose RTL predates commit 9e146f1, and hold for the current RTL only where the table says so.
-A0's layout of the current RTL (run R19, record `runs/r19_route.rst`) reached the router's fourth iteration: its first three took 71, 96 and 52 minutes on this machine, and the whole flow with B0 and both sign-off runs takes longer than a working session, so it is open (section Open).
 
 ## Targets and results
 
 | target | specification | A0 measured | run | commit |
 |---|---|---|---|---|
-| core clock, SS, func | 1.0718 ns, WNS >= 0 after routing | sign-off: setup -0.4 ps, 2 of 36,560 endpoints, `bin3_addr[26]` to lane 3's input-stage head register | R13, RTL before 9e146f1 | 8451a66 |
-| hold, every corner | >= 0 | sign-off: -10.1 ps SS (1 endpoint), -11.7 ps TT (1), -15.5 ps FF (33), `bin3_addr[28]` to lane 3's input-stage spare register | R13, RTL before 9e146f1 | 8451a66 |
+| core clock, SS, func | 1.0718 ns, WNS >= 0 after routing | sign-off: +4.75 ps at SS, setup met at every corner in both modes; flow after the Vt steps +5.29 ps (after the route -11.16 ps) | R19 | ec56dfc |
+| hold, every corner | >= 0 | sign-off: -2.4 ps SS (2 endpoints), -2.3 ps TT (2), -5.1 ps FF (18), in both modes, all on scan-in pins | R19 | ec56dfc |
 | throughput on micro-TLB hits | 59.7 GB/s | 59.71 GB/s (B0 59.71) | bench | 9e146f1 |
 | micro-TLB hit latency | <= 4 cycles | 3 (B0 3) | bench | 9e146f1 |
 | L2 hit latency | <= 8 cycles | worst case 8 (B0 8), in the contention test `r05_fill_contention` (three other ports and a fill in the same bank); the workload's longest 7 (B0 7) | bench | 9e146f1 |
-| size | about 50,000 instances; planned about 79,000 routed (specification, section Units) | 83,713 standard cells and 5,704 tap cells in R13's routed database; 69,284 after synthesis. Each 128-bit lane holds about 2,800 flops and a miss-queue entry about 890 cells, so the requirement's 50,000 is not reachable at MQ_DEPTH 24 | R13, R4 | 8451a66, 080155c |
-| hold buffers | at most 4,000, by cause | R13: 4,842 in the routed database (own measure), 3,545 from the tree stage and 1,297 from the routed ECO stage. R19: 5,366 in the global route's database (3,193 from the tree stage, 2,173 from the hold repair at the global route; a count of cells named as hold cells, `make measure` not run on it). By cause on R4's tree stage: 786 port inputs, 147 SRAM inputs, 422 register to register, 2,374 scan (`make hold-causes`) | R13, R19, R4 | 8451a66, 44ea69d, 080155c |
-| utilization at the start | 54% | 54.0% at the floorplan | R3, R4, R19 | 568c8a2, 44ea69d |
-| aspect ratio | 4.5:1 | 4.499 (core) | R3, R4 | 568c8a2 |
-| die area | at most 47,797 um2 | 456.25 x 104.76 = 47,796 um2 | R4 | 080155c |
-| SLVT share | <= 28% of cells | R13: 0.5% (389 of 83,713, own measure) | R13 | 8451a66 |
-| insertion delay | mean at most 450 ps at SS | R13 sign-off: mean 568.5 ps at SS (registers 471.0 to 622.8 ps, own measure) | R13 | 8451a66 |
+| size | about 50,000 instances; planned about 79,000 routed (specification, section Units) | 84,124 standard cells and 5,704 tap cells in A0's final database; 69,284 after synthesis. Each 128-bit lane holds about 2,800 flops and a miss-queue entry about 890 cells, so the requirement's 50,000 is not reachable at MQ_DEPTH 24 | R19, R4 | ec56dfc, 080155c |
+| hold buffers | at most 4,000, by cause | 5,366 in A0's final database (own measure), 3,193 from the tree stage and 2,173 from the hold repair at the global route. By cause on R4's tree stage: 786 port inputs, 147 SRAM inputs, 422 register to register, 2,374 scan (`make hold-causes`) | R19, R4 | ec56dfc, 080155c |
+| utilization at the start | 54% | 54.1% at the floorplan (own measure) | R19 | ec56dfc |
+| aspect ratio | 4.5:1 | 4.500 (core) | R19 | ec56dfc |
+| die area | at most 47,797 um2 | 456.30 x 104.76 = 47,802 um2, a miss: the floorplan derives the outline from the netlist, and the repaired RTL gives one site more width than R4 to R13's 456.25 um (47,796 um2) | R19 | ec56dfc |
+| SLVT share | <= 28% of cells | 0.4% (364 of 84,124, own measure) | R19 | ec56dfc |
+| insertion delay | mean at most 450 ps at SS | own measure on the final extraction: mean 539.6 ps at SS (registers 487.4 to 578.9 ps) | R19 | ec56dfc |
 | taps | within 10 ps | 308.1 to 448.5 ps at the tree stage: the builder pads taps on the lane nets (review row C1) | R4 | 080155c |
-| port-register skew | within 5% of the period (53.6 ps) at every corner | sign-off: 46.2 ps at SS, 37.2 ps at TT, 32.1 ps at FF, 0 of 2,858 over, after the routed ECO stage's leaf buffers, which A0's chain no longer runs (before them, R11: 67.7 ps at SS, 198 over) | R13 (R11) | 8451a66 (0b50824) |
-| clock-pin slew at TT | <= 60 ps | sign-off: 50.0 ps, no pin over, after the routed ECO stage's leaf buffers (before them, R11: 107.8 ps on 23 pins) | R13 (R11) | 8451a66 (0b50824) |
-| slew, capacitance, fanout | no miss at any corner | sign-off: no slew or capacitance miss at any corner; fanout has no limit in Liberty or the SDC | R13 | 8451a66 |
-| power | reported | 111.6 mW at TT on the workload | R13 | 8451a66 |
-| static IR drop | <= 2.5% a rail | sign-off: VDD 1.61%, VSS 1.72%, with a V1 cut every 36 nm on the rails (the flow now puts one every 0.432 um, not yet judged) | R13 | 8451a66 |
-| route, DRC, LVS | clean | sign-off: routing, DRC and LVS pass (the DRC deck on a drawn subset of the die's windows, 17 rules that stock blocks break not judged; LVS by trace, no LVS deck in the kit) | R13 | 8451a66 |
-| ECO B0 disturbance | at most 400 cells | 185 added (9 of them hold delay cells), 0 moved, 24 removed, on R13's database before B0's detailed route | B0 try 4 | 610718b |
+| port-register skew | within 5% of the period (53.6 ps) at every corner | sign-off: 41.2 ps at worst, 0 registers over, without the routed ECO's leaf buffers | R19 | ec56dfc |
+| clock-pin slew at TT | <= 60 ps | sign-off: 61.8 ps on 1 of 16,982 pins (lane 3's `decision_data[5]`) | R19 | ec56dfc |
+| slew, capacitance, fanout | no miss at any corner | sign-off: 4 pins at 328.5 ps against 320 ps at SS on one net, no capacitance miss; fanout has no limit in Liberty or the SDC | R19 | ec56dfc |
+| power | reported | 110.8 mW at TT on the workload, 90.2 mW of it in the SRAMs (sign-off) | R19 | ec56dfc |
+| static IR drop | <= 2.5% a rail | sign-off: VDD 1.62% (11.3 mV), VSS 1.72% (12.1 mV), with a V1 rail cut every 0.432 um | R19 | ec56dfc |
+| route, DRC, LVS | clean | sign-off: routing (no router violation), DRC and LVS pass (the DRC deck on 102 of the die's 506 windows, 89,747 markers in 17 rules that stock blocks break not judged; LVS by trace, no LVS deck in the kit) | R19 | ec56dfc |
+| ECO B0 disturbance | at most 400 cells | 181 added (12 of them hold delay cells), 0 moved, 21 removed, on A0's final database | R19 | ec56dfc |
 | CI time | about 20 minutes | 13.5 minutes on an idle machine; 16 min 23 s beside R19's route (`.ci/run` from a clone, empty HOME) | CI | eaa05ff, 9e59efb |
 
 Figures marked sign-off come from `signoff run` on the final database (extracted parasitics, 5% OCV); the others from the flow's reports and the own measures (records in runs/).
@@ -80,7 +81,7 @@ A run from an empty build folder and an empty HOME passed in 13.5 minutes on a s
 | `lint` | Verilator lint of the RTL |
 | `bench`, `mutants`, `coverage` | the sign-off command's function checks |
 | `model` | Murphi models of the replay protocol and pipeline, A0 and B0 (outside CI) |
-| `synth`, `floorplan`, `global_place`, `place`, `cts`, `global_route`, `route`, `final`, `setup_vt`, `hold_vt`, `gds` | A0's flow stages; a stage reruns when the content of its inputs changes. `setup_vt` and `hold_vt` swap cells on the worst setup and then hold paths of the route stage's database to a faster or slower Vt and route nothing; the result is A0's final database (the hold_vt variant) that sign-off, the views and B0 read |
+| `synth`, `floorplan`, `global_place`, `place`, `cts`, `global_route`, `route`, `final`, `setup_vt`, `hold_vt`, `route_fix`, `gds` | A0's flow stages; a stage reruns when the content of its inputs changes. `setup_vt` and `hold_vt` swap cells on the worst setup and then hold paths of the route stage's database to a faster or slower Vt and route nothing; `route_fix` routes again the signal nets that the route's violation report names. Its result is A0's final database (the route_fix variant) that sign-off, the views and B0 read |
 | `eco`, `eco2`, `eco3-parasitics`, `eco3` | the routed ECO stage's three rounds (clock leaf buffers, data slew buffers, setup and hold repair on extracted parasitics, incremental route), outside A0's chain; `VT_START=eco3` starts the Vt steps from the third round. They last ran on run R17 (commit 9044cd1) |
 | `signoff` | the whole flow to GDS, then `signoff run` with `--record` and the own checks on the final database |
 | `early`, `check-floorplan`, `check-global-place`, `report-placed`, `pictures` | checks and reports on the placed design; `PLACED_STAGE=global_place` points the placed checks at global placement |
@@ -107,45 +108,46 @@ A run from an empty build folder and an empty HOME passed in 13.5 minutes on a s
 
 ## Release 1.0
 
-Release 1.0 is not declared: no database of the current RTL exists, and neither revision passes `signoff run --release`.
-The last verdicts were on databases of the RTL before commit 9e146f1:
+Release 1.0 is not declared: neither revision passes sign-off, so no `--release` run was made on the current RTL's databases.
+The verdicts of the plain runs (`signoff run --record`) on them:
 
 | revision, database | verdict | open rows and reasons |
 |---|---|---|
-| A0, run R13, `--release` with `-D round=eco2` (commit 6ba5bd2) | SIGNOFF FAIL, 28 checks pass, 5 not applicable | slack alone: setup -0.4 ps on 2 endpoints at SS and hold down to -15.5 ps at FF, all on lane 3's binning-port inputs |
-| B0 (commit 20d00d6), derived from run R3 and stopped before its detailed route | SIGNOFF FAIL, 6 checks pass | lock, size, design, bench (14 of 14), coverage and mutants pass; every check of the database stops with an error, since no routed B0 exists |
+| A0, run R19, route fix (commit ec56dfc) | SIGNOFF FAIL, 24 checks pass, 6 not applicable | slack (hold on scan-in pins, down to -5.1 ps at FF), electrical (4 pins at 328.5 ps against 320 ps at SS), clocks (one clock pin at 61.8 ps against 60 ps at TT), goals (die area 47,802 against 47,797 um2) |
+| B0, derived from R19's A0 by the ECO script and routed | not ended at this commit | setup -147.15 ps on 319 endpoints, hold as A0's, slew on 23 pins of the new cells' nets (up to 395 ps at SS) in the checks that had ended |
 
 A `--release` run judges every check without the pending list. The pending list (`signoff/pending`) gives each open item's latest figure for the plain run.
 
 ## Closed
 
-- Full-size RTL with MQ_DEPTH 24, lint clean. The outline that 54% utilization and 4.5:1 give for that netlist is derived in the specification, section Floorplan: core 451.93 x 100.44 um, die 456.25 x 104.76 um (47,796 um2).
+- Full-size RTL with MQ_DEPTH 24, lint clean. The outline that 54% utilization and 4.5:1 give for the netlist before commit 9e146f1 is derived in the specification, section Floorplan: core 451.93 x 100.44 um, die 456.25 x 104.76 um (47,796 um2); the repaired RTL's netlist gives one site more (section Open).
 - Specification, interface, integration notes and review table, reference model, and Murphi models with seeded faults, including the B0 arbitration rule and faulted entries.
 - Bench at commit cf16ca9: nine runs pass on A0 and ten on B0, among them `pool_stop_held_refill` and `fault_walks_again`, which fail on the RTL before commit 9e146f1. Mutants: 29 of 30 and 20 of 20 caught in the default draw (cf16ca9), 28 of 30 and 19 of 20 with `--seed 2` (3077152); the survivors change no port (section Known weaknesses of the tests). Coverage: 99.7% of lines (1,192 of 1,196), 98.9% of branches (539 of 545), at cf16ca9.
 - CI at pinned thread counts through a plain global placement (section Test command).
-- Flow to the detailed route from an empty build folder under make, with stage keys that cover each stage's inputs and expanded recipe (review row E15). It repeats exactly on a new machine at a fixed thread count (R16 equalled R11 through the final stage; R19 equalled R18 through the tree stage).
+- Flow from an empty build folder under make, with stage keys that cover each stage's inputs and expanded recipe (review row E15). It repeats exactly on a new machine at a fixed thread count (R16 equalled R11 through the final stage; R19 equalled R18 through the tree stage). R19 ran it to A0's final database, its detailed route taken up once by `make route-continue` after a session's end.
 - Floorplan, macro and pin placement, supply mesh with feed points generated from the bump plan, scan swap and stitching, clock trunk, taps and gate clones, hold repair with RVT delay cells after the tree and at the global route.
 - Routed ECO stage of three rounds (`make eco`, `eco2`, `eco3`) and the Vt steps after the route (`make setup_vt`, `hold_vt`), in the order of the reference document on timing ECO fixes (section on the recommended order; specification, section After the route).
-- The route steps: `flow/split_rail_vias.tcl` (`make split-rail-vias` and its failing case), the route sessions' release and restore of non-default rules (`make restore-ndrs` and its failing case), `make route-continue` from the router's iteration databases, and the restart after a pin without access point.
+- The route steps: `flow/split_rail_vias.tcl` (`make split-rail-vias` and its failing case), the route sessions' release and restore of non-default rules (`make restore-ndrs` and its failing case), `make route-continue` from the router's iteration databases, the route fix after the Vt steps (`make route_fix`: R19's 5 router violations on two nets to none), and the restart after a pin without access point.
 - B0: RTL and testbench patches, `make bench-b0`, B0 synthesis and the ECO script on a routed A0 (`make b0`), and its sign-off configuration with the frozen table (ports, pins, pin order, outline, clock tree, the supply-only layers M8, V8, M9 and V7), the IR sources of the bump plan (`make bump-feed`) and `make b0-macros` for the macros' places.
 - Own checks, each with a failing case: scan shift, four-state simulation of RTL and netlist, measures, hold cells by cause, floorplan and scan targets, router violation summary, SPEF filter, guides, views read-back.
 
 ## Open
 
-- The layouts of the current RTL. No database of it has been routed: A0's final database (the hold step's), B0 derived from it, both sign-off runs and both revisions' views are missing. Run R19 reached the router's fourth iteration: on this machine the first three iterations took 71, 96 and 52 minutes on 14 threads (16, 22 and 11 hours of CPU time, 26,287, 3,047 and 1,919 violations), about 1 h 50 min from synthesis to the route, and the route by R17's proportions about 5 h, so the flow from an empty build folder, with B0 and both sign-off runs, takes longer than a working session. With the build folder kept, `make route-continue` takes the route up from its third iteration's database and `make signoff` does the rest.
-- Route time. Most of a router worker's time goes into entering its window's fixed shapes (`FlexDRWorker::initMazeCost_fixedObj`, 7 of 14 worker stacks sampled in R19). The rails now have one V1 cut every 0.432 um (263,833 cuts, against 3,155,218), which cut the first iteration's CPU time by 4% only, so the rail cuts are not the cause. R19's first iteration left 26,287 violations, most of them on M2 (5,784 end-of-line keep-out, 5,052 recheck, 1,287 shorts) and M3 spacing (1,531).
-- Timing of the current RTL is not known after the route. On R19's global route, setup reads -14.03 ps and hold +1.57 ps. The last sign-off figures (R13, RTL before 9e146f1) are setup -0.4 ps on 2 endpoints at SS and hold -10.1 ps SS, -11.7 ps TT and -15.5 ps FF.
-- A0's chain runs no routed ECO round, so the clock leaf fixes that brought R13's port-register skew and clock-pin slew within their bars are not made (before them, R11 read 67.7 ps of skew at SS with 198 registers over and 107.8 ps of clock-pin slew at TT on 23 pins). A Vt swap cannot mend scan-in hold, whose paths hold no logic cell. Review rows J1 and J3.
-- Hold cells: 5,366 in R19's global route (3,193 from the tree stage, 2,173 from the hold repair at the global route, which has no cap) against 4,000 (review row J2).
-- The static IR drop of the sparser rail cuts has not been judged by sign-off.
-- The Vt steps' setup goal has run only on the flow's example design (gcd, with its SLVT cells moved to LVT: 53 swaps, -157.9 to -124.4 ps), and neither step has run on a routed database of the block.
-- The resizer's first move in a routed ECO round's repair session stopped with a segmentation fault in the global router's callback on R13's database; the round places its first hold cell by `insert_buffer`, and the cause is not known. A pin without access point (DRT-1231) met each round's first route attempt on a net that the round did not touch; the next attempt starts without that net's wires, and the cause is not known.
+- B0's setup. The routed B0 misses setup by up to 147.15 ps at SS in the flow's final report (worst: lane 3's `l2_request` register through the new arbiter gates and the inverter of bank 3's way 0 `write_data[42]` to that SRAM's `addr_in[7]`, 1,005 ps of data path), against the ECO script's +5.29 ps on A0's extraction and placement estimates of the touched nets. Why the estimate and the routed result differ by 150 ps has not been traced. The new cells' nets also break the slew limit at 23 pins (up to 395 ps at SS). B0's sign-off verdict and its views are open.
+- A0's sign-off misses: hold on scan-in pins and slew on one net (below), clock-pin slew on one pin, and the die area, which exceeds its limit by 5 um2 because the floorplan still derives the outline from the netlist and the repaired RTL's netlist gives one site more width (456.30 um against 456.25). The pending list gives each miss's figure and cause.
+- Hold on scan-in paths. Each runs from a register's output to the next register's scan input with no logic cell, only RVT delay cells, which have no slower flavor, so the Vt step cannot slow it, and A0's chain runs no routed hold repair (review row J3). Sign-off of R19: -2.4 ps at SS (2 endpoints), -2.3 ps at TT (2) and -5.1 ps at FF (18), in both modes.
+- Slew: 4 pins read 328.5 ps at SS against 320 ps (`_064087_/B`, `_064114_/B` and two more), on nets that the route made longer than their estimates and that no routed repair in A0's chain shortens.
+- A0's chain runs no routed ECO round, so the clock leaf fixes that brought R13's port-register skew and clock-pin slew within their bars are not made (review row J1). In R19 the port registers stay within the bar (41.2 ps at worst, sign-off), but one register clock pin reads 61.8 ps of slew at TT against 60 ps (lane 3's `decision_data[5]`).
+- Hold cells: 5,366 in R19 (3,193 from the tree stage, 2,173 from the hold repair at the global route) against 4,000 (review row J2); the hold repair at the global route has no cap.
+- Clock tree: mean insertion delay 539.6 ps at SS (R19, own measure) against 450 ps, and tap arrivals 308 to 449 ps against 10 ps at the tree stage of R4, because the tree builder balances the taps with delay buffers on the lane nets (review row C1). The SRAM clock leads are 24 to 96 ps against the planned 50 (review row C3).
+- Size: 84,124 standard cells in R19's final database, against the specification's plan of about 79,000 and the requirement's about 50,000 (pending row `size_against_specification`).
+- Route time. A router session that reads the clock nets' non-default rules spends most of its time on them: on R19's third iteration's database, the continued route's marker pass took 19 h 28 min of CPU time with the rules kept and 2 h 33 min with them taken off the routed nets. The first detailed route routes those nets under their rules from the start, and a flow from an empty build folder still takes longer than a working session on this machine.
+- The continued route and the route fix route again, without their non-default rule, any clock net whose wires they rip up; how many clock nets R19's continued route touched has not been counted.
+- A pin without access point (DRT-1231) stopped the route fix's first two attempts, each time on a register's scan-enable pin of a net that the fix had not touched (the third attempt, without those nets' wires, routed clean); the cause is not known. The resizer's first move in a routed ECO round's repair session stopped with a segmentation fault on R13's database, and the cause is not known either.
 - The flow's constraints leave `scan_en` free, so its paths are timed at the core clock, while sign-off holds it constant in both modes. A multicycle bound on `scan_en` in the flow needs a settling rule for the enable in the specification first, with its proof.
-- Clock tree: mean insertion delay 568.5 ps at SS (R13) against 450 ps, and tap arrivals 308 to 449 ps against 10 ps, because the tree builder balances the taps with delay buffers on the lane nets (review row C1). The SRAM clock leads are 24 to 96 ps against the planned 50 (review row C3).
-- Size: 83,713 standard cells in R13's routed database and 84,124 in R19's global route, against the specification's plan of about 79,000 and the requirement's about 50,000 (pending row `size_against_specification`).
 - A write manager holds at most 16 writes awaiting B, so full throughput needs B responses within about 16 cycles.
 - No bump plan is given for the block, so the feed points for the IR drop check are our own (specification, section Power).
-- Review rows E1, E3, E11, E14, F5, F6 and G5 stay open (doc/design_review.rst).
+- Review rows E1, E3, E11, E14, F5, F6, G5, J1, J2 and J3 stay open (doc/design_review.rst).
 
 ## Known weaknesses of the tests
 
@@ -168,8 +170,10 @@ A `--release` run judges every check without the pending list. The pending list 
 - The router's violation report of run R3 held exactly 10,000 recheck markers, so it may be capped, and `make drc-summary` counts only what the report holds.
 - The bench requires `scan_out` only to be known in functional mode, so the RTL's tie-low is no longer tested (the interface gives 0 in RTL and stitched chains in layout).
 - The views' read-back check does not read the SDC files back, and the GDS is only copied.
-- The route's restart after a pin without access points (DRT-1231) served once (R13's second attempt); the restart list only grows, so a pin that fails again with its net already without wires stops the round after four attempts. The stop after four steps without fewer violations is a chosen figure, not a measured one.
+- The route's restart after a pin without access points (DRT-1231) served in R13's second attempt and in R19's route fix, whose third attempt routed clean; the restart list only grows, so a pin that fails again with its net already without wires stops the round after four attempts. The stop after four steps without fewer violations is a chosen figure, not a measured one.
 - A snapshot between router steps set the repair back in the trial (row 4 left 200 violations after a restart and 2 without), so a continued route that is stopped again loses the steps since its last snapshot.
+- The route fix's two stops (a report source it cannot read, violations with no signal net) were each seen once on a hand-written report against R19's route database; those reports are not kept as cases and no make target runs them.
+- B0's flow final report and sign-off are the first to see its routed setup: the ECO script's own figure on placement estimates read 152 ps better.
 - CI does not run the flow's own timing- and routability-driven global placement, so a fault that only that mode shows (an SDC object lost to a removed buffer, an open supply on a repair buffer) is found only by `make place` or `make signoff`.
 
-Figures in this file come from commits 9e59efb (the CI run beside R19's route), 44ea69d (run R19: floorplan, global route, the router's first iteration, cell and shape counts, and the Vt steps on the flow's example design), cf16ca9 (bench, coverage, mutants and models of the current RTL), c6af8b9 (CI beside a route), 8451a66 (run R13: sign-off, own measures and views on A0 before 9e146f1), 6ba5bd2 (the `--release` run on R13), 610718b (B0 try 4 on R13), 0b50824 (run R11), 080155c (run R4), 568c8a2 (run R3), 51aec37 (run R6), 20d00d6 (B0's `--release` run), 3077152 (mutants with `--seed 2`) and eaa05ff (CI time), as each row of the table says. The run records in runs/ hold the history of each figure.
+Figures in this file come from commits ec56dfc (run R19: A0 of the current RTL to its final database, its sign-off and own measures, and B0 derived from it and routed), 9e59efb (the CI run beside R19's route), cf16ca9 (bench, coverage, mutants and models of the current RTL), 8451a66 (run R13, before the RTL repairs), 080155c (run R4), 3077152 (mutants with `--seed 2`) and eaa05ff (CI time), as each row of the table says. The run records in runs/ hold the history of each figure.
