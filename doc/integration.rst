@@ -145,24 +145,24 @@ interface                  clock   input delay  output delay  driver and load as
 The specification gives no budget for the scan ports, so they take the binning ports' figure, and chain 7's ports are timed on the fabric clock.
 The resets are asynchronous at the pins and bounded by one core period to their synchronizers.
 
-R13's models, read back in OpenSTA with propagated clocks at the ports, no port delay, 10 fF on outputs and 4 fF on ``binP_ready``, give these arcs (``check.txt`` of the views).
+R19's models, read back in OpenSTA with propagated clocks at the ports, no port delay, 10 fF on outputs and 4 fF on ``binP_ready``, give these arcs (``check.txt`` of the views).
 They count from the block's clock pin, so they include the insertion delay.
 
 ================================================  ===============  ===============  ===============
-arc, R13 (ps)                                     SS               TT               FF
+arc, R19 (ps)                                     SS               TT               FF
 ================================================  ===============  ===============  ===============
-``core_clk`` to ``axi_wr0_awvalid``               800.1            603.8            492.4
-``core_clk`` to ``bin0_ready``                    790.8            604.4            499.0
-``core_clk`` to an output, longest                956.4            740.9            616.5
-``core_clk`` to an output, shortest               665.5            516.2            429.7
-setup / hold, ``bin0_addr[26]``                   -97.2 / 479.7    -105.3 / 369.7   -105.7 / 311.4
-setup / hold, ``axi_wr0_awready``                 -105.9 / 453.5   -110.4 / 370.5   -111.4 / 322.3
-widest hold of a core input (``bin3_addr[28]``)   489.3            387.8            333.5
-``fabric_clk`` to an output                       204.4 to 278.3   148.6 to 194.7   116.4 to 148.5
+``core_clk`` to ``axi_wr0_awvalid``               857.7            653.5            535.4
+``core_clk`` to ``bin0_ready``                    805.3            609.2            499.1
+``core_clk`` to an output, longest                924.3            719.0            600.0
+``core_clk`` to an output, shortest               646.8            506.3            421.2
+setup / hold, ``bin0_addr[26]``                   -55.0 / 420.8    -75.7 / 326.9    -76.0 / 278.0
+setup / hold, ``axi_wr0_awready``                 -112.5 / 418.7   -123.0 / 340.0   -125.8 / 296.8
+widest hold of a core input (``bin1_addr[32]``)   459.3            359.7            307.1
+``fabric_clk`` to an output                       211.8 to 262.1   155.1 to 184.5   122.1 to 141.2
 ================================================  ===============  ===============  ===============
 
-At every corner the longest core arc ends at ``axi_wr3_bready`` and the shortest at ``axi_wr3_wdata[45]``.
-The shortest fabric arc ends at ``ahb_hreadyout`` and the longest at ``scan_out[7]``.
+At every corner the longest core arc ends at ``axi_wr3_bready``; the shortest ends at ``axi_wr0_wdata[24]`` at SS and TT and at ``axi_wr1_wdata[19]`` at FF.
+The longest fabric arc ends at ``ahb_hrdata[31]``, and the shortest at ``ahb_hrdata[4]`` at SS and at ``scan_out[7]`` at TT and FF.
 
 Power
 =====
@@ -290,7 +290,7 @@ In run R19, A0 of the current RTL, the block fails sign-off on these items, and 
 * A write manager holds at most 16 writes awaiting B, so full throughput needs B within about 16 cycles.
 * No bump plan has been given for the block, so the IR drop is judged with our own bumps.
 * B0 is derived from R19's A0 by the ECO script (181 cells added, 0 moved, 21 removed) and routed, but it misses setup by 147.15 ps at SS on paths from the lanes' lookup requests through the new arbiter cells to the L2 SRAMs' address pins, and slew on 23 pins of the new cells' nets. Its sign-off verdict and its views are open.
-* The figures of the sections above that are marked R13 (clock tree paths, port offsets by corner, pin rectangles and the models' arcs) come from R13's views, whose RTL predates the repairs of the pool stop and of faulted entries; R19's views are built by the same target and replace them once read.
+* The figures of the sections above that are marked R13 (clock tree paths, port offsets by corner, pin rectangles) come from R13's views, whose RTL predates the repairs of the pool stop and of faulted entries, and have not yet been read from R19's views, which are built (``make views``, read-back check VIEWS PASS) and hold the arcs above.
 
 The views themselves leave these out:
 

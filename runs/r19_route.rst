@@ -124,6 +124,7 @@ Sign-off
 * Passed among others: routing (no router violation), DRC (102 of 506 windows), LVS, equivalence, IR (VDD 1.62%, VSS 1.72%), power 110.8 mW at TT, bench, coverage, mutants (29 of 30, the known survivor), gate-level simulation.
 
 Own measure (``make measure``): SLVT 0.4% (364 of 84,124), port-register skew 41.2 ps at SS, insertion delay 487.4 / 539.6 / 578.9 ps, 5,366 hold cells (5,361 HB4xp67, 5 BUFx2, all RVT).
+``make scan-shift`` passes (8 chains, 0 mismatches) and ``make four-state-netlist`` passes (1,259 samples, none unknown) on the same database.
 
 B0
 ==
@@ -136,7 +137,7 @@ B0's scan shift, netlist four-state simulation and macro comparison pass. Its si
 Not done
 ========
 
-* B0's sign-off verdict and the views of both revisions (A0's views were being built when the session landed).
+* B0's sign-off verdict and B0's views. A0's views are built (``make views``, VIEWS PASS, 17 min).
 * Hold repair of the scan-in pins, slew and clock-pin slew repairs after the route, and a frozen outline.
 
 Pictures

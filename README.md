@@ -10,8 +10,9 @@ It comes in two revisions: A0, the frozen design, and B0, whose L2 bank arbiters
 
 Neither revision is signed off.
 A0 of the current RTL is laid out to its final database (run R19, record `runs/r19_route.rst`) and judged by sign-off: SIGNOFF FAIL, 24 checks pass. It misses hold on scan-in pins (down to -5.1 ps at FF), slew on one net (328.5 ps against 320 ps at SS), clock-pin slew on one pin (61.8 ps against 60 ps at TT) and the die area (47,802 um2 against 47,797), and each miss is in the pending list with its cause.
+On it the own checks pass: scan shift (8 chains), the netlist's four-state simulation (1,259 samples, none unknown) and the measures, and its hand-off views build and pass their read-back check (`make views`, VIEWS PASS).
 B0 is derived from that database by the ECO script: 181 cells added (12 of them hold delay cells), none moved and 21 removed, so the disturbance is 181 of 400.
-B0 is routed with no router violation, and its scan shift, netlist four-state simulation and macro comparison pass, but the flow's final report reads setup -147.15 ps at SS (TNS -20.3 ns), on paths from the lanes' lookup requests through the new arbiter cells to the L2 SRAMs' address pins, where the ECO's own estimate had read +5.29 ps; its sign-off run finds that setup miss (-147.15 ps on 319 endpoints), A0's scan-in hold misses and slew on 23 pins of the new cells' nets (up to 395 ps at SS); that run had not ended at this commit, so B0's verdict and views are open.
+B0 is routed with no router violation, and its scan shift, netlist four-state simulation and macro comparison pass, but the flow's final report reads setup -147.15 ps at SS (TNS -20.3 ns), on paths from the lanes' lookup requests through the new arbiter cells to the L2 SRAMs' address pins, where the ECO's own estimate had read +5.29 ps; its sign-off run finds that setup miss (-147.15 ps on 319 endpoints), A0's scan-in hold misses and slew on 23 pins of the new cells' nets (up to 395 ps at SS); that run had not ended at this commit, so B0's verdict and its views are open.
 The RTL of both revisions is complete and passes its bench, coverage, mutants and models (section Closed).
 
 ## Targets and results
