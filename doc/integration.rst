@@ -289,7 +289,7 @@ In run R19, A0 of the current RTL, the block fails sign-off on these items, and 
 * The flow's constraints leave ``scan_en`` free, so the flow times its paths at the core clock, while sign-off holds it constant in both modes.
 * A write manager holds at most 16 writes awaiting B, so full throughput needs B within about 16 cycles.
 * No bump plan has been given for the block, so the IR drop is judged with our own bumps.
-* B0 is derived from R19's A0 by the ECO script (181 cells added, 0 moved, 21 removed) and routed, but it misses setup by 147.15 ps at SS on paths from the lanes' lookup requests through the new arbiter cells to the L2 SRAMs' address pins, and slew on 23 pins of the new cells' nets. Its sign-off verdict and its views are open.
+* B0 is derived from R19's A0 by the ECO script (181 cells added, 0 moved, 21 removed) and routed, but it misses setup by 147.15 ps at SS on paths from the lanes' lookup requests through the new arbiter cells to the L2 SRAMs' address pins, and slew on 23 pins of the new cells' nets. Its sign-off verdict is open; its views are built and pass their read-back check.
 * The figures of the sections above that are marked R13 (clock tree paths, port offsets by corner, pin rectangles) come from R13's views, whose RTL predates the repairs of the pool stop and of faulted entries, and have not yet been read from R19's views, which are built (``make views``, read-back check VIEWS PASS) and hold the arcs above.
 
 The views themselves leave these out:

@@ -137,7 +137,7 @@ B0's scan shift, netlist four-state simulation and macro comparison pass. Its si
 Not done
 ========
 
-* B0's sign-off verdict and B0's views. A0's views are built (``make views``, VIEWS PASS, 17 min).
+* B0's sign-off verdict. A0's views (``make views``) and B0's (``make views-b0``) are built and pass their read-back check (VIEWS PASS).
 * Hold repair of the scan-in pins, slew and clock-pin slew repairs after the route, and a frozen outline.
 
 Pictures

@@ -12,7 +12,7 @@ Neither revision is signed off.
 A0 of the current RTL is laid out to its final database (run R19, record `runs/r19_route.rst`) and judged by sign-off: SIGNOFF FAIL, 24 checks pass. It misses hold on scan-in pins (down to -5.1 ps at FF), slew on one net (328.5 ps against 320 ps at SS), clock-pin slew on one pin (61.8 ps against 60 ps at TT) and the die area (47,802 um2 against 47,797), and each miss is in the pending list with its cause.
 On it the own checks pass: scan shift (8 chains), the netlist's four-state simulation (1,259 samples, none unknown) and the measures, and its hand-off views build and pass their read-back check (`make views`, VIEWS PASS).
 B0 is derived from that database by the ECO script: 181 cells added (12 of them hold delay cells), none moved and 21 removed, so the disturbance is 181 of 400.
-B0 is routed with no router violation, and its scan shift, netlist four-state simulation and macro comparison pass, but the flow's final report reads setup -147.15 ps at SS (TNS -20.3 ns), on paths from the lanes' lookup requests through the new arbiter cells to the L2 SRAMs' address pins, where the ECO's own estimate had read +5.29 ps; its sign-off run finds that setup miss (-147.15 ps on 319 endpoints), A0's scan-in hold misses and slew on 23 pins of the new cells' nets (up to 395 ps at SS); that run had not ended at this commit, so B0's verdict and its views are open.
+B0 is routed with no router violation, and its scan shift, netlist four-state simulation and macro comparison pass, but the flow's final report reads setup -147.15 ps at SS (TNS -20.3 ns), on paths from the lanes' lookup requests through the new arbiter cells to the L2 SRAMs' address pins, where the ECO's own estimate had read +5.29 ps; its sign-off run finds that setup miss (-147.15 ps on 319 endpoints), A0's scan-in hold misses and slew on 23 pins of the new cells' nets (up to 395 ps at SS); that run had not ended at this commit, so B0's verdict is open. B0's views build and pass their read-back check (`make views-b0`, VIEWS PASS).
 The RTL of both revisions is complete and passes its bench, coverage, mutants and models (section Closed).
 
 ## Targets and results
@@ -134,7 +134,7 @@ A `--release` run judges every check without the pending list. The pending list 
 
 ## Open
 
-- B0's setup. The routed B0 misses setup by up to 147.15 ps at SS in the flow's final report (worst: lane 3's `l2_request` register through the new arbiter gates and the inverter of bank 3's way 0 `write_data[42]` to that SRAM's `addr_in[7]`, 1,005 ps of data path), against the ECO script's +5.29 ps on A0's extraction and placement estimates of the touched nets. Why the estimate and the routed result differ by 150 ps has not been traced. The new cells' nets also break the slew limit at 23 pins (up to 395 ps at SS). B0's sign-off verdict and its views are open.
+- B0's setup. The routed B0 misses setup by up to 147.15 ps at SS in the flow's final report (worst: lane 3's `l2_request` register through the new arbiter gates and the inverter of bank 3's way 0 `write_data[42]` to that SRAM's `addr_in[7]`, 1,005 ps of data path), against the ECO script's +5.29 ps on A0's extraction and placement estimates of the touched nets. Why the estimate and the routed result differ by 150 ps has not been traced. The new cells' nets also break the slew limit at 23 pins (up to 395 ps at SS). B0's sign-off verdict is open; its views are built (VIEWS PASS).
 - A0's sign-off misses: hold on scan-in pins and slew on one net (below), clock-pin slew on one pin, and the die area, which exceeds its limit by 5 um2 because the floorplan still derives the outline from the netlist and the repaired RTL's netlist gives one site more width (456.30 um against 456.25). The pending list gives each miss's figure and cause.
 - Hold on scan-in paths. Each runs from a register's output to the next register's scan input with no logic cell, only RVT delay cells, which have no slower flavor, so the Vt step cannot slow it, and A0's chain runs no routed hold repair (review row J3). Sign-off of R19: -2.4 ps at SS (2 endpoints), -2.3 ps at TT (2) and -5.1 ps at FF (18), in both modes.
 - Slew: 4 pins read 328.5 ps at SS against 320 ps (`_064087_/B`, `_064114_/B` and two more), on nets that the route made longer than their estimates and that no routed repair in A0's chain shortens.
